@@ -1,0 +1,300 @@
+Weld defect finder specification
+================================
+
+The weld defect finder (level and top module ``wdf``) is one flat IHP SG13G2
+macro in the pipe-mill X-ray inspection ASIC. It takes raw detector rows from
+the west edge at one pixel per cycle, tracks the weld seam, straightens a
+128-pixel band around it, removes the bead profile and flags linear and round
+indications. Band rows and a per-row seam record leave on the east edge.
+Everything except the APB register file runs on ``pix_clk``.
+
+What is seen at the ports and registers is specified in the interface
+document (``doc/interface.rst``). This document fixes the arithmetic, the row
+schedule, the units and the physical plan. The reference model
+(``model/wdf_model.py``) follows it bit for bit.
+
+Clocks and resets
+-----------------
+
+========== ================= ============================================
+clock      period            domain
+========== ================= ============================================
+pix_clk    7.407 ns (135 MHz) input, tracker, band path, all seven SRAMs
+apb_clk    20 ns (50 MHz)    APB slave, staged registers, error flags
+========== ================= ============================================
+
+The clocks are asynchronous. In the ``shift`` mode both clock ports are driven
+by the tester at 40 ns. Each reset is asserted asynchronously and released
+through a two-stage reset synchronizer of its own domain; ``test_mode``
+bypasses both synchronizers. The resets, their minimum lengths and what a
+reset of one domain alone does are given in the interface document.
+
+Arithmetic
+----------
+
+All operations below are on integers. ``>>`` is an arithmetic shift right
+(floor division by a power of two). "Round half up" of ``a / 2^n`` is
+``(a + 2^(n-1)) >> n``. ``sat(a, lo, hi)`` clamps ``a`` to ``[lo, hi]``.
+
+Input rows
+~~~~~~~~~~
+
+A row is 1,280 pixels ``p[0..1279]`` of 16 bits unsigned. Only rows accepted
+by the input rules of the interface document are processed. Accepted rows
+carry a row index within their frame (``y``, from 0, kept modulo 1,024), a
+first-row flag, a frame number (modulo 16) and a free-running row count
+(modulo 16).
+
+Seam tracker
+~~~~~~~~~~~~
+
+The tracker keeps a predicted centre ``P`` (unsigned 12.6, 18 bits) and a
+slope ``V`` (signed, 6 fraction bits, 14 bits, pixels per row).
+
+At the start of every frame, before its first pixel is windowed, ``P`` is
+loaded with ``sat(TRACK_START, 0, 81856)`` and ``V`` with 0. 81,856 is
+1,279.0 in 12.6.
+
+Search window of a row::
+
+    ws = sat(((P + 32) >> 6) - 128, 0, 1024)
+
+The window holds ``p[ws .. ws+255]``; ``j = x - ws`` is the window index.
+
+Running box sums. For a pixel ``x`` let ``A(x) = p[x] + p[x-1] + ... + p[x-7]``.
+For each window index ``j`` from 23 to 255 (so that all 24 pixels lie in the
+window)::
+
+    K(j) = A(x) + A(x-16) - 2 * A(x-8)          x = ws + j, 21-bit signed
+    w(j) = sat((K(j) >> 3) - TRACK_FLOOR, 0, 65535)
+    q(j) = j - 12
+
+A bead absorbs more than the plate, so it shows as a dip and gives a positive
+``K`` when it lies in the middle box. The row sums are::
+
+    SW = sum of w(j)              (24 bits)
+    SQ = sum of w(j) * q(j)       (32 bits)
+
+Measured centre (unsigned 12.6). If ``SW > 0``::
+
+    cq = (SQ * 128 + SW) // (2 * SW)            round half up of SQ * 64 / SW
+    m  = ws * 64 + cq
+
+``cq`` is at most 243 * 64, so it has 14 bits.
+
+Alpha-beta filter, with ``ALPHA`` and ``BETA`` unsigned Q0.8 gains::
+
+    e   = m - P                                       signed
+    xf  = sat(P + ((ALPHA * e + 128) >> 8), 0, 81856)  filtered centre
+    v   = sat(V + ((BETA * e + 128) >> 8), -8192, 8191)
+    Pn  = sat(xf + v, 0, 81856)                        next prediction
+
+If ``SW = 0`` the row coasts: ``xf = P``, ``v = 0``, ``Pn = P``.
+
+After the row, ``P = Pn`` and ``V = v``. The next window start ``wsn`` is
+computed from ``Pn`` with the window formula and goes into the seam record.
+The saturation of ``xf`` and ``Pn`` before any clamp keeps a seam that leaves
+the left edge from wrapping to the right end.
+
+Resampler
+~~~~~~~~~
+
+The band is centred on ``xf``. Band pixel ``k`` (0 to 127) lies at
+``xf + (k - 64) * 64`` in 12.6::
+
+    s   = xf - ws * 64 - 4096                  signed
+    sc  = sat(s, 0, 8128)                      8,128 is 127.0 in 12.6
+    i0  = sc >> 6
+    f   = sc & 63
+    b_k = (pw[i0+k] * (64 - f) + pw[i0+k+1] * f + 32) >> 6
+
+where ``pw[j] = p[ws + j]``. The resampler reads the 129 window entries
+``i0 .. i0+128``. The band is clamped when ``s != sc``; the seam record
+carries that flag.
+
+Bead profile fit
+~~~~~~~~~~~~~~~~
+
+The across-seam coordinate is ``u_k = d_k / 64`` with ``d_k = k - 64``, so
+``u`` runs from -1 to 63/64. Moments, exact and then scaled::
+
+    Mint_n = sum over k of b_k * d_k^n          n = 0..3
+    Ms_0   = Mint_0
+    Ms_n   = (Mint_n + 2^(6n-1)) >> 6n          n = 1..3
+
+Every ``Ms_n`` fits 24 bits signed (``|Ms_n| <= 128 * 65535``). ``Mint_3``
+needs 42 bits signed.
+
+Coefficient solve. ``H`` is the 4x4 fit matrix of staged registers, signed
+Q2.16 (18 bits). For ``i`` from 0 to 3::
+
+    Acc_i = sum over j of H[i][j] * Ms_j        44 bits signed
+    C_i   = sat((Acc_i + 2^16) >> 17, -131072, 131071)
+
+``C_i`` is a signed Q2.16 number whose raw integer is the coefficient in
+pixel units: the profile is ``C_0 + C_1 u + C_2 u^2 + C_3 u^3``. The default
+matrix is ``1024`` times the inverse of the band's normalized Gram matrix
+``G[i][j] = (1/128) sum_k u_k^(i+j)``, rounded half up. This scaling puts its
+largest entry at 0.684 in Q2.16, and with it the solve gives the
+least-squares cubic of the row. The default is:
+
+======= ======= ======= =======
+2305    90      -3845   -210
+90      19202   -450    -26891
+-3845   -450    11548   1051
+-210    -26891  1051    44838
+======= ======= ======= =======
+
+Profile and residual::
+
+    E_k = C_0 * 2^18 + C_1 * d_k * 2^12 + C_2 * d_k^2 * 2^6 + C_3 * d_k^3
+    f_k = (E_k + 2^17) >> 18
+    r_k = sat(b_k - f_k, -32768, 32767)
+
+Indication detectors
+~~~~~~~~~~~~~~~~~~~~
+
+For output row ``n`` let ``R(i, c)`` be the residual of row ``n + i`` at band
+column ``c``, for ``i`` from -3 to 3 and ``c`` from 0 to 127. It is 0 (absent)
+when that row is not an accepted row of the same frame, and for columns
+outside the band.
+
+Round detector, a 7x7 box::
+
+    B_k       = sum over i = -3..3, c = k-3..k+3 of R(i, c)
+    round_k   = min(255, |B_k| >> 7)
+    round_flag = round_k >= ROUND_THRESHOLD
+
+Linear detector, two leaky column averages ``S_k`` and ``L_k`` (16-bit
+signed) with decay shifts ``ss`` and ``ls`` (0 to 7). With ``r = R(0, k)``::
+
+    if row n is the first row of its frame:
+        S_k = r
+        L_k = r
+    else:
+        S_k = S_k + ((r - S_k + h(ss)) >> ss)      h(s) = 2^(s-1) for s > 0, else 0
+        L_k = L_k + ((r - L_k + h(ls)) >> ls)
+    linear_k    = min(255, |S_k - L_k| >> 3)
+    linear_flag = linear_k >= LINEAR_THRESHOLD
+
+The averages are written back before the next row of the frame uses them. On
+a frame's first row the stored averages are ignored, so neither an earlier
+frame nor the random memory after reset reaches a new frame.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+The staged registers (fit matrix, thresholds, tracker floor, gains, start
+centre and decay shifts) take effect as one set. A committed set is loaded by
+the tracker at the start of the first frame whose first row is accepted after
+the commit; the fit loads it at that row's solve and the detectors at that
+row's output. Rows still in flight from earlier frames keep the old set. The
+interface document gives the registers and the handshake.
+
+Row schedule
+------------
+
+The row event of a row is the cycle ``T`` in which its last pixel (with
+``pix_in_tlast``) is sampled at the west port. Every stage starts at a fixed
+offset from ``T``, so the latency depends neither on the data nor on the seam
+position.
+
+=================================================== ==================
+event                                               offset from T
+=================================================== ==================
+last window score, box sums complete                T+5
+centroid divide (radix 4, 7 steps, 14 bits)          T+13
+alpha-beta update, next window start valid           T+18, bound T+26
+seam record at the east port                         T+24
+next row's first pixel (32 cycles of blanking)       T+33 or later
+resampler reads 129 entries, band pixels, moments    T+24 to T+170
+coefficient solve done                               T+190
+residual burst: band buffer read, evaluate, write    T+600 to T+740
+history reads for output row, 3 columns ahead        T+6600-D-3 onwards
+band row at the east port (first pixel to last)       T+6600 to T+6727
+=================================================== ==================
+
+``D`` is the read-to-port pipeline depth of the output stage (12 or so; the
+RTL fixes it). The offsets marked T+5 to T+190 are targets for the RTL; the
+seam record offset and the band row offset are part of the interface.
+
+The tracker bound. The detector's line blanking is 32 cycles, so the first
+pixel of the next row can be sampled at T+33. The window start must be valid
+one cycle before that pixel reaches the window compare, and the input
+register and the window compare take two cycles, which leaves
+33 - 2 - 1 = 30 cycles. We hold the update to 26 cycles to keep four cycles
+for the window compare pipeline. The bench measures the update as the offset
+of the seam record, which carries the next window start.
+
+Output latency. Band row ``n`` needs rows ``n + 1`` to ``n + 3`` of the 7x7
+box in the history ring. Row ``n + 3`` at the longest accepted line period
+``Pmax`` writes its column ``k`` by ``T + 3 Pmax + 600 + k + 12``, and the
+output stage reads column ``k`` at ``T + 6600 - D - 3 + k``. With ``D = 12``
+and ``Pmax = 1948`` the write leads the read by 129 cycles. The latency of
+6,600 cycles is the requirement's; the accepted period range follows from it.
+
+Residual burst offset W = 600. The burst needs the finished solve (T+190).
+It must write column ``k`` of row ``n`` (at ``T + W + k + 12``) before output
+row ``n - 3`` reads it (at ``T - 3 Pmax + 6600 - D - 3 + k``), which gives
+``W < 6585 - D - 3 Pmax = 729`` at ``D = 12``. It must not rewrite the slot
+of row ``n - 8`` before output row ``n - 5`` has read it: that read ends
+``6600 - D - 3 + 127`` cycles after row ``n - 5``'s event, and the rewrite
+comes ``5 Pmin + W = 7160`` cycles after it at the shortest period, a margin
+of 448 cycles. So ``190 <= W < 729``, and we fix W = 600.
+
+History ring. Eight slots, ``slot = row count mod 8``; slots ``2i`` and
+``2i + 1`` share history memory ``i`` at addresses 0 to 127 and 128 to 255.
+Each slot has a tag (valid, frame number, row count). Output row ``n`` reads
+the seven slots ``n - 3`` to ``n + 3`` at columns 0 to 127 only, and a slot
+counts as present only when its tag shows row ``n + i`` of the same frame. A
+read of an absent slot is not issued. The write of the residual burst always
+has port A of its memory; the only read that can meet it is of its own slot,
+which then holds a row of another frame and is absent.
+
+Output event queue. At the shortest period (1,312 cycles) at most six row
+events are pending between ``T`` and ``T + 6600``, so the queue has six
+entries and cannot overflow under the input rules.
+
+Units
+-----
+
+=================== =================================================== ==========================
+unit                function                                            memory
+=================== =================================================== ==========================
+wdf_input           registers the west port, checks lines, raises the
+                    row event
+wdf_tracker         box sums, contrast score, centroid sums, radix-4
+                    divider, alpha-beta filter, next window, seam record
+wdf_resampler       writes the search window, reads it around ``xf``,   window buffer 256x32
+                    interpolates 128 band pixels
+wdf_fit             four moment MACs, coefficient solve with            band buffer 256x16
+                    ``SOLVE_MULTIPLIERS`` multipliers, profile,
+                    saturating residual
+wdf_history         ring of eight residual rows, tags, seven reads       four 256x16
+                    per column
+wdf_round           7x7 box sum and threshold
+wdf_linear          leaky column averages, read-modify-write            column averages 256x32
+wdf_sched           output event queue and stage timers
+wdf_output          band row and seam record at the east port
+wdf_apb             APB3 slave and staged registers
+wdf_config_cdc      apply and error-clear handshakes, holding copy
+=================== =================================================== ==========================
+
+Clock gates, synchronizers, reset synchronizers and SRAMs sit behind the
+wrappers ``wdf_clock_gate``, ``wdf_sync``, ``wdf_reset_sync``,
+``wdf_sram_2p256x16`` and ``wdf_sram_2p256x32``. Every burst stage
+(resampler, moments, solve, residual burst, output reads) runs on a gated
+clock. Clock gates take ``scan_en`` on their test enable, and the SRAM enables
+are held off while ``scan_en`` is high.
+
+The window buffer keeps two window rows in its two 16-bit halves (byte mask
+by row parity), written on port A and read on port B. The band buffer keeps
+two band rows (address ``parity * 128 + k``). The column-average memory
+keeps ``{L_k, S_k}`` at address ``k``.
+
+The coefficient solve is the streaming form of the reference document (Sahin,
+"A 32-bit floating-point module design for 3D graphic transformations",
+section "Transformation module design") in fixed point: the matrix sits in
+registers and the moment vector streams through ``SOLVE_MULTIPLIERS``
+parallel 18 x 24 multipliers and an adder tree, one matrix row every
+``4 / SOLVE_MULTIPLIERS`` cycles.
