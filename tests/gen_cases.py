@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Generates the test cases in tests/cases from synthetic radiograph rows."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import wdf_model as model  # noqa: E402
+
+LINE_PIXELS = model.LINE_PIXELS
+LINE_BLANK = 32
+PLATE_LEVEL = 30000
+PLATE_NOISE = 40.0
+BEAD_DEPTH = 3000
+BEAD_SIGMA = 12.0
+OUTPUT_TAIL = model.BAND_OFFSET + model.BAND_PIXELS + 16
+
+
+# SYNTHETIC RADIOGRAPH
+
+class Pore:
+    def __init__(self, row, offset, amplitude=1500, radius=1.6):
+        self.row = row
+        self.offset = offset
+        self.amplitude = amplitude
+        self.radius = radius
+
+    def value(self, row, x, centre):
+        dy = row - self.row
+        if abs(dy) > 4:
+            return 0.0
+        dx = x - (centre + self.offset)
+        if abs(dx) > 6:
+            return 0.0
+        return self.amplitude * math.exp(-(dx * dx + dy * dy) / (2 * self.radius ** 2))
+
+
+class Crack:
+    def __init__(self, first_row, last_row, offset, amplitude=900, width=0.7):
+        self.first_row = first_row
+        self.last_row = last_row
+        self.offset = offset
+        self.amplitude = amplitude
+        self.width = width
+
+    def value(self, row, x, centre):
+        if not self.first_row <= row <= self.last_row:
+            return 0.0
+        dx = x - (centre + self.offset)
+        if abs(dx) > 4:
+            return 0.0
+        return self.amplitude * math.exp(-dx * dx / (2 * self.width ** 2))
+
+
+def radiograph_row(rng, centre, row, features=(), bead=True, depth=BEAD_DEPTH):
+    pixels = []
+    for x in range(LINE_PIXELS):
+        value = PLATE_LEVEL + rng.gauss(0.0, PLATE_NOISE)
+        if bead and centre is not None:
+            distance = (x - centre) / BEAD_SIGMA
+            if abs(distance) < 6:
+                value -= depth * math.exp(-0.5 * distance * distance)
+        for feature in features:
+            value += feature.value(row, x, centre)
+        pixels.append(min(65535, max(0, int(round(value)))))
+    return pixels
+
+
+def drifting_seam(start, rows, swing=20.0, period=23.0, drift=0.6, phase=0.0):
+    return [start + swing * math.sin(2 * math.pi * y / period + phase) + drift * y
+            for y in range(rows)]
+
+
+def frame_rows(rng, centres, features=(), bead=True):
+    return [radiograph_row(rng, centre, y, features, bead) for y, centre in enumerate(centres)]
+
+
+# STREAM BUILDER
+
+class Stream:
+    def __init__(self):
+        self.items = []        # (cycle, kind, value) in drive order
+        self.writes = []       # (cycle, order, address, data)
+        self.cycle = 0
+        self.last_tlast = None
+
+    def idle(self, count):
+        if count > 0:
+            self.items.append((self.cycle, "idle", count))
+            self.cycle += count
+
+    def blank_to(self, count):
+        """Idle so that the next pixel comes count idle cycles after the last tlast."""
+        if self.last_tlast is None:
+            self.idle(count)
+        else:
+            self.idle(self.last_tlast + count + 1 - self.cycle)
+
+    def pixels(self, values, start_of_frame=False, last_at=None, user_at=None, gap_at=None):
+        """Drive a line; returns the cycle of its tlast pixel."""
+        last_at = len(values) - 1 if last_at is None else last_at
+        tlast_cycle = None
+        for index, value in enumerate(values):
+            if gap_at is not None and index == gap_at:
+                self.idle(1)
+            user = int((start_of_frame and index == 0) or index == user_at)
+            last = int(index == last_at)
+            word = 0x10000000 | last << 17 | user << 16 | value
+            self.items.append((self.cycle, "word", word))
+            if last:
+                tlast_cycle = self.cycle
+                self.last_tlast = self.cycle
+            self.cycle += 1
+        return tlast_cycle
+
+    def line(self, values, blank=LINE_BLANK, start_of_frame=False):
+        self.blank_to(blank)
+        return self.pixels(values, start_of_frame)
+
+    def frame(self, rows, blank=LINE_BLANK, period=None):
+        """Drive a frame; blank applies before the first row, period to the rows after it."""
+        events = []
+        for y, values in enumerate(rows):
+            if y == 0:
+                self.blank_to(blank)
+            elif period is not None:
+                self.idle(events[-1] + period - (LINE_PIXELS - 1) - self.cycle)
+            else:
+                self.blank_to(LINE_BLANK)
+            events.append(self.pixels(values, start_of_frame=(y == 0)))
+        return events
+
+    def reset(self, count):
+        self.items.append((self.cycle, "reset", count))
+        self.cycle += count
+        self.last_tlast = None
+
+    def write(self, cycle, address, data):
+        self.writes.append((cycle, len(self.writes), address, data & 0xFFFFFFFF))
+
+    def write_set(self, cycle, registers, apply=True):
+        for address, data in registers:
+            self.write(cycle, address, data)
+        if apply:
+            self.write(cycle, model.ADDR_CTRL, 1)
+
+    def finish(self, last_event):
+        self.idle(last_event + OUTPUT_TAIL - self.cycle)
+        words = []
+        writes = sorted(self.writes)
+        position = 0
+        for cycle, kind, value in self.items:
+            if kind == "idle":
+                start = cycle
+                remaining = value
+                while position < len(writes) and writes[position][0] < start + remaining:
+                    split = max(writes[position][0], start)
+                    if split > start:
+                        words.append(split - start)
+                        remaining -= split - start
+                        start = split
+                    words.extend((0x20000000 | writes[position][2], writes[position][3]))
+                    position += 1
+                words.append(remaining)
+                continue
+            while position < len(writes) and writes[position][0] <= cycle:
+                words.extend((0x20000000 | writes[position][2], writes[position][3]))
+                position += 1
+            if kind == "word":
+                words.append(value)
+            else:
+                words.append(0x30000000 | value)
+        for write in writes[position:]:
+            words.extend((0x20000000 | write[2], write[3]))
+        words.append(0xF0000000)
+        return words
+
+
+# CONFIGURATION SETS
+
+def matrix_writes(matrix):
+    return [(model.ADDR_MATRIX + 16 * i + 4 * j, matrix[i][j])
+            for i in range(4) for j in range(4)]
+
+
+def quadratic_matrix():
+    """1024 times the inverse Gram matrix of a quadratic fit, cubic row and column zero."""
+    from fractions import Fraction
+    u = [Fraction(k - 64, 64) for k in range(128)]
+    gram = [[sum(x ** (i + j) for x in u) / 128 for j in range(3)] for i in range(3)]
+    inverse = invert(gram)
+    matrix = [[0] * 4 for _ in range(4)]
+    for i in range(3):
+        for j in range(3):
+            matrix[i][j] = math.floor(inverse[i][j] * 1024 + Fraction(1, 2))
+    return matrix
+
+
+def invert(matrix):
+    from fractions import Fraction
+    size = len(matrix)
+    work = [[Fraction(value) for value in row] + [Fraction(int(i == j)) for j in range(size)]
+            for i, row in enumerate(matrix)]
+    for column in range(size):
+        pivot = next(r for r in range(column, size) if work[r][column] != 0)
+        work[column], work[pivot] = work[pivot], work[column]
+        scale = work[column][column]
+        work[column] = [value / scale for value in work[column]]
+        for r in range(size):
+            if r != column and work[r][column] != 0:
+                factor = work[r][column]
+                work[r] = [a - factor * b for a, b in zip(work[r], work[column])]
+    return [row[size:] for row in work]
+
+
+# CASES
+
+def case_workload(rng):
+    stream = Stream()
+    stream.idle(64)
+    features = [
+        [Pore(3, 10)],
+        [Pore(5, -30), Crack(2, 7, 6)],
+        [],
+        [Pore(1, 40), Pore(6, -12, amplitude=2500, radius=2.0)],
+    ]
+    events = []
+    for number, vertical_blank in enumerate((LINE_BLANK, LINE_BLANK, LINE_BLANK + 96, LINE_BLANK)):
+        centres = drifting_seam(640 + 8 * number, 8, phase=number)
+        events += stream.frame(frame_rows(rng, centres, features[number]), blank=vertical_blank)
+    return stream, events[-1]
+
+
+CASES = {
+    "workload": case_workload,
+}
+
+
+def write_case(directory, name, words, model_run, alternative=None):
+    os.makedirs(directory, exist_ok=True)
+    command = "python3 tests/gen_cases.py"
+    files = model.expected_files(model_run)
+    files["stream.hex"] = ["%08x" % word for word in words]
+    files["count.hex"] = [model.count_line(files, len(words))]
+    if alternative is not None:
+        other = model.expected_files(alternative)
+        files["band_alt.hex"] = other["band.hex"]
+        files["seam_alt.hex"] = other["seam.hex"]
+    for file_name, lines in files.items():
+        with open(os.path.join(directory, file_name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return command
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the weld defect finder test cases")
+    parser.add_argument("names", nargs="*", help="cases to generate (default all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+
+    for name in args.names or list(CASES):
+        rng = random.Random("wdf-" + name)
+        stream, last_event = CASES[name](rng)
+        words = stream.finish(last_event)
+        races = getattr(stream, "race", False)
+        run = model.Model(words, race_choices=["old"] if races else []).run()
+        alternative = model.Model(words, race_choices=["new"]).run() if races else None
+        if races and (len(run.races) != 1 or len(alternative.races) != 1):
+            raise SystemExit("%s: expected exactly one racing apply" % name)
+        write_case(os.path.join(args.out, name), name, words, run, alternative)
+        print("%-13s %6d cycles %4d rows %6d beats errors %02x" % (
+            name, run.end_cycle, len(run.rows), len(run.band_output()), run.errors))
+
+
+if __name__ == "__main__":
+    main()
