@@ -15,6 +15,68 @@ sdc = ["constraints/wdf_func.sdc"]
 name = "shift"
 sdc = ["constraints/wdf_shift.sdc"]
 
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "band_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "seam_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 30
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
