@@ -1,0 +1,22 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH = $(GATESYN) tools/synth.tcl
+SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+
+# PLACE AND ROUTE
+# The stock flow runs on the router through the OpenROAD command line.
+LAYPNR ?= $(shell command -v laypnr)
+export OPENROAD_EXE := $(LAYPNR)
+PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
+
+# EQUIVALENCE
+EQCHECK ?= eqcheck
+EQUIV = bash tools/eqcheck_job.sh
+EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+
+# SIMULATION
+POPPY ?= poppy
+SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
+
+TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION) / $(SIM_VERSION)
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
