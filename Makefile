@@ -1,0 +1,113 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+NUM_CORES ?= 4
+export NUM_CORES
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/syn
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/wdf/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/wdf/base
+EQUIV_DIR := $(BUILD)/eqcheck
+SIGNOFF_CONFIG := signoff/wdf.toml
+
+# SOURCES
+ifeq ($(origin RTL_FILES),undefined)
+ifeq ($(wildcard design.json),)
+$(error design.json is missing, so the RTL file list is unknown)
+endif
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_FILES := $(sort $(wildcard flow/* scripts/*))
+
+SYNTH_NETLIST := $(SYNTH_DIR)/wdf.v
+PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.odb.v
+
+# A stage is redone when the content of its inputs changes. Each stamp holds a
+# hash of its inputs and is rewritten only when that hash changes, so file
+# dates from a checkout or a copy never trigger a rebuild.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
+
+.PHONY: all test ci synth floorplan place eqcheck early bench check clean FORCE
+all: ci
+test: ci
+ci: synth floorplan place eqcheck early bench check
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call record_inputs,$(RTL_FILES) $(SDC_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SOLVE_MULTIPLIERS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(SYNTH) $(SYNTH_DIR) constraints/wdf_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_per_unit.txt
+
+# FLOORPLAN AND PLACEMENT
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call record_inputs,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,$(PNR_VERSION))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -rf $(FLOW_WORK)
+	$(ORFS) floorplan
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+$(STAMPS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call record_inputs,$(STAMPS)/floorplan $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,$(PNR_VERSION))
+
+# The synthesis and floorplan results are passed as old files, so that the
+# stock flow does not redo them by their dates.
+PLACE_KEEP := $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc,-o $(FLOW_RESULTS)/$(file))
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) $(PLACE_KEEP) place
+	$(ORFS) $(PLACE_KEEP) 3_place.odb.def 3_place.odb.v
+
+# EQUIVALENCE
+eqcheck: $(EQUIV_DIR)/passed
+
+$(STAMPS)/eqcheck: $(PLACED_NETLIST) FORCE
+	$(call record_inputs,$(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION))
+
+# The checker refuses paths through a link, and build is one.
+$(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
+	rm -f $@
+	$(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/eqcheck $(RTL_FILES)
+	touch $@
+
+# SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+check: $(PLACED_DEF)
+	$(error the floorplan and slice checks are not in scripts/ yet)
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
