@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact, cycle-aware reference model of the weld defect finder."""
-
 import argparse
 import os
 import sys
@@ -203,10 +201,51 @@ def fit_row(band, matrix):
             "profile": fitted, "residual": residual}
 
 
+def gram_inverse_matrix(order=4):
+    from fractions import Fraction
+    u = [Fraction(k - 64, 64) for k in range(BAND_PIXELS)]
+    work = [[sum(x ** (i + j) for x in u) / BAND_PIXELS for j in range(order)]
+            + [Fraction(int(i == j)) for j in range(order)] for i in range(order)]
+    for column in range(order):
+        pivot = work[column][column]
+        work[column] = [value / pivot for value in work[column]]
+        for r in range(order):
+            if r != column:
+                factor = work[r][column]
+                work[r] = [a - factor * b for a, b in zip(work[r], work[column])]
+    half = Fraction(1, 2)
+    return [[(row[order + j] * 1024 + half).__floor__() for j in range(order)] for row in work]
+
+
+def check_cubic(matrix, coefficients):
+    # The matrix entries are rounded to integers, so each coefficient may be off
+    # by half a unit of every moment, plus the rounding of the moments and the shift.
+    c0, c1, c2, c3 = coefficients
+    band = []
+    for k in range(BAND_PIXELS):
+        u = (k - 64) / 64
+        band.append(int(round(c0 + c1 * u + c2 * u * u + c3 * u * u * u)))
+    fit = fit_row(band, matrix)
+    bound = sum(abs(moment) for moment in fit["Ms"]) / (1 << 18) + 2
+    for solved, expected in zip(fit["C"], coefficients):
+        if abs(solved - expected) > bound:
+            raise ModelError("solve gives %s for the cubic %s" % (fit["C"], list(coefficients)))
+    worst = max(abs(value) for value in fit["residual"])
+    if worst > 4 * bound + 1:
+        raise ModelError("cubic %s leaves residuals up to %d" % (list(coefficients), worst))
+    return fit
+
+
+def check_default_fit():
+    if gram_inverse_matrix() != DEFAULT_MATRIX:
+        raise ModelError("default matrix is not 1024 times the inverse Gram matrix")
+    for coefficients in ((30000, 0, 0, 0), (28000, -900, 2500, 600), (40000, 3000, -6000, -2000)):
+        check_cubic(DEFAULT_MATRIX, coefficients)
+
+
 # INDICATION DETECTORS
 
 def detect_frame(rows):
-    """Round and linear detectors over the accepted rows of one frame, in order."""
     short_avg = [0] * BAND_PIXELS
     long_avg = [0] * BAND_PIXELS
     for n, row in enumerate(rows):
@@ -273,8 +312,7 @@ class Frame:
 
 
 class Model:
-    """Runs one stream; race_choices lists 'old' or 'new' for each apply that races a start of frame."""
-
+    # race_choices gives "old" or "new" for each apply that races a start of frame
     def __init__(self, words, race_choices=()):
         self.words = words
         self.race_choices = list(race_choices)
@@ -421,7 +459,6 @@ class Model:
         return low, high
 
     def settle(self, cycle):
-        """Commit a pending apply that is certain to have reached the holding copy before cycle."""
         if self.pending is None:
             return "none"
         low, high = self.commit_window()
@@ -561,7 +598,9 @@ def write_trace(model, handle):
         put("y", row["y"])
         put("first", row["first"])
         put("set", row["config"].name)
-        put("dropped", int(model.dropped(row, row["T"] + SEAM_OFFSET)))
+        put("seam_dropped", int(model.dropped(row, row["T"] + SEAM_OFFSET)))
+        put("band_dropped", sum(model.dropped(row, row["T"] + BAND_OFFSET + k)
+                                for k in range(BAND_PIXELS)))
         for name in ("ws", "SW", "SQ", "cq", "m", "P", "e", "xf", "v", "Pn", "wsn",
                      "s", "i0", "f", "coast", "clamped"):
             put(name, row[name])
@@ -596,6 +635,7 @@ def main():
                         help="compare the model with the expected files of the case")
     args = parser.parse_args()
 
+    check_default_fit()
     words = read_hex(os.path.join(args.case, "stream.hex"))
     model = Model(words, race_choices=[args.outcome] * 4).run()
 

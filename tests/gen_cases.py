@@ -15,8 +15,8 @@ LINE_PIXELS = model.LINE_PIXELS
 LINE_BLANK = 32
 PLATE_LEVEL = 30000
 PLATE_NOISE = 40.0
-BEAD_DEPTH = 3000
-BEAD_SIGMA = 12.0
+BEAD_DEPTH = 2000
+BEAD_SIGMA = 14.0
 OUTPUT_TAIL = model.BAND_OFFSET + model.BAND_PIXELS + 16
 
 
@@ -235,8 +235,218 @@ def case_workload(rng):
     return stream, events[-1]
 
 
+def case_seam_edges(rng):
+    stream = Stream()
+    stream.write_set(0, [(model.ADDR_TRACK_START, 150 * 64), (model.ADDR_TRACK_GAIN, 0x60E0)])
+    stream.idle(400)
+
+    # seam leaving the left edge
+    centres = [150 - 20 * y for y in range(10)]
+    left = stream.frame(frame_rows(rng, centres))
+    stream.write_set(left[0] + 6700, [(model.ADDR_TRACK_START, 0x3FFFF)])
+
+    # seam leaving the right edge, start centre saturated to 1279.0
+    centres = [1130 + 20 * y for y in range(10)]
+    right = stream.frame(frame_rows(rng, centres), blank=400)
+    stream.write_set(right[0] + 6700, [(model.ADDR_TRACK_START, 0xA000), (model.ADDR_TRACK_GAIN, 0x2080)])
+
+    # flat plate
+    flat = stream.frame(frame_rows(rng, [None] * 4, bead=False), blank=400)
+    return stream, flat[-1]
+
+
+def changed_set():
+    return [(model.ADDR_TRACK_FLOOR, 0x180),
+            (model.ADDR_TRACK_GAIN, 0x10C0),
+            (model.ADDR_TRACK_START, 0x9C40),
+            (model.ADDR_DETECT_THRESH, 0x5018),
+            (model.ADDR_DETECT_SHIFT, 0x41)] + matrix_writes(quadratic_matrix())
+
+
+def extreme_set():
+    matrix = [[131071, 0, -3845, 0],
+              [-8192, -131072, 0, 0],
+              [-3845, -450, 11548, 1051],
+              [-210, 0, 1051, 131071]]
+    return [(model.ADDR_TRACK_FLOOR, 0xFFFF0000),
+            (model.ADDR_TRACK_GAIN, 0x5A5AFFFF),
+            (model.ADDR_TRACK_START, 0x12349E00),
+            (model.ADDR_DETECT_THRESH, 0xABCDFF00),
+            (model.ADDR_DETECT_SHIFT, 0xFFFFFF70)] + matrix_writes(matrix)
+
+
+def case_config(rng):
+    stream = Stream()
+    stream.idle(64)
+    first = stream.frame(frame_rows(rng, drifting_seam(640, 8), [Pore(2, 12), Crack(3, 7, -8)]))
+    stream.write_set(first[0] + 6700, changed_set())
+
+    # no vertical blank, so six rows of the first frame are in flight
+    second = stream.frame(frame_rows(rng, drifting_seam(630, 8, phase=2.0),
+                                     [Pore(4, -20), Crack(1, 6, 10, amplitude=1400)]))
+    stream.write_set(second[0] + 6700, extreme_set())
+
+    third = stream.frame(frame_rows(rng, drifting_seam(636, 4, phase=4.0), [Pore(1, 5)]))
+    return stream, third[-1]
+
+
+def case_apply_race(rng):
+    stream = Stream()
+    stream.race = True
+    stream.idle(64)
+    first = stream.frame(frame_rows(rng, drifting_seam(640, 6), [Pore(2, 15)]))
+    stream.write_set(first[0] + 6650, changed_set(), apply=False)
+
+    # APPLY 14 cycles before the first pixel of the next frame
+    start = first[-1] + 1001
+    stream.write(start - 14, model.ADDR_CTRL, 1)
+    second = stream.frame(frame_rows(rng, drifting_seam(628, 4, phase=1.0), [Crack(0, 3, 9)]),
+                          blank=1000)
+    third = stream.frame(frame_rows(rng, drifting_seam(634, 4, phase=2.0), [Pore(2, -9)]))
+    assert second[0] - (LINE_PIXELS - 1) == start
+    return stream, third[-1]
+
+
+def good_frame(stream, rng, rows=3, blank=LINE_BLANK, features=()):
+    return stream.frame(frame_rows(rng, drifting_seam(640, rows, phase=rng.random() * 6), features),
+                        blank=blank)
+
+
+def case_input_errors(rng):
+    stream = Stream()
+    stream.idle(64)
+    seam = drifting_seam(640, 3)
+
+    # line before the first start of frame
+    stream.line(radiograph_row(rng, 640, 0))
+    good_frame(stream, rng)
+
+    # short line
+    stream.frame(frame_rows(rng, seam[:1]))
+    stream.blank_to(LINE_BLANK)
+    stream.pixels(radiograph_row(rng, 641, 1)[:1000])
+    stream.line(radiograph_row(rng, 642, 2))
+    events = good_frame(stream, rng, features=[Pore(1, 8)])
+    stream.write(events[1], model.ADDR_ERROR, 1 << model.SHORT_LINE)
+
+    # long line
+    stream.frame(frame_rows(rng, seam[:1]))
+    stream.blank_to(LINE_BLANK)
+    stream.pixels(radiograph_row(rng, 641, 1) + [30000] * 20)
+    stream.line(radiograph_row(rng, 642, 2))
+    good_frame(stream, rng)
+
+    # gap, then a short line inside the discard that sets nothing
+    stream.frame(frame_rows(rng, seam[:1]))
+    stream.blank_to(LINE_BLANK)
+    stream.pixels(radiograph_row(rng, 641, 1), gap_at=600)
+    stream.blank_to(LINE_BLANK)
+    stream.pixels(radiograph_row(rng, 642, 2)[:700])
+    good_frame(stream, rng)
+
+    # start of frame mid-line; the new frame starts at that pixel
+    stream.frame(frame_rows(rng, seam[:1]))
+    stream.blank_to(LINE_BLANK)
+    stream.pixels(radiograph_row(rng, 641, 1)[:700], last_at=-1)
+    stream.pixels(radiograph_row(rng, 645, 0), start_of_frame=True)
+    stream.line(radiograph_row(rng, 646, 1))
+    stream.line(radiograph_row(rng, 647, 2))
+
+    # blanking of 31 cycles
+    stream.frame(frame_rows(rng, seam[:1]))
+    stream.line(radiograph_row(rng, 641, 1), blank=LINE_BLANK - 1)
+    stream.line(radiograph_row(rng, 642, 2))
+    good_frame(stream, rng)
+
+    # line period of 1,949 cycles
+    events = stream.frame(frame_rows(rng, seam[:1]))
+    stream.idle(events[0] + 1949 - (LINE_PIXELS - 1) - stream.cycle)
+    stream.pixels(radiograph_row(rng, 641, 1))
+    stream.line(radiograph_row(rng, 642, 2))
+    events = good_frame(stream, rng)
+    return stream, events[-1]
+
+
+def case_periods(rng):
+    stream = Stream()
+    stream.idle(64)
+    stream.frame(frame_rows(rng, drifting_seam(640, 4), [Pore(1, 6)]), period=1312)
+    stream.frame(frame_rows(rng, drifting_seam(644, 4, phase=1.0), [Crack(0, 3, -6)]),
+                 blank=200, period=1948)
+
+    # blanking 31, rejected
+    events = stream.frame(frame_rows(rng, drifting_seam(640, 1)), blank=200)
+    stream.idle(events[0] + 1311 - (LINE_PIXELS - 1) - stream.cycle)
+    stream.pixels(radiograph_row(rng, 641, 1))
+    good_frame(stream, rng, blank=100)
+
+    # period 1,949, rejected
+    events = stream.frame(frame_rows(rng, drifting_seam(640, 1)), blank=200)
+    stream.idle(events[0] + 1949 - (LINE_PIXELS - 1) - stream.cycle)
+    stream.pixels(radiograph_row(rng, 641, 1))
+    events = good_frame(stream, rng, blank=100)
+    return stream, events[-1]
+
+
+def case_vblank(rng):
+    stream = Stream()
+    stream.idle(64)
+    stream.frame(frame_rows(rng, drifting_seam(640, 5), [Pore(2, 20)]))
+    stream.frame(frame_rows(rng, drifting_seam(640, 5, phase=1.0),
+                            [Pore(1, -63, radius=1.0), Pore(3, 62, radius=1.0)]),
+                 blank=LINE_BLANK)
+    stream.frame(frame_rows(rng, drifting_seam(640, 5, phase=2.0),
+                            [Crack(2, 4, 14, amplitude=6000, width=1.0)]),
+                 blank=2000)
+    events = stream.frame(frame_rows(rng, drifting_seam(640, 5, phase=3.0)), blank=4600)
+    return stream, events[-1]
+
+
+def case_reset_pix(rng):
+    stream = Stream()
+    stream.idle(64)
+    first = stream.frame(frame_rows(rng, drifting_seam(640, 6), [Pore(3, 10)]))
+    stream.write_set(first[0] + 6650, changed_set())
+
+    seam = drifting_seam(630, 6, phase=1.0)
+    second = stream.frame(frame_rows(rng, seam[:3], [Crack(0, 5, 7)]), blank=800)
+    second_start = second[0] - (LINE_PIXELS - 1)
+
+    # this set waits for the holding copy, and is taken again after the reset
+    stream.write_set(second[0] + 2000, extreme_set()[:5])
+
+    # pixel reset in the middle of the fourth line
+    stream.blank_to(LINE_BLANK)
+    line = radiograph_row(rng, seam[3], 3, [Crack(0, 5, 7)])
+    stream.pixels(line[:500], last_at=-1)
+    assert stream.cycle - second_start < 6600 - 24
+    stream.reset(4)
+    stream.pixels(line[500:])
+    stream.line(radiograph_row(rng, seam[4], 4))
+
+    stream.frame(frame_rows(rng, drifting_seam(640, 4, phase=2.0), [Pore(1, -14)]), blank=400)
+    events = stream.frame(frame_rows(rng, drifting_seam(640, 4, phase=3.0)))
+    return stream, events[-1]
+
+
+def case_reset_base(rng):
+    stream = Stream()
+    stream.idle(64)
+    stream.frame(frame_rows(rng, drifting_seam(640, 6), [Pore(2, 10)]))
+    events = stream.frame(frame_rows(rng, drifting_seam(640, 6, phase=2.0), [Crack(1, 5, -7)]))
+    return stream, events[-1]
+
+
 CASES = {
     "workload": case_workload,
+    "seam_edges": case_seam_edges,
+    "config": case_config,
+    "apply_race": case_apply_race,
+    "input_errors": case_input_errors,
+    "periods": case_periods,
+    "vblank": case_vblank,
+    "reset_pix": case_reset_pix,
+    "reset_base": case_reset_base,
 }
 
 
