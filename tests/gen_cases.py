@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Generates the test cases in tests/cases from synthetic radiograph rows."""
-
 import argparse
 import math
 import os
@@ -94,20 +92,18 @@ class Stream:
             self.cycle += count
 
     def blank_to(self, count):
-        """Idle so that the next pixel comes count idle cycles after the last tlast."""
         if self.last_tlast is None:
             self.idle(count)
         else:
             self.idle(self.last_tlast + count + 1 - self.cycle)
 
-    def pixels(self, values, start_of_frame=False, last_at=None, user_at=None, gap_at=None):
-        """Drive a line; returns the cycle of its tlast pixel."""
+    def pixels(self, values, start_of_frame=False, last_at=None, gap_at=None):
         last_at = len(values) - 1 if last_at is None else last_at
         tlast_cycle = None
         for index, value in enumerate(values):
             if gap_at is not None and index == gap_at:
                 self.idle(1)
-            user = int((start_of_frame and index == 0) or index == user_at)
+            user = int(start_of_frame and index == 0)
             last = int(index == last_at)
             word = 0x10000000 | last << 17 | user << 16 | value
             self.items.append((self.cycle, "word", word))
@@ -122,7 +118,7 @@ class Stream:
         return self.pixels(values, start_of_frame)
 
     def frame(self, rows, blank=LINE_BLANK, period=None):
-        """Drive a frame; blank applies before the first row, period to the rows after it."""
+        # blank before the first row, period between the rows after it
         events = []
         for y, values in enumerate(rows):
             if y == 0:
@@ -188,33 +184,9 @@ def matrix_writes(matrix):
 
 
 def quadratic_matrix():
-    """1024 times the inverse Gram matrix of a quadratic fit, cubic row and column zero."""
-    from fractions import Fraction
-    u = [Fraction(k - 64, 64) for k in range(128)]
-    gram = [[sum(x ** (i + j) for x in u) / 128 for j in range(3)] for i in range(3)]
-    inverse = invert(gram)
-    matrix = [[0] * 4 for _ in range(4)]
-    for i in range(3):
-        for j in range(3):
-            matrix[i][j] = math.floor(inverse[i][j] * 1024 + Fraction(1, 2))
-    return matrix
-
-
-def invert(matrix):
-    from fractions import Fraction
-    size = len(matrix)
-    work = [[Fraction(value) for value in row] + [Fraction(int(i == j)) for j in range(size)]
-            for i, row in enumerate(matrix)]
-    for column in range(size):
-        pivot = next(r for r in range(column, size) if work[r][column] != 0)
-        work[column], work[pivot] = work[pivot], work[column]
-        scale = work[column][column]
-        work[column] = [value / scale for value in work[column]]
-        for r in range(size):
-            if r != column and work[r][column] != 0:
-                factor = work[r][column]
-                work[r] = [a - factor * b for a, b in zip(work[r], work[column])]
-    return [row[size:] for row in work]
+    # least-squares quadratic, cubic row and column left at zero
+    matrix = [row + [0] for row in model.gram_inverse_matrix(3)]
+    return matrix + [[0, 0, 0, 0]]
 
 
 # CASES
@@ -450,9 +422,34 @@ CASES = {
 }
 
 
-def write_case(directory, name, words, model_run, alternative=None):
+def check_schedule(name, words, run):
+    # margins that keep the bench outcome independent of clock phases
+    cycle = 0
+    applies = []
+    index = 0
+    while words[index] >> 28 != 0xF:
+        op = words[index] >> 28
+        if op == 2:
+            if words[index] & 0xFFF == model.ADDR_CTRL and words[index + 1] & 1:
+                applies.append(cycle)
+            index += 2
+            continue
+        cycle += 1 if op == 1 else words[index] & 0xFFFFFFF
+        index += 1
+    starts = [frame.sof_cycle for frame in run.frames]
+    for apply in applies:
+        later = [start for start in starts if start > apply]
+        if later and later[0] - apply < 300 and not run.races:
+            raise SystemExit("%s: apply at %d is %d cycles before a start of frame"
+                             % (name, apply, later[0] - apply))
+    for row in run.rows:
+        for reset in run.resets:
+            if row["T"] + model.BAND_OFFSET < reset <= row["T"] + model.BAND_OFFSET + 127:
+                raise SystemExit("%s: reset at %d cuts a band row" % (name, reset))
+
+
+def write_case(directory, words, model_run, alternative=None):
     os.makedirs(directory, exist_ok=True)
-    command = "python3 tests/gen_cases.py"
     files = model.expected_files(model_run)
     files["stream.hex"] = ["%08x" % word for word in words]
     files["count.hex"] = [model.count_line(files, len(words))]
@@ -463,7 +460,6 @@ def write_case(directory, name, words, model_run, alternative=None):
     for file_name, lines in files.items():
         with open(os.path.join(directory, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    return command
 
 
 def main():
@@ -481,7 +477,8 @@ def main():
         alternative = model.Model(words, race_choices=["new"]).run() if races else None
         if races and (len(run.races) != 1 or len(alternative.races) != 1):
             raise SystemExit("%s: expected exactly one racing apply" % name)
-        write_case(os.path.join(args.out, name), name, words, run, alternative)
+        check_schedule(name, words, run)
+        write_case(os.path.join(args.out, name), words, run, alternative)
         print("%-13s %6d cycles %4d rows %6d beats errors %02x" % (
             name, run.end_cycle, len(run.rows), len(run.band_output()), run.errors))
 
