@@ -27,6 +27,8 @@ endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/* scripts/*))
 
+CHECK_SCRIPTS := scripts/check_floorplan.tcl scripts/check_slices.tcl
+
 SYNTH_NETLIST := $(SYNTH_DIR)/wdf.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.odb.v
@@ -104,8 +106,13 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# The placed layout is held to legal macros, connected supplies and constraints
+# that match and cover every endpoint, and the grid step must be clean.
 check: $(PLACED_DEF)
-	$(error the floorplan and slice checks are not in scripts/ yet)
+	PLACED_DEF=$(PLACED_DEF) openroad -exit .ci/check_layout.tcl 2>&1 | tee $(BUILD)/layout_check.log
+	! grep -E "unconstrained endpoint|not found" $(BUILD)/layout_check.log
+	! grep -E "(WARNING|ERROR) PDN" $(FLOW_LOGS)/2_4_floorplan_pdn.log
+	for script in $(CHECK_SCRIPTS); do PLACED_DEF=$(PLACED_DEF) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 
 clean:
 	rm -rf $(BUILD)/*
