@@ -1,0 +1,25 @@
+# Reads the flow settings of flow/config.mk as the stock flow sees them, then
+# the layout in $::env(LAYOUT_DEF) with the flow's LEF files.
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+proc flow_setting {name} {
+  global project_dir
+  set line [exec make -s -f $::env(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$project_dir/flow/config.mk print-$name]
+  return [string trim [string range $line [string length "$name:"] end]]
+}
+
+if {![info exists ::env(LAYOUT_DEF)] || ![file exists $::env(LAYOUT_DEF)]} {
+  puts "FAIL: no layout; set LAYOUT_DEF to a DEF of the flow"
+  exit 1
+}
+
+read_lef [flow_setting TECH_LEF]
+read_lef [flow_setting SC_LEF]
+foreach lef [flow_setting ADDITIONAL_LEFS] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
