@@ -69,8 +69,8 @@ gap                       ``pix_in_tvalid`` at 0 inside a line                  
 start of frame mid-line   ``pix_in_tuser`` on a pixel that is not a line's first          3 SOF_MID_LINE
 blanking                  a line's first pixel less than 33 cycles after the previous    4 BLANK
                           pixel that carried ``pix_in_tlast`` (under 32 idle cycles)
-line period               inside a frame, more than 1,948 cycles from the previous       5 PERIOD
-                          accepted row event to this line's last pixel
+line period               inside a frame, a pixel taken more than 1,948 cycles after     5 PERIOD
+                          the previous accepted row event
 ========================= ============================================================ ============
 
 - After a start of frame in mid-line, the partial line is discarded and the
@@ -80,6 +80,15 @@ line period               inside a frame, more than 1,948 cycles from the previo
   A long line's pixels are ignored up to the next start of frame.
 - Lines before the first start of frame after a pixel domain reset are
   discarded without an error.
+- While lines are discarded, any pixel with ``pix_in_tuser`` ends the discard
+  and starts a line that is checked like any other.
+- Blanking is measured from the last pixel with ``pix_in_tlast`` taken since
+  the pixel domain reset, whether or not its line was accepted.
+- A frame is a run of accepted rows that starts with an accepted first row.
+  The frame number counts such frames. Rows of two frames never meet in one
+  7x7 box.
+- If the line started by a mid-line ``pix_in_tuser`` breaks a rule as well,
+  both bits are set.
 - The blanking rule and the line length give every accepted row event at least
   1,312 cycles after the previous one; the period rule bounds it at 1,948
   inside a frame. There is no upper bound between frames.

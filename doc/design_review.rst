@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it, from the
+requirements and the plan alone. Every finding below was worked through on a
+concrete case and the plan was changed as stated. The last column names the
+testbench run (``+test=NAME``) or the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a vertical blank of about 4,600 cycles, row 0 of the next frame is
+       written into the history ring while the last row of the old frame is
+       still read; one memory then needs two reads and a write.
+     - high
+     - The history write always has port A. The only read that can meet it is
+       of the slot being written, which holds a row of another frame and is
+       absent from the box, so that read is not issued.
+     - vblank (blanks of 0, about 2,000 and about 4,600 cycles)
+   * - R2
+     - The 16 matrix words take at least 640 ns of APB writes; a start of
+       frame after the eighth write would fit a frame with half an old and
+       half a new matrix.
+     - high
+     - An apply commits the staged set as one; the staged registers are frozen
+       while PENDING and the holding copy while LOADING.
+     - apply_race, config, apb_regs
+   * - R3
+     - A strong linear indication at the end of frame f leaves large column
+       averages, and the clean row 0 of frame f+1 is flagged. After reset the
+       averages memory is random.
+     - high
+     - On a frame's first band row the linear detector writes the initial
+       averages from that row and ignores the read data. Rows before the first
+       start of frame after reset are discarded.
+     - vblank (linear indication, then a clean frame), reset_pix
+   * - R4
+     - A band buffer turned R90 to fit the north row would have its Metal4
+       supply bars parallel to the Metal5 straps and stay unpowered.
+     - high
+     - The band buffer always sits in the core, unrotated (R0), north of the
+       band path. The north row holds only the window buffer and the averages.
+     - floorplan target check, grid check of the sign-off run
+   * - R5
+     - With no vertical blank, rows of the old frame still in flight would be
+       fitted and thresholded with the next frame's set.
+     - medium
+     - Each stage loads a new set only for the first row of the frame that
+       took it, carried as a flag with that row.
+     - config, vblank
+   * - R6
+     - A 2,000-cycle pause inside a frame makes a row write its slot after
+       the output reads of an earlier row; lines of 1,000 pixels overflow the
+       output queue.
+     - medium
+     - The input checks line length, gaps, blanking (32 cycles) and the period
+       (at most 1,948 cycles inside a frame); a failing line is discarded with
+       the rest of its frame.
+     - periods, input_errors
+   * - R7
+     - A prediction of -1.5 pixels wraps to 4,094.5 in unsigned 12.6 and the
+       window jumps to the right end.
+     - medium
+     - The filtered and predicted centres saturate to [0, 1,279] before any
+       clamp; the window start is computed signed and clamped.
+     - seam_edges
+   * - R8
+     - Reads up to column 130 would take column 0 of the neighbouring row
+       from the other half of a history memory.
+     - medium
+     - Only columns 0 to 127 are read; columns outside the band count as
+       absent.
+     - vblank (indications at band columns 0 to 2 and 125 to 127)
+   * - R9
+     - The residual burst bounds subtracted the read depth twice and ignored
+       the finished solve.
+     - medium
+     - 190 <= W < 729, W = 600, derived in the specification.
+     - workload, periods (latency asserted on every row)
+   * - R10
+     - Slow-corner hold on SRAM data and mask inputs is 1.03 to 1.2 ns; a
+       0.4 ns early SRAM clock leaves about -0.5 ns.
+     - medium
+     - SRAM clocks about 0.8 ns early at the slow corner, delay cells for the
+       rest, budgeted from the Liberty.
+     - hold at both corners in the sign-off run (after clock tree)
+   * - R11
+     - The apb_clk domain has about 450 flops, so one chain on it cannot lie
+       within 10% of seven pix_clk chains of about 650.
+     - medium
+     - The seven pix_clk chains are balanced within 10%; the apb_clk chain
+       holds its whole domain.
+     - scan target check
+   * - S1
+     - No starting centre is defined; a seam at column 300 with the window at
+       512 to 767 gives a zero contrast sum, the tracker coasts and never
+       finds the seam.
+     - high
+     - TRACK_START is part of the staged set. At each start of frame the
+       tracker loads it as the predicted centre with zero slope. A coasting row
+       keeps its centre and zeroes the slope.
+     - seam_edges (non-default start centre, flat plate)
+   * - S2
+     - An APB reset during an apply could leave the detectors without the new
+       set while the fit has it, or change staged bits while the pixel domain
+       samples them.
+     - high
+     - The set is copied into one pixel-domain holding copy, committed only if
+       the request is still present three cycles after sampling, and loaded by
+       every stage from that copy, which an APB reset neither clears nor
+       cancels.
+     - reset_apb (APB reset at each apb_clk offset of the handshake)
+   * - S3
+     - A pixel reset drops the configuration while PENDING falls as after a
+       completed transfer, and the host cannot tell.
+     - medium
+     - A pixel reset returns the active and holding copies to the reset values
+       and sets DEFAULTS, which stays until an applied set has been loaded by
+       every stage. An apply still pending is taken after the reset.
+     - reset_pix, apb_regs
