@@ -83,17 +83,36 @@ module wdf_linear (
     .b_rdata (average_data)
   );
 
+  // CENTRE RESIDUAL AND STORED AVERAGES
+  // The read data holds only until the next column's read, so it is taken
+  // at once.
+  logic        select_valid_q;
+  logic [6:0]  select_column_q;
+  logic [15:0] select_residual_q;
+  logic [15:0] select_short_q;
+  logic [15:0] select_long_q;
+
+  always_ff @(posedge linear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid_q <= 1'b0;
+      select_column_q <= '0;
+      select_residual_q <= '0;
+      select_short_q <= '0;
+      select_long_q <= '0;
+    end else begin
+      select_valid_q <= detect_valid && !detect_column[7];
+      select_column_q <= detect_column[6:0];
+      select_residual_q <= detect_residual[16 * centre_slot_q +: 16];
+      select_short_q <= average_data[15:0];
+      select_long_q <= average_data[31:16];
+    end
+  end
+
   // STEP TERMS
   // r - S + h and r - L + h, with h = 2^(s-1) for half-up rounding
-  logic signed [15:0] residual;
-  logic signed [15:0] stored_short;
-  logic signed [15:0] stored_long;
   logic signed [17:0] short_half;
   logic signed [17:0] long_half;
 
-  assign residual = detect_residual[16 * centre_slot_q +: 16];
-  assign stored_short = average_data[15:0];
-  assign stored_long = average_data[31:16];
   assign short_half = (active_short_shift == 3'd0) ? 18'sd0 : 18'sd1 <<< (active_short_shift - 3'd1);
   assign long_half = (active_long_shift == 3'd0) ? 18'sd0 : 18'sd1 <<< (active_long_shift - 3'd1);
 
@@ -115,13 +134,13 @@ module wdf_linear (
       short_step_q <= '0;
       long_step_q <= '0;
     end else begin
-      step_valid_q <= detect_valid && !detect_column[7];
-      step_column_q <= detect_column[6:0];
-      step_residual_q <= residual;
-      step_short_q <= stored_short;
-      step_long_q <= stored_long;
-      short_step_q <= 18'(residual) - 18'(stored_short) + short_half;
-      long_step_q <= 18'(residual) - 18'(stored_long) + long_half;
+      step_valid_q <= select_valid_q;
+      step_column_q <= select_column_q;
+      step_residual_q <= select_residual_q;
+      step_short_q <= select_short_q;
+      step_long_q <= select_long_q;
+      short_step_q <= 18'($signed(select_residual_q)) - 18'($signed(select_short_q)) + short_half;
+      long_step_q <= 18'($signed(select_residual_q)) - 18'($signed(select_long_q)) + long_half;
     end
   end
 
@@ -177,12 +196,27 @@ module wdf_linear (
   end
 
   logic [16:0] difference_magnitude;
-  logic [13:0] difference_scaled;
-  logic [7:0]  score;
+  logic        magnitude_valid_q;
+  logic [13:0] magnitude_q;
+  logic [15:0] magnitude_residual_q;
 
   assign difference_magnitude = difference_q[16] ? 17'(-difference_q) : 17'(difference_q);
-  assign difference_scaled = 14'(difference_magnitude >> 3);
-  assign score = (difference_scaled > 14'd255) ? 8'd255 : difference_scaled[7:0];
+
+  always_ff @(posedge linear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid_q <= 1'b0;
+      magnitude_q <= '0;
+      magnitude_residual_q <= '0;
+    end else begin
+      magnitude_valid_q <= difference_valid_q;
+      magnitude_q <= 14'(difference_magnitude >> 3);
+      magnitude_residual_q <= difference_residual_q;
+    end
+  end
+
+  logic [7:0] score;
+
+  assign score = (magnitude_q > 14'd255) ? 8'd255 : magnitude_q[7:0];
 
   logic        linear_valid_q;
   logic [7:0]  linear_score_q;
@@ -196,10 +230,10 @@ module wdf_linear (
       linear_flag_q <= 1'b0;
       linear_residual_q <= '0;
     end else begin
-      linear_valid_q <= difference_valid_q;
+      linear_valid_q <= magnitude_valid_q;
       linear_score_q <= score;
       linear_flag_q <= score >= active_lin_thr;
-      linear_residual_q <= difference_residual_q;
+      linear_residual_q <= magnitude_residual_q;
     end
   end
 
@@ -207,8 +241,8 @@ module wdf_linear (
     if (!rst_n) begin
       linear_active_q <= 1'b0;
     end else begin
-      linear_active_q <= column_read | average_read_q | detect_valid | step_valid_q | write_q
-                         | difference_valid_q | linear_valid_q;
+      linear_active_q <= column_read | average_read_q | detect_valid | select_valid_q | step_valid_q
+                         | write_q | difference_valid_q | magnitude_valid_q | linear_valid_q;
     end
   end
 

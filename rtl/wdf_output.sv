@@ -93,29 +93,6 @@ module wdf_output (
     end
   end
 
-  // LINEAR ALIGNMENT
-  // The linear result of a column is ready two cycles before the round one.
-  logic [7:0]  linear_score_q [2];
-  logic        linear_flag_q [2];
-  logic [15:0] linear_residual_q [2];
-
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < 2; stage++) begin
-        linear_score_q[stage] <= '0;
-        linear_flag_q[stage] <= 1'b0;
-        linear_residual_q[stage] <= '0;
-      end
-    end else begin
-      linear_score_q[0] <= linear_score;
-      linear_flag_q[0] <= linear_flag;
-      linear_residual_q[0] <= linear_residual;
-      linear_score_q[1] <= linear_score_q[0];
-      linear_flag_q[1] <= linear_flag_q[0];
-      linear_residual_q[1] <= linear_residual_q[0];
-    end
-  end
-
   // BAND PORT
   logic        band_valid_q;
   logic [31:0] band_data_q;
@@ -131,8 +108,8 @@ module wdf_output (
     end else begin
       band_valid_q <= round_valid;
       if (round_valid) begin
-        band_data_q <= {round_score, linear_score_q[1], linear_residual_q[1]};
-        band_user_q <= {round_flag, linear_flag_q[1], round_first && row_first_q};
+        band_data_q <= {round_score, linear_score, linear_residual};
+        band_user_q <= {round_flag, linear_flag, round_first && row_first_q};
         band_last_q <= round_last;
       end else begin
         band_data_q <= '0;

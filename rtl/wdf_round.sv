@@ -49,18 +49,31 @@ module wdf_round (
     column_sum = 19'(quad_sum[0]) + 19'(quad_sum[1]);
   end
 
+  // Column flags are decoded here to keep them off the accumulate path.
   logic               sum_valid_q;
-  logic [7:0]         sum_column_q;
+  logic               sum_restart_q;
+  logic               sum_leaving_q;
+  logic               sum_box_q;
+  logic               sum_box_first_q;
+  logic               sum_box_last_q;
   logic signed [18:0] column_sum_q;
 
   always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
-      sum_column_q <= '0;
+      sum_restart_q <= 1'b0;
+      sum_leaving_q <= 1'b0;
+      sum_box_q <= 1'b0;
+      sum_box_first_q <= 1'b0;
+      sum_box_last_q <= 1'b0;
       column_sum_q <= '0;
     end else begin
       sum_valid_q <= detect_valid;
-      sum_column_q <= detect_column;
+      sum_restart_q <= detect_column == 8'd0;
+      sum_leaving_q <= detect_column >= 8'd7;
+      sum_box_q <= detect_valid && (detect_column >= 8'd3);
+      sum_box_first_q <= detect_valid && (detect_column == 8'd3);
+      sum_box_last_q <= detect_valid && (detect_column == LAST_COLUMN);
       column_sum_q <= column_sum;
     end
   end
@@ -76,9 +89,8 @@ module wdf_round (
   logic               box_first_q;
   logic               box_last_q;
 
-  assign leaving_sum = (sum_column_q >= 8'd7) ? delayed_sum_q[6] : '0;
-  assign box_sum_next = (sum_column_q == 8'd0) ? 22'(column_sum_q)
-                                               : box_sum_q + 22'(column_sum_q) - 22'(leaving_sum);
+  assign leaving_sum = sum_leaving_q ? delayed_sum_q[6] : '0;
+  assign box_sum_next = (sum_restart_q ? 22'sd0 : box_sum_q) + 22'(column_sum_q) - 22'(leaving_sum);
 
   always_ff @(posedge round_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,9 +109,9 @@ module wdf_round (
         end
         box_sum_q <= box_sum_next;
       end
-      box_valid_q <= sum_valid_q && (sum_column_q >= 8'd3);
-      box_first_q <= sum_valid_q && (sum_column_q == 8'd3);
-      box_last_q <= sum_valid_q && (sum_column_q == LAST_COLUMN);
+      box_valid_q <= sum_box_q;
+      box_first_q <= sum_box_first_q;
+      box_last_q <= sum_box_last_q;
     end
   end
 
