@@ -34,6 +34,7 @@ set checked 0
 set worst 0.0
 set columns {}
 foreach slice $slices {
+  set previous_x {}
   set previous_y {}
   set sum_x 0.0
   foreach entry [lsort -integer -index 0 $plan($slice)] {
@@ -54,10 +55,15 @@ foreach slice $slices {
         $slice $bit $distance $planned_x $planned_y $x $y]
       incr failures
     }
-    if {$previous_y ne "" && $y <= $previous_y} {
-      puts [format "FAIL: %s bit %d at y %.2f is not north of the bit below it" $slice $bit $y]
-      incr failures
+    # The next bit lies north in the same column, or starts a column to the east.
+    if {$previous_y ne ""} {
+      set same_column [expr {abs($x - $previous_x) <= $tolerance}]
+      if {($same_column && $y <= $previous_y) || (!$same_column && $x < $previous_x)} {
+        puts [format "FAIL: %s bit %d at (%.2f %.2f) breaks the bit order" $slice $bit $x $y]
+        incr failures
+      }
     }
+    set previous_x $x
     set previous_y $y
     set sum_x [expr {$sum_x + $x}]
     incr checked
