@@ -19,7 +19,7 @@ module wdf_history (
   output logic [127:0] detect_residual  // 16 bits per slot, absent slots 0
 );
 
-  localparam logic [7:0] LAST_COLUMN = 8'd130;
+  localparam logic [7:0] LAST_COLUMN = 8'd130;  // three empty columns close the box
 
   // WRITE SIDE
   logic        write_q;
@@ -104,8 +104,9 @@ module wdf_history (
   end
 
   // SLOTS PRESENT IN THE BOX
-  // A slot is read only if its tag holds row count-3 to count+3 of the same
-  // frame, so columns 128 to 130 and the slot of count+4 are never read.
+  // A slot is read only while its tag holds one of the rows count-3 to
+  // count+3 of the output row's frame. The slot of count+4 and the columns
+  // 128 to 130 are never read.
   logic [7:0] present;
   logic [3:0] tag_offset [8];
 

@@ -14,7 +14,7 @@ module wdf_round (
   output logic         round_flag
 );
 
-  localparam logic [7:0] LAST_COLUMN = 8'd130;
+  localparam logic [7:0] LAST_COLUMN = 8'd130;  // box of band column 127
 
   // CLOCK GATE
   logic round_active_q;
