@@ -250,8 +250,8 @@ foreach side {west east north south} {
 # stitched each runs from a scan_in pin to the scan_out pin of its number,
 # every flop lies on one chain, and the seven pix_clk chains are within 10%
 # of each other in length.
-# Through buffers and inverters to the driving instance or input port, with
-# the number of inversions on the way
+# Through buffers, delay cells and inverters to the driving instance or input
+# port, with the number of inversions on the way
 proc driver_of {net} {
   set inversions 0
   while {1} {
@@ -273,7 +273,7 @@ proc driver_of {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_inv_* $master]} {
       incr inversions
-    } elseif {![string match sg13g2_buf_* $master]} {
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
       return [list inst $inst $inversions]
     }
     set net [[$inst findITerm A] getNet]
