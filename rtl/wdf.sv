@@ -67,7 +67,7 @@ module wdf (
   logic [5:0]   clear_mask;
   logic         clear_ack;
   logic         cfg_valid;
-  logic         cfg_defaults;
+  logic         cfg_loaded;
   logic [5:0]   error_flags;
 
   wdf_apb u_apb (
@@ -96,7 +96,7 @@ module wdf (
     .clear_mask        (clear_mask),
     .clear_ack         (clear_ack),
     .pix_loading       (cfg_valid),
-    .pix_defaults      (cfg_defaults),
+    .pix_loaded        (cfg_loaded),
     .pix_error         (error_flags)
   );
 
@@ -143,7 +143,7 @@ module wdf (
     .cfg_done          (cfg_done),
     .error_event       (error_event),
     .error_flags       (error_flags),
-    .defaults          (cfg_defaults)
+    .cfg_loaded        (cfg_loaded)
   );
 
   // INPUT

@@ -31,7 +31,7 @@ module wdf_apb (
   output logic [5:0]   clear_mask,
   input  logic         clear_ack,
   input  logic         pix_loading,
-  input  logic         pix_defaults,
+  input  logic         pix_loaded,
   input  logic [5:0]   pix_error
 );
 
@@ -73,7 +73,7 @@ module wdf_apb (
   logic       pending;
   logic       clearing;
   logic       loading_sync;
-  logic       defaults_sync;
+  logic       loaded_sync;
   logic [5:0] error_sync;
 
   // STATUS SYNCHRONIZERS
@@ -84,13 +84,11 @@ module wdf_apb (
     .q     (loading_sync)
   );
 
-  wdf_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_defaults_sync (
+  wdf_sync u_loaded_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (pix_defaults),
-    .q     (defaults_sync)
+    .d     (pix_loaded),
+    .q     (loaded_sync)
   );
 
   wdf_sync #(
@@ -142,7 +140,7 @@ module wdf_apb (
     end else begin
       case (word)
         WORD_ID:            read_value = ID_VALUE;
-        WORD_STATUS:        read_value = {28'd0, clearing, defaults_sync, loading_sync, pending};
+        WORD_STATUS:        read_value = {28'd0, clearing, !loaded_sync, loading_sync, pending};
         WORD_ERROR:         read_value = {26'd0, error_sync};
         WORD_TRACK_FLOOR:   read_value = {16'd0, floor_q};
         WORD_TRACK_GAIN:    read_value = {16'd0, beta_q, alpha_q};

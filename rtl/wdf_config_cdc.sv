@@ -35,7 +35,7 @@ module wdf_config_cdc (
   // status
   input  logic [5:0]   error_event,
   output logic [5:0]   error_flags,
-  output logic         defaults
+  output logic         cfg_loaded     // a set has reached every stage since reset
 );
 
   localparam logic [287:0] DEFAULT_MATRIX = {
@@ -51,7 +51,7 @@ module wdf_config_cdc (
   logic clear_commit;
 
   logic         cfg_valid_q;
-  logic         defaults_q;
+  logic         loaded_q;
   logic [5:0]   error_q;
   logic [5:0]   clear_mask_q;
   logic [15:0]  floor_q;
@@ -103,10 +103,12 @@ module wdf_config_cdc (
   end
 
   // LOADING AND DEFAULTS
+  // DEFAULTS crosses as its inverse so that both ends of the crossing are
+  // flops cleared by reset, with no inverter before the synchronizer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid_q <= 1'b0;
-      defaults_q  <= 1'b1;
+      loaded_q    <= 1'b0;
     end else begin
       if (apply_commit) begin
         cfg_valid_q <= 1'b1;
@@ -114,7 +116,7 @@ module wdf_config_cdc (
         cfg_valid_q <= 1'b0;
       end
       if (cfg_done) begin
-        defaults_q <= 1'b0;
+        loaded_q <= 1'b1;
       end
     end
   end
@@ -161,6 +163,6 @@ module wdf_config_cdc (
   assign cfg_long_shift  = long_shift_q;
   assign cfg_matrix      = matrix_q;
   assign error_flags     = error_q;
-  assign defaults        = defaults_q;
+  assign cfg_loaded      = loaded_q;
 
 endmodule
