@@ -248,8 +248,9 @@ foreach side {west east north south} {
 # SCAN
 # Every flop is a scan flop with its enable on scan_en. Once the chains are
 # stitched each runs from a scan_in pin to the scan_out pin of its number,
-# every flop lies on one chain, and the seven pix_clk chains are within 10%
-# of each other in length.
+# every flop lies on one chain, chain 7 is clocked by apb_clk and the others
+# by pix_clk, no chain ends on a synchronizer's first stage, and the seven
+# pix_clk chains are within 10% of each other in length.
 # Through buffers, delay cells and inverters to the driving instance or input
 # port, with the number of inversions on the way
 proc driver_of {net} {
@@ -281,6 +282,35 @@ proc driver_of {net} {
       return [list none {} $inversions]
     }
   }
+}
+
+# Clock port through clock gates, buffers and inverters
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
 }
 
 set flops {}
@@ -330,13 +360,23 @@ if {$looped < [llength $flops]} {
     }
     set inst [lindex $chain_start($port) 0]
     set length 1
+    set roots [list [clock_root [[[$block findInst $inst] findITerm CLK] getNet]]]
     while {[info exists next($inst)]} {
       if {[llength $next($inst)] != 1} {
         miss "chain of $port forks at $inst"
         break
       }
       set inst [lindex $next($inst) 0]
+      lappend roots [clock_root [[[$block findInst $inst] findITerm CLK] getNet]]
       incr length
+    }
+    set roots [lsort -unique $roots]
+    set clock [expr {$port eq "scan_in\[7\]" ? "apb_clk" : "pix_clk"}]
+    if {$roots ne $clock} {
+      miss "chain of $port is clocked by $roots, not $clock alone"
+    }
+    if {[string match *meta_q* $inst]} {
+      miss "chain of $port ends on the synchronizer stage $inst"
     }
     set end_port {}
     foreach iterm [[$block findInst $inst] getITerms] {
