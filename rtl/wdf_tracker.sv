@@ -64,11 +64,12 @@ module wdf_tracker (
   localparam logic [4:0] STEP_SIZE    = 5'd5;
   localparam logic [4:0] STEP_DIVIDE  = 5'd6;
   localparam logic [4:0] STEP_ROUND   = 5'd13;
-  localparam logic [4:0] STEP_PRODUCT = 5'd14;
-  localparam logic [4:0] STEP_GAIN    = 5'd15;
-  localparam logic [4:0] STEP_FILTER  = 5'd16;
-  localparam logic [4:0] STEP_PREDICT = 5'd17;
-  localparam logic [4:0] STEP_WINDOW  = 5'd18;
+  localparam logic [4:0] STEP_ALPHA   = 5'd14;
+  localparam logic [4:0] STEP_BETA    = 5'd15;
+  localparam logic [4:0] STEP_CENTRE  = 5'd16;
+  localparam logic [4:0] STEP_SLOPE   = 5'd17;
+  localparam logic [4:0] STEP_PREDICT = 5'd18;
+  localparam logic [4:0] STEP_WINDOW  = 5'd19;
   localparam logic [4:0] STEP_TRACK   = 5'd19;
   localparam logic [4:0] STEP_SEAM    = 5'd21;
 
@@ -368,18 +369,16 @@ module wdf_tracker (
   end
 
   // ALPHA-BETA FILTER
+  // One 19 x 8 multiplier serves both gains: alpha in step 14, beta in step 15.
   logic        round_up;
   logic [18:0] innovation_q;   // e = m - P
-  logic [23:0] alpha_low_q;
-  logic [23:0] alpha_high_q;
-  logic [23:0] beta_low_q;
-  logic [23:0] beta_high_q;
+  logic [7:0]  gain;
+  logic [23:0] gain_low_q;
+  logic [23:0] gain_high_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] alpha_sum;
-  logic [27:0] beta_sum;
+  logic [27:0] gain_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [19:0] alpha_step_q;
-  logic [19:0] beta_step_q;
+  logic [19:0] gain_step_q;    // (gain * e + 128) >> 8
   logic [20:0] centre_sum;
   logic [20:0] slope_sum;
   logic [17:0] xf_q;
@@ -393,26 +392,23 @@ module wdf_tracker (
 
   assign round_up = ({remainder_q, 1'b0} >= {1'b0, weight_sum_q});
 
-  assign alpha_sum = {{4{alpha_low_q[23]}}, alpha_low_q} + {alpha_high_q, 4'd0} + 28'd128;
-  assign beta_sum  = {{4{beta_low_q[23]}}, beta_low_q} + {beta_high_q, 4'd0} + 28'd128;
+  assign gain     = (step_q == STEP_ALPHA) ? alpha_q : beta_q;
+  assign gain_sum = {{4{gain_low_q[23]}}, gain_low_q} + {gain_high_q, 4'd0} + 28'd128;
 
-  assign centre_sum  = {3'd0, centre_q} + {alpha_step_q[19], alpha_step_q};
-  assign slope_sum   = {{7{slope_q[13]}}, slope_q} + {beta_step_q[19], beta_step_q};
+  assign centre_sum  = {3'd0, centre_q} + {gain_step_q[19], gain_step_q};
+  assign slope_sum   = {{7{slope_q[13]}}, slope_q} + {gain_step_q[19], gain_step_q};
   assign predict_sum = {2'd0, xf_q} + {{6{slope_q[13]}}, slope_q};
   assign band_offset = {2'd0, xf_q} - {3'd0, ws_q, 6'd0} - 20'd4096;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       innovation_q <= '0;
-      alpha_low_q  <= '0;
-      alpha_high_q <= '0;
-      beta_low_q   <= '0;
-      beta_high_q  <= '0;
-      alpha_step_q <= '0;
-      beta_step_q  <= '0;
+      gain_low_q   <= '0;
+      gain_high_q  <= '0;
+      gain_step_q  <= '0;
       xf_q         <= '0;
       slope_q      <= '0;
-      centre_q   <= '0;
+      centre_q     <= '0;
       clamp_q      <= 1'b0;
       i0_q         <= '0;
       frac_q       <= '0;
@@ -422,44 +418,33 @@ module wdf_tracker (
       if (step_q == STEP_ROUND) begin
         innovation_q <= base_offset_q + {5'd0, quotient_q} + {18'd0, round_up};
       end
-      if (step_q == STEP_PRODUCT) begin
-        alpha_low_q  <= $signed(innovation_q) * $signed({1'b0, alpha_q[3:0]});
-        alpha_high_q <= $signed(innovation_q) * $signed({1'b0, alpha_q[7:4]});
-        beta_low_q   <= $signed(innovation_q) * $signed({1'b0, beta_q[3:0]});
-        beta_high_q  <= $signed(innovation_q) * $signed({1'b0, beta_q[7:4]});
+      if ((step_q == STEP_ALPHA) || (step_q == STEP_BETA)) begin
+        gain_low_q  <= $signed(innovation_q) * $signed({1'b0, gain[3:0]});
+        gain_high_q <= $signed(innovation_q) * $signed({1'b0, gain[7:4]});
       end
-      if (step_q == STEP_GAIN) begin
-        alpha_step_q <= alpha_sum[27:8];
-        beta_step_q  <= beta_sum[27:8];
+      if ((step_q == STEP_BETA) || (step_q == STEP_CENTRE)) begin
+        gain_step_q <= gain_sum[27:8];
       end
-      if (step_q == STEP_FILTER) begin
+      if (step_q == STEP_CENTRE) begin
         if (coast_q) begin
-          xf_q    <= centre_q;
-          slope_q <= '0;
+          xf_q <= centre_q;
+        end else if (centre_sum[20]) begin
+          xf_q <= '0;
+        end else if (centre_sum[19:0] > {2'd0, CENTRE_MAX}) begin
+          xf_q <= CENTRE_MAX;
         end else begin
-          if (centre_sum[20]) begin
-            xf_q <= '0;
-          end else if (centre_sum[19:0] > {2'd0, CENTRE_MAX}) begin
-            xf_q <= CENTRE_MAX;
-          end else begin
-            xf_q <= centre_sum[17:0];
-          end
-          if (slope_sum[20] && (slope_sum[19:13] != 7'h7F)) begin
-            slope_q <= 14'h2000;
-          end else if (!slope_sum[20] && (slope_sum[19:13] != 7'h00)) begin
-            slope_q <= 14'h1FFF;
-          end else begin
-            slope_q <= slope_sum[13:0];
-          end
+          xf_q <= centre_sum[17:0];
         end
       end
-      if (step_q == STEP_PREDICT) begin
-        if (predict_sum[19]) begin
-          centre_q <= '0;
-        end else if (predict_sum[18:0] > {1'b0, CENTRE_MAX}) begin
-          centre_q <= CENTRE_MAX;
+      if (step_q == STEP_SLOPE) begin
+        if (coast_q) begin
+          slope_q <= '0;
+        end else if (slope_sum[20] && (slope_sum[19:13] != 7'h7F)) begin
+          slope_q <= 14'h2000;
+        end else if (!slope_sum[20] && (slope_sum[19:13] != 7'h00)) begin
+          slope_q <= 14'h1FFF;
         end else begin
-          centre_q <= predict_sum[17:0];
+          slope_q <= slope_sum[13:0];
         end
         clamp_q  <= band_offset[19] || (band_offset > 20'd8128);
         row_ws_q <= ws_q;
@@ -474,13 +459,22 @@ module wdf_tracker (
           frac_q <= band_offset[5:0];
         end
       end
+      if (step_q == STEP_PREDICT) begin
+        if (predict_sum[19]) begin
+          centre_q <= '0;
+        end else if (predict_sum[18:0] > {1'b0, CENTRE_MAX}) begin
+          centre_q <= CENTRE_MAX;
+        end else begin
+          centre_q <= predict_sum[17:0];
+        end
+      end
       if (step_q == STEP_WINDOW) begin
         ws_q <= window_start(centre_q);
       end
       if (frame_start) begin
         centre_q <= start_centre;
-        slope_q    <= '0;
-        ws_q       <= window_start(start_centre);
+        slope_q  <= '0;
+        ws_q     <= window_start(start_centre);
       end
     end
   end
