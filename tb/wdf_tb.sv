@@ -229,6 +229,9 @@ module wdf_tb;
     if ($isunknown(errors_mem[0])) fail({"unreadable ", folder, "errors.hex"});
     errors_expected = errors_mem[0];
 
+    stream_start_index = 0;
+    stream_start_cycle = 0;
+    stream_stop_cycle = 32'h7FFF_FFFF;
     scan_stream();
     last_expected = stream_cycles;
     if (band_len > 0 && int'(band_mem[band_len - 1][63:36]) > last_expected) last_expected = band_mem[band_len - 1][63:36];
@@ -287,6 +290,93 @@ module wdf_tb;
       endcase
       index++;
     end
+  endtask
+
+  // APPLY WINDOW
+  // whether the last row event at or before the cycle lies in the played part
+  function automatic bit in_window(input int cycle);
+    int event_time;
+    event_time = FAR_PAST;
+    for (int i = 0; i < row_len && row_time[i] <= cycle; i++) event_time = row_time[i];
+    return event_time >= stream_start_cycle && event_time < stream_stop_cycle;
+  endfunction
+
+  // Keeps the stream from the writes of the set before its APPLY up to the second start of frame
+  // after it, with the rows and beats of that part only.
+  task automatic window_after_apply();
+    logic [31:0] word;
+    int index;
+    int cycle;
+    int group_index;
+    int group_cycle;
+    int apply_cycle;
+    int frames_after;
+    int kept;
+    int kept_alt;
+    index = 0;
+    cycle = 0;
+    group_index = -1;
+    group_cycle = 0;
+    apply_cycle = -1;
+    frames_after = 0;
+    stream_stop_cycle = stream_cycles;
+    while (index < stream_len) begin
+      word = stream_mem[index];
+      if (word[31:28] == 4'hF) break;
+      if (word[31:28] == 4'h2) begin
+        if (group_index < 0) begin
+          group_index = index;
+          group_cycle = cycle;
+        end
+        index++;
+        if (word[11:0] == ADDR_CTRL && stream_mem[index][0] && apply_cycle < 0) begin
+          apply_cycle = cycle;
+          stream_start_index = group_index;
+          stream_start_cycle = group_cycle;
+        end
+      end else begin
+        if (apply_cycle < 0 && word[31:28] != 4'h0) group_index = -1;
+        if (word[31:28] == 4'h1 && word[16] && apply_cycle >= 0) begin
+          frames_after++;
+          if (frames_after == 2) begin
+            stream_stop_cycle = cycle;
+            break;
+          end
+        end
+        cycle += word[31:28] == 4'h1 ? 1 : int'(word[27:0]);
+      end
+      index++;
+    end
+    if (apply_cycle < 0) fail("the case has no APPLY write");
+
+    kept = 0;
+    kept_alt = 0;
+    for (int i = 0; i < band_len; i++) begin
+      if (in_window(int'(band_mem[i][63:36]) - LATENCY)) band_mem[kept++] = band_mem[i];
+      if (in_window(int'(band_alt_mem[i][63:36]) - LATENCY)) band_alt_mem[kept_alt++] = band_alt_mem[i];
+    end
+    if (kept != kept_alt) fail("the two outcomes hold different numbers of band beats in the window");
+    band_len = kept;
+    kept = 0;
+    kept_alt = 0;
+    for (int i = 0; i < seam_len; i++) begin
+      if (in_window(int'(seam_mem[i][127:96]) - 1)) seam_mem[kept++] = seam_mem[i];
+      if (in_window(int'(seam_alt_mem[i][127:96]) - 1)) seam_alt_mem[kept_alt++] = seam_alt_mem[i];
+    end
+    if (kept != kept_alt) fail("the two outcomes hold different numbers of seam records in the window");
+    seam_len = kept;
+    kept = 0;
+    for (int i = 0; i < row_len; i++)
+      if (row_time[i] >= stream_start_cycle && row_time[i] < stream_stop_cycle) row_time[kept++] = row_time[i];
+    row_len = kept;
+    if (row_len == 0) fail("no row in the window after the APPLY");
+
+    last_expected = stream_stop_cycle;
+    if (band_len > 0 && int'(band_mem[band_len - 1][63:36]) > last_expected) last_expected = band_mem[band_len - 1][63:36];
+    if (seam_len > 0 && int'(seam_mem[seam_len - 1][127:96]) > last_expected) last_expected = seam_mem[seam_len - 1][127:96];
+    if (row_time[row_len - 1] + LATENCY + BEATS > last_expected) last_expected = row_time[row_len - 1] + LATENCY + BEATS;
+    $display("window from cycle %0d to %0d: APPLY at %0d, %0d rows, %0d band beats, %0d seam records",
+             stream_start_cycle, stream_stop_cycle, apply_cycle, row_len, band_len, seam_len);
   endtask
 
   // APB MASTER
@@ -643,14 +733,19 @@ module wdf_tb;
   // Hooks of the reset runs: an APB reset after the stream's APPLY write, at this apb_clk offset.
   int apply_reset_offset = -1;
 
+  // part of the stream that is played, by word and by stream cycle
+  int stream_start_index = 0;
+  int stream_start_cycle = 0;
+  int stream_stop_cycle = 32'h7FFF_FFFF;
+
   task automatic drive_stream();
     logic [31:0] word;
     int index;
-    index = 0;
+    index = stream_start_index;
     pix_edge();
-    stream_base = edge_count + 1;
+    stream_base = edge_count + 1 - stream_start_cycle;
     monitor_on = 1'b1;
-    while (index < stream_len) begin
+    while (index < stream_len && now_cycle() + 1 < stream_stop_cycle) begin
       word = stream_mem[index];
       case (word[31:28])
         4'h0: begin
@@ -714,7 +809,7 @@ module wdf_tb;
     reset_domains(8, 5);
     load_case(name, with_alt);
     play_case(with_alt);
-    if (with_alt) $display("case %s matched the %s set", name, main_ok ? "first" : "other");
+    if (with_alt) $display("case %s matched %s", name, main_ok ? string'("band.hex") : string'("band_alt.hex"));
   endtask
 
   // RESETS
@@ -1051,14 +1146,15 @@ module wdf_tb;
     join_none
     play_case(1'b0);
 
-    // APB reset at each offset after an APPLY
-    load_case("reset_apb", 1'b1);
+    // APB reset at each offset after an APPLY that races a start of frame
+    load_case("apply_race", 1'b1);
+    window_after_apply();
     for (int offset = 0; offset < 8; offset++) begin
       reset_domains(8, 5);
       apply_reset_offset = offset;
       play_case(1'b1);
       apply_reset_offset = -1;
-      $display("APB reset %0d apb_clk cycles after APPLY: %s set", offset, main_ok ? "applied" : "default");
+      $display("APB reset %0d apb_clk cycles after APPLY: the frame matched %s", offset, main_ok ? string'("band.hex") : string'("band_alt.hex"));
     end
   endtask
 
@@ -1133,9 +1229,10 @@ module wdf_tb;
     pix_low_ps = int'(period_ns * 1000.0) - pix_high_ps;
     apb_phase_ps = 1100 + 1000 * (random_word() % 17) + 37;
 
-    // Only reset_both starts from an unknown state with the resets inactive.
-    pix_rst_n = test_name != "reset_both" ? 1'b0 : 1'b1;
-    apb_rst_n = test_name != "reset_both" ? 1'b0 : 1'b1;
+    // The resets start inactive so that asserting them is an edge. A reset held low from time 0
+    // never reaches a register whose gated clock does not run.
+    pix_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
 
     fork
       forever begin
