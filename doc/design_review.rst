@@ -82,7 +82,7 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - The residual burst bounds subtracted the read depth twice and ignored
        the finished solve.
      - medium
-     - 190 <= W < 729, W = 600, derived in the specification.
+     - 190 <= W < 733, W = 600, derived in the specification.
      - workload, periods (latency asserted on every row)
    * - R10
      - Slow-corner hold on SRAM data and mask inputs is 1.03 to 1.2 ns; a

@@ -214,8 +214,9 @@ history reads for output row, 3 columns ahead        T+6600-D-3 onwards
 band row at the east port (first pixel to last)       T+6600 to T+6727
 =================================================== ==================
 
-``D`` is the read-to-port pipeline depth of the output stage (12 or so; the
-RTL fixes it). The offsets marked T+5 to T+190 are targets for the RTL; the
+``D = 8`` is the read-to-port pipeline depth of the output stage; the output
+event starts at T+6587 and the history read of column ``k`` is issued at
+T+6589+k. The offsets marked T+5 to T+190 are targets for the RTL; the
 seam record offset and the band row offset are part of the interface.
 
 The tracker bound. The detector's line blanking is 32 cycles, so the first
@@ -229,18 +230,18 @@ of the seam record, which carries the next window start.
 Output latency. Band row ``n`` needs rows ``n + 1`` to ``n + 3`` of the 7x7
 box in the history ring. Row ``n + 3`` at the longest accepted line period
 ``Pmax`` writes its column ``k`` by ``T + 3 Pmax + 600 + k + 12``, and the
-output stage reads column ``k`` at ``T + 6600 - D - 3 + k``. With ``D = 12``
-and ``Pmax = 1948`` the write leads the read by 129 cycles. The latency of
+output stage reads column ``k`` at ``T + 6600 - D - 3 + k``. With ``D = 8``
+and ``Pmax = 1948`` the write leads the read by 133 cycles. The latency of
 6,600 cycles is the requirement's; the accepted period range follows from it.
 
 Residual burst offset W = 600. The burst needs the finished solve (T+190).
 It must write column ``k`` of row ``n`` (at ``T + W + k + 12``) before output
 row ``n - 3`` reads it (at ``T - 3 Pmax + 6600 - D - 3 + k``), which gives
-``W < 6585 - D - 3 Pmax = 729`` at ``D = 12``. It must not rewrite the slot
+``W < 6585 - D - 3 Pmax = 733`` at ``D = 8``. It must not rewrite the slot
 of row ``n - 8`` before output row ``n - 5`` has read it: that read ends
 ``6600 - D - 3 + 127`` cycles after row ``n - 5``'s event, and the rewrite
 comes ``5 Pmin + W = 7160`` cycles after it at the shortest period, a margin
-of 448 cycles. So ``190 <= W < 729``, and we fix W = 600.
+of 444 cycles. So ``190 <= W < 733``, and we fix W = 600.
 
 History ring. Eight slots, ``slot = row count mod 8``; slots ``2i`` and
 ``2i + 1`` share history memory ``i`` at addresses 0 to 127 and 128 to 255.
