@@ -42,13 +42,22 @@ set die_width [expr {2.0 * $die_height}]
 set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# An outline frozen in the settings (DIE_AREA and CORE_AREA) wins over the
+# measured one, which is then only reported.
+if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)]} {
+  puts "Floorplan: outline frozen at DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
+} else {
+  set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+}
 unset ::env(CORE_UTILIZATION)
 
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
   $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "Floorplan: core %.2f x %.2f um (%d rows), die %.2f x %.2f um" \
-  $core_width $core_height $rows $die_width $die_height]
+  [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]

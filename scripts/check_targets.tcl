@@ -379,18 +379,25 @@ if {$looped < [llength $flops]} {
       miss "chain of $port ends on the synchronizer stage $inst"
     }
     set end_port {}
-    foreach iterm [[$block findInst $inst] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          set load_inst [$load getInst]
-          if {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
-            foreach bterm [[[$load_inst findITerm X] getNet] getBTerms] {
-              lappend end_port [$bterm getName]
+    set nets [list [[[$block findInst $inst] findITerm Q] getNet]]
+    while {$nets ne {}} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend end_port [$bterm getName]
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isOutputSignal]
+            && [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$load_inst getMaster] getName]]} {
+          foreach output [$load_inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend nets [$output getNet]
             }
           }
-        }
-        foreach bterm [[$iterm getNet] getBTerms] {
-          lappend end_port [$bterm getName]
         }
       }
     }
