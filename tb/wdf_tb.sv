@@ -380,7 +380,7 @@ module wdf_tb;
   endtask
 
   // APB MASTER
-  typedef enum int {APB_WRITE, APB_READ, APB_IDLE, APB_RESET} apb_kind_t;
+  typedef enum int {APB_WRITE, APB_READ, APB_IDLE, APB_RESET, APB_PIXEL_RESET} apb_kind_t;
 
   typedef struct {
     apb_kind_t kind;
@@ -492,6 +492,12 @@ module wdf_tb;
             apb_rst_n = 1'b0;
             repeat (command.data) apb_edge();
             apb_rst_n = 1'b1;
+          end
+          APB_PIXEL_RESET: begin
+            pix_rst_n = 1'b0;
+            pix_edge();
+            repeat (command.data) pix_edge();
+            pix_rst_n = 1'b1;
           end
         endcase
         apb_done++;
@@ -951,6 +957,15 @@ module wdf_tb;
     fail($sformatf("STATUS %h after %0d reads, expected %h", status, reads, value));
   endtask
 
+  // polls STATUS until the bits under the mask are 0
+  task automatic wait_status_clear(input logic [31:0] mask, input int reads, output logic [31:0] status);
+    for (int i = 0; i < reads; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if ((status & mask) === '0) return;
+    end
+    fail($sformatf("STATUS %h after %0d reads, expected %h clear", status, reads, mask));
+  endtask
+
   // STATUS must hold the value until the cycle, then reach the final value before the limit
   task automatic status_until(input logic [31:0] value, input int until_cycle, input logic [31:0] final_value, input int limit_cycle);
     logic [31:0] status;
@@ -1126,6 +1141,96 @@ module wdf_tb;
     close_rows();
   endtask
 
+  // a short line in a frame of its own sets SHORT_LINE
+  task automatic make_error();
+    int cycle;
+    pix_edge();
+    send_pixels(100, 0, 99, -1, cycle);
+    send_idle(40);
+    repeat (6) apb_edge();
+    apb_check(ADDR_ERROR, 32'h1, ALL_BITS, 0);
+  endtask
+
+  task automatic clear_error();
+    logic [31:0] status;
+    apb_write(ADDR_ERROR, 32'h1, 0);
+    wait_status_clear(CLEARING, 20, status);
+    apb_check(ADDR_ERROR, '0, ALL_BITS, 0);
+  endtask
+
+  // After an apply cut by a reset the set is either lost or loaded by the next frame.
+  task automatic settle_apply();
+    logic [31:0] status;
+    wait_status_clear(PENDING, 30, status);
+    if (status !== DEFAULTS && status !== (DEFAULTS | LOADING)) fail($sformatf("STATUS %h after an apply cut by a reset", status));
+    $display("apply cut by a reset at cycle %0d: set %s", now_cycle(), status == DEFAULTS ? string'("lost") : string'("taken"));
+    send_frame(1);
+    drain_rows();
+    repeat (6) apb_edge();
+    apb_check(ADDR_STATUS, status == DEFAULTS ? DEFAULTS : '0, ALL_BITS, 0);
+    pixel_reset(4);
+    wait_status(DEFAULTS, 20);
+  endtask
+
+  // Resets of either domain at each apb_clk cycle of the error clear and apply handshakes.
+  task automatic test_reset_handshake();
+    logic [31:0] value;
+    reset_domains(8, 5);
+    start_directed();
+    watchdog_limit = edge_count + 400000;
+    repeat (10) apb_edge();
+    for (int offset = 0; offset < 8; offset++) begin
+      // error clear and APB reset
+      make_error();
+      void'(apb_push(APB_WRITE, ADDR_ERROR, 32'h1, '0, '0, 0));
+      void'(apb_push(APB_IDLE, '0, offset, '0, '0, -1));
+      void'(apb_push(APB_RESET, '0, 4, '0, '0, -1));
+      void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
+      void'(apb_push(APB_READ, ADDR_STATUS, '0, '0, PENDING | CLEARING, 0));
+      apb_wait_all();
+      repeat (6) apb_edge();
+      apb_read(ADDR_ERROR, value);
+      if ((value & ~32'h1) !== '0) fail($sformatf("ERROR %h after a clear cut by an APB reset", value));
+      $display("clear cut by an APB reset %0d apb_clk cycles after the write: bit %s", offset, value[0] ? string'("kept") : string'("cleared"));
+      if (value[0]) clear_error();
+      make_error();
+      clear_error();
+
+      // error clear and pixel reset
+      make_error();
+      void'(apb_push(APB_WRITE, ADDR_ERROR, 32'h1, '0, '0, 0));
+      void'(apb_push(APB_IDLE, '0, offset, '0, '0, -1));
+      void'(apb_push(APB_PIXEL_RESET, '0, 4, '0, '0, -1));
+      void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
+      apb_wait_all();
+      wait_status_clear(CLEARING, 20, value);
+      repeat (6) apb_edge();
+      apb_check(ADDR_ERROR, '0, ALL_BITS, 0);
+      make_error();
+      clear_error();
+
+      // apply and APB reset
+      wait_status(DEFAULTS, 20);
+      void'(apb_push(APB_WRITE, ADDR_CTRL, 32'h1, '0, '0, 0));
+      void'(apb_push(APB_IDLE, '0, offset, '0, '0, -1));
+      void'(apb_push(APB_RESET, '0, 4, '0, '0, -1));
+      void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
+      apb_wait_all();
+      settle_apply();
+
+      // apply and pixel reset
+      void'(apb_push(APB_WRITE, ADDR_CTRL, 32'h1, '0, '0, 0));
+      void'(apb_push(APB_IDLE, '0, offset, '0, '0, -1));
+      void'(apb_push(APB_PIXEL_RESET, '0, 4, '0, '0, -1));
+      void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
+      apb_wait_all();
+      settle_apply();
+    end
+    wait_cycle(now_cycle() + 64);
+    monitor_on = 1'b0;
+    close_rows();
+  endtask
+
   task automatic test_reset_apb();
     int trigger;
     reset_domains(8, 5);
@@ -1265,6 +1370,7 @@ module wdf_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "apb_regs": test_apb_regs();
+      "reset_handshake": test_reset_handshake();
       default: fail({"unknown test ", test_name});
     endcase
 
