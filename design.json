@@ -37,7 +37,7 @@
     "files": ["tb/wdf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=seam_edges",
