@@ -52,13 +52,24 @@ module wdf_fit_solve #(
   endfunction
 
   // MATRIX AND SCALED MOMENTS
-  logic signed [17:0] matrix_q [16];
+  // The active matrix is held as its difference (XOR) from the default, so
+  // that every register clears to 0. A reset synchronizer that is low from
+  // time 0 gives no falling edge in simulation, and a register with a
+  // non-zero reset value would then keep its start value.
+  logic [17:0]        matrix_change_q [16];
+  logic signed [17:0] matrix [16];
   logic signed [23:0] scaled_q [4];
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      matrix[entry] = matrix_change_q[entry] ^ DEFAULT_MATRIX[entry];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 16; entry++) begin
-        matrix_q[entry] <= DEFAULT_MATRIX[entry];
+        matrix_change_q[entry] <= '0;
       end
       for (int n = 0; n < 4; n++) begin
         scaled_q[n] <= '0;
@@ -66,7 +77,7 @@ module wdf_fit_solve #(
     end else if (start) begin
       if (matrix_load) begin
         for (int entry = 0; entry < 16; entry++) begin
-          matrix_q[entry] <= cfg_matrix[18 * entry +: 18];
+          matrix_change_q[entry] <= cfg_matrix[18 * entry +: 18] ^ DEFAULT_MATRIX[entry];
         end
       end
       scaled_q[0] <= moment0;
@@ -107,7 +118,7 @@ module wdf_fit_solve #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (select_run_q && product_index(select_cycle_q, lane) <= 5'd15) begin
-          lane_matrix_q[lane] <= matrix_q[4'(product_index(select_cycle_q, lane))];
+          lane_matrix_q[lane] <= matrix[4'(product_index(select_cycle_q, lane))];
         end else begin
           lane_matrix_q[lane] <= '0;
         end
