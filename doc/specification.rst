@@ -202,22 +202,23 @@ position.
 =================================================== ==================
 event                                               offset from T
 =================================================== ==================
-last window score, box sums complete                T+5
+row event inside the design                          T+1
+contrast sum SW and centroid sum SQ complete         T+5, T+6
 centroid divide (radix 4, 7 steps, 14 bits)          T+13
-alpha-beta update, next window start valid           T+18, bound T+26
+alpha-beta update, next window start valid           T+20, bound T+26
 seam record at the east port                         T+24
 next row's first pixel (32 cycles of blanking)       T+33 or later
-resampler reads 129 entries, band pixels, moments    T+24 to T+170
-coefficient solve done                               T+190
+window buffer reads (129), band beats 0 to 127       T+22 to T+150, T+27 to T+154
+coefficient solve done                               T+190 at the latest
 residual burst: band buffer read, evaluate, write    T+600 to T+740
-history reads for output row, 3 columns ahead        T+6600-D-3 onwards
-band row at the east port (first pixel to last)       T+6600 to T+6727
+output event, history reads of columns 0 to 130      T+6587, T+6589 to T+6719
+band row at the east port (first beat to last)       T+6600 to T+6727
 =================================================== ==================
 
 ``D = 8`` is the read-to-port pipeline depth of the output stage; the output
 event starts at T+6587 and the history read of column ``k`` is issued at
-T+6589+k. The offsets marked T+5 to T+190 are targets for the RTL; the
-seam record offset and the band row offset are part of the interface.
+T+6589+k. The offsets are those of the RTL. Only the seam record and band
+row offsets are part of the interface.
 
 The tracker bound. The detector's line blanking is 32 cycles, so the first
 pixel of the next row can be sampled at T+33. The window start must be valid
