@@ -18,7 +18,6 @@ module wdf_handshake_tx (
   state_t state_q;
   logic   ack_sync;
   logic   req_q;
-  logic   busy_q;
 
   wdf_sync u_ack_sync (
     .clk   (clk),
@@ -34,18 +33,11 @@ module wdf_handshake_tx (
     if (!rst_n) begin
       state_q <= IDLE;
       req_q   <= 1'b0;
-      busy_q  <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
           if (start) begin
-            busy_q <= 1'b1;
-            if (ack_sync) begin
-              state_q <= WAIT_ACK_LOW;
-            end else begin
-              req_q   <= 1'b1;
-              state_q <= REQUEST;
-            end
+            state_q <= WAIT_ACK_LOW;
           end
         end
         WAIT_ACK_LOW: begin
@@ -62,7 +54,6 @@ module wdf_handshake_tx (
         end
         default: begin
           if (!ack_sync) begin
-            busy_q  <= 1'b0;
             state_q <= IDLE;
           end
         end
@@ -71,6 +62,6 @@ module wdf_handshake_tx (
   end
 
   assign req  = req_q;
-  assign busy = busy_q;
+  assign busy = (state_q != IDLE);
 
 endmodule
