@@ -1,6 +1,7 @@
 # Runs without a display under QT_QPA_PLATFORM=offscreen.
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# The supply straps would hide the cells, so they are left out.
 set image [expr {[info exists ::env(LAYOUT_IMAGE)] ? $::env(LAYOUT_IMAGE) : "layout.png"}]
-save_image -width 1600 $image
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
 puts "Picture: $image"
