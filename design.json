@@ -49,7 +49,8 @@
       "+test=apply_race",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=apb_regs"
+      "+test=apb_regs",
+      "+test=reset_handshake"
     ]
   },
   "spec": "doc/specification.rst",
