@@ -32,8 +32,8 @@ module wdf_fit #(
 );
 
   localparam int SOLVE_CYCLES = (16 + SOLVE_MULTIPLIERS - 1) / SOLVE_MULTIPLIERS;
-  localparam logic [3:0] MOMENT_TAIL = 4'd6;
-  localparam logic [4:0] SOLVE_LAST = 5'(SOLVE_CYCLES + ((SOLVE_MULTIPLIERS == 4) ? 5 : 6));
+  localparam logic [2:0] MOMENT_TAIL = 3'd6;
+  localparam logic [3:0] SOLVE_LAST = 4'(SOLVE_CYCLES + ((SOLVE_MULTIPLIERS == 4) ? 5 : 6));
   localparam logic [7:0] RESIDUAL_LAST = 8'd133;
 
   // BAND INPUT
@@ -71,15 +71,15 @@ module wdf_fit #(
   // STAGE CONTROL
   // Every stage enable below is a register on the free clock. The gated edge
   // that follows a rising enable is the first edge of the stage.
-  logic [3:0] moment_tail_q;
+  logic [2:0] moment_tail_q;
   logic       moment_gate_q;
-  logic [4:0] solve_step_q;
+  logic [3:0] solve_step_q;
   logic       solve_gate_q;
   logic [7:0] residual_step_q;
   logic       residual_gate_q;
   logic       moments_done;
 
-  assign moments_done = (moment_tail_q == 4'd1);
+  assign moments_done = (moment_tail_q == 3'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,10 +88,10 @@ module wdf_fit #(
     end else begin
       if (band_valid) begin
         moment_tail_q <= MOMENT_TAIL;
-      end else if (moment_tail_q != 4'd0) begin
-        moment_tail_q <= moment_tail_q - 4'd1;
+      end else if (moment_tail_q != 3'd0) begin
+        moment_tail_q <= moment_tail_q - 3'd1;
       end
-      moment_gate_q <= band_valid || (moment_tail_q > 4'd1);
+      moment_gate_q <= band_valid || (moment_tail_q > 3'd1);
     end
   end
 
@@ -105,13 +105,13 @@ module wdf_fit #(
       solve_gate_q <= 1'b0;
     end else begin
       if (moments_done) begin
-        solve_step_q <= 5'd1;
+        solve_step_q <= 4'd1;
       end else if (solve_step_q == SOLVE_LAST) begin
         solve_step_q <= '0;
-      end else if (solve_step_q != 5'd0) begin
-        solve_step_q <= solve_step_q + 5'd1;
+      end else if (solve_step_q != 4'd0) begin
+        solve_step_q <= solve_step_q + 4'd1;
       end
-      solve_gate_q <= moments_done || ((solve_step_q != 5'd0) && (solve_step_q != SOLVE_LAST));
+      solve_gate_q <= moments_done || ((solve_step_q != 4'd0) && (solve_step_q != SOLVE_LAST));
     end
   end
 
@@ -168,7 +168,7 @@ module wdf_fit #(
   logic signed [22:0] product1_q;
   logic signed [6:0]  product1_d_q;
   logic               product2_start_q;
-  logic signed [29:0] product2_q;
+  logic [27:0]        product2_q;       // b * d^2 is never negative
   logic signed [6:0]  product2_d_q;
   logic               product3_start_q;
   logic signed [34:0] product3_q;
@@ -197,7 +197,7 @@ module wdf_fit #(
       product2_q       <= product1_q * product1_d_q;
       product2_d_q     <= product1_d_q;
       product3_start_q <= product2_start_q;
-      product3_q       <= product2_q * product2_d_q;
+      product3_q       <= $signed({1'b0, product2_q}) * product2_d_q;
     end
   end
 
@@ -267,7 +267,7 @@ module wdf_fit #(
   ) u_solve (
     .clk          (solve_clk),
     .rst_n        (rst_n),
-    .start        (solve_step_q == 5'd1),
+    .start        (solve_step_q == 4'd1),
     .matrix_load  (row_cfg_load_q),
     .cfg_matrix   (cfg_matrix),
     .moment0      (moment_acc0_q),
@@ -310,7 +310,7 @@ module wdf_fit #(
   // sampled. The read enable of column k is set at step k+2, and its data is
   // on band_read_data after step k+4, together with the profile value f_k.
   logic               profile_load;
-  logic signed [21:0] profile;
+  logic signed [20:0] profile;
   logic               read_delay1_q;
   logic               read_delay2_q;
   logic signed [22:0] difference;

@@ -16,7 +16,8 @@ module wdf_fit_solve #(
 
   localparam int LANES = SOLVE_MULTIPLIERS;
   localparam int CYCLES = (16 + LANES - 1) / LANES;
-  localparam logic [2:0] LAST_CYCLE = 3'(CYCLES - 1);
+  localparam int CYCLE_BITS = (CYCLES > 4) ? 3 : 2;
+  localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(CYCLES - 1);
 
   localparam logic signed [17:0] DEFAULT_MATRIX [16] = '{
     18'sd2305,   18'sd90,     -18'sd3845,  -18'sd210,
@@ -31,21 +32,21 @@ module wdf_fit_solve #(
   // products take six cycles: (0,1,2) (3,4,5) (6,7,8) (9,10,11) (12,13,14)
   // (15), so rows 0 to 3 end in cycles 1, 2, 3 and 5, and cycles 1 and 2
   // also begin the next row.
-  function automatic logic [4:0] product_index(input logic [2:0] cycle, input int lane);
+  function automatic logic [4:0] product_index(input logic [CYCLE_BITS-1:0] cycle, input int lane);
     return 5'(int'(cycle) * LANES + lane);
   endfunction
 
-  function automatic logic [1:0] cycle_row(input logic [2:0] cycle);
+  function automatic logic [1:0] cycle_row(input logic [CYCLE_BITS-1:0] cycle);
     return 2'(product_index(cycle, 0) >> 2);
   endfunction
 
-  function automatic logic cycle_ends_row(input logic [2:0] cycle);
+  function automatic logic cycle_ends_row(input logic [CYCLE_BITS-1:0] cycle);
     logic [4:0] last;
     last = product_index(cycle, LANES - 1);
     return (last > 5'd15) || (last[1:0] == 2'd3) || (2'(last >> 2) != cycle_row(cycle));
   endfunction
 
-  function automatic logic lane_in_next_row(input logic [2:0] cycle, input int lane);
+  function automatic logic lane_in_next_row(input logic [CYCLE_BITS-1:0] cycle, input int lane);
     logic [4:0] index;
     index = product_index(cycle, lane);
     return (index <= 5'd15) && (2'(index >> 2) != cycle_row(cycle));
@@ -89,7 +90,7 @@ module wdf_fit_solve #(
 
   // LANE SELECT
   logic       select_run_q;
-  logic [2:0] select_cycle_q;
+  logic [CYCLE_BITS-1:0] select_cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,13 +101,13 @@ module wdf_fit_solve #(
       select_cycle_q <= '0;
     end else if (select_run_q) begin
       select_run_q   <= (select_cycle_q != LAST_CYCLE);
-      select_cycle_q <= select_cycle_q + 3'd1;
+      select_cycle_q <= select_cycle_q + 1'b1;
     end
   end
 
   logic signed [17:0] lane_matrix_q [LANES];
   logic               lane_valid_q;
-  logic [2:0]         lane_cycle_q;
+  logic [CYCLE_BITS-1:0] lane_cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +136,7 @@ module wdf_fit_solve #(
   logic signed [29:0] low_product_q [LANES];
   logic signed [29:0] high_product_q [LANES];
   logic               product_valid_q;
-  logic [2:0]         product_cycle_q;
+  logic [CYCLE_BITS-1:0] product_cycle_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -201,7 +202,7 @@ module wdf_fit_solve #(
     logic signed [31:0] low_sum_q;
     logic signed [31:0] high_sum_q;
     logic               sum_valid_q;
-    logic [2:0]         sum_cycle_q;
+    logic [CYCLE_BITS-1:0] sum_cycle_q;
     logic signed [31:0] open_low_q;
     logic signed [31:0] open_high_q;
     logic signed [31:0] total_low;
