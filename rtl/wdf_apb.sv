@@ -37,14 +37,14 @@ module wdf_apb (
 
   localparam logic [31:0] ID_VALUE = 32'h5744_4601;
 
-  localparam logic [287:0] DEFAULT_MATRIX = {
+  localparam logic [287:0] DEFAULT_MATRIX = {   // H[3][3] first, H[0][0] in bits 17:0
     18'sd44838,  18'sd1051,   -18'sd26891, -18'sd210,
     18'sd1051,   18'sd11548,  -18'sd450,   -18'sd3845,
     -18'sd26891, -18'sd450,   18'sd19202,  18'sd90,
     -18'sd210,   -18'sd3845,  18'sd90,     18'sd2305
   };
 
-  // REGISTER OFFSETS
+  // REGISTER WORDS
   localparam logic [9:0] WORD_ID            = 10'h000;
   localparam logic [9:0] WORD_CTRL          = 10'h001;
   localparam logic [9:0] WORD_STATUS        = 10'h002;

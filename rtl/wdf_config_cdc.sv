@@ -38,7 +38,7 @@ module wdf_config_cdc (
   output logic         cfg_loaded     // a set has reached every stage since reset
 );
 
-  localparam logic [287:0] DEFAULT_MATRIX = {
+  localparam logic [287:0] DEFAULT_MATRIX = {   // H[3][3] first, H[0][0] in bits 17:0
     18'sd44838,  18'sd1051,   -18'sd26891, -18'sd210,
     18'sd1051,   18'sd11548,  -18'sd450,   -18'sd3845,
     -18'sd26891, -18'sd450,   18'sd19202,  18'sd90,
