@@ -203,29 +203,25 @@ module wdf_fit #(
 
   // MOMENT ACCUMULATORS
   // moment_acc2_q and moment_acc3_q add their upper half one cycle after the
-  // lower half, with the carry in a register. All four hold the exact
-  // moments two cycles after the last product.
+  // lower half, with the carry in a register. The upper half of moment_acc2_q
+  // takes its start flag from the next product stage, which is one cycle
+  // later. All four hold the exact moments two cycles after the last product.
   logic [23:0] moment_acc0_q;
   logic [29:0] moment_acc1_q;
   logic [35:0] moment_acc2_q;
   logic [41:0] moment_acc3_q;
-  logic        moment2_start_q;
   logic        moment2_carry_q;
-  logic [17:0] moment2_high_q;
+  logic [9:0]  moment2_high_q;
   logic        moment3_start_q;
   logic        moment3_carry_q;
-  logic [20:0] moment3_high_q;
+  logic [13:0] moment3_high_q;
   logic [18:0] moment2_low_sum;
   logic [21:0] moment3_low_sum;
-  logic [35:0] product2_wide;
-  logic [41:0] product3_wide;
 
-  assign product2_wide   = 36'(product2_q);
-  assign product3_wide   = 42'(product3_q);
   assign moment2_low_sum = (product2_start_q ? 19'd0 : {1'b0, moment_acc2_q[17:0]})
-                         + {1'b0, product2_wide[17:0]};
+                         + {1'b0, product2_q[17:0]};
   assign moment3_low_sum = (product3_start_q ? 22'd0 : {1'b0, moment_acc3_q[20:0]})
-                         + {1'b0, product3_wide[20:0]};
+                         + {1'b0, product3_q[20:0]};
 
   always_ff @(posedge moment_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,7 +229,6 @@ module wdf_fit #(
       moment_acc1_q   <= '0;
       moment_acc2_q   <= '0;
       moment_acc3_q   <= '0;
-      moment2_start_q <= 1'b0;
       moment2_carry_q <= 1'b0;
       moment2_high_q  <= '0;
       moment3_start_q <= 1'b0;
@@ -245,17 +240,16 @@ module wdf_fit #(
 
       moment_acc2_q[17:0]  <= moment2_low_sum[17:0];
       moment2_carry_q      <= moment2_low_sum[18];
-      moment2_high_q       <= product2_wide[35:18];
-      moment2_start_q      <= product2_start_q;
-      moment_acc2_q[35:18] <= (moment2_start_q ? 18'd0 : moment_acc2_q[35:18])
-                            + moment2_high_q + {17'd0, moment2_carry_q};
+      moment2_high_q       <= product2_q[27:18];
+      moment_acc2_q[35:18] <= (product3_start_q ? 18'd0 : moment_acc2_q[35:18])
+                            + {8'd0, moment2_high_q} + {17'd0, moment2_carry_q};
 
       moment_acc3_q[20:0]  <= moment3_low_sum[20:0];
       moment3_carry_q      <= moment3_low_sum[21];
-      moment3_high_q       <= product3_wide[41:21];
+      moment3_high_q       <= product3_q[34:21];
       moment3_start_q      <= product3_start_q;
       moment_acc3_q[41:21] <= (moment3_start_q ? 21'd0 : moment_acc3_q[41:21])
-                            + moment3_high_q + {20'd0, moment3_carry_q};
+                            + 21'($signed(moment3_high_q)) + {20'd0, moment3_carry_q};
     end
   end
 

@@ -14,9 +14,11 @@ module wdf_fit_profile (
   //   D1 = a_1 - 127 a_2 + 12097 a_3
   //   D2 = 2 a_2 - 378 a_3
   //   D3 = 6 a_3
-  // D2 and D3 are always even and are kept halved. The coefficients hold still
-  // during the burst, so these registers load on every edge and are valid
-  // from the second edge on.
+  // D2 and D3 are always even and are kept halved. D3 / 2 = 3 C_3 is not
+  // registered, and D2 / 2 = 64 (C_2 - 3 C_3) + 3 C_3 is summed at the load,
+  // so that no register repeats the low bits of C_3 that first_cubic_q holds.
+  // The coefficients hold still during the burst, so these registers load on
+  // every edge and are valid from the second edge on.
   logic signed [17:0] c0;
   logic signed [17:0] c1;
   logic signed [17:0] c2;
@@ -31,8 +33,11 @@ module wdf_fit_profile (
   logic signed [25:0] first_linear_q;     // D1 terms of C_1 and C_2, over 64
   logic signed [31:0] first_cubic_q;
   logic signed [32:0] first_seed_q;
-  logic signed [25:0] second_seed_q;      // D2 / 2
-  logic signed [19:0] third_q;            // D3 / 2
+  logic signed [19:0] second_upper_q;     // C_2 - 3 C_3
+  logic signed [19:0] third;              // D3 / 2
+  logic signed [25:0] second_seed;
+
+  assign third = 20'(c3) * 20'sd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,17 +45,17 @@ module wdf_fit_profile (
       first_linear_q <= '0;
       first_cubic_q  <= '0;
       first_seed_q   <= '0;
-      second_seed_q  <= '0;
-      third_q        <= '0;
+      second_upper_q <= '0;
     end else begin
       edge_sum_q     <= 20'(c0) - 20'(c1) + 20'(c2) - 20'(c3);
       first_linear_q <= 26'(c1) * 26'sd64 - 26'(c2) * 26'sd127;
       first_cubic_q  <= 32'(c3) * 32'sd12097;
       first_seed_q   <= 33'(first_linear_q) * 33'sd64 + 33'(first_cubic_q);
-      second_seed_q  <= 26'(c2) * 26'sd64 - 26'(c3) * 26'sd189;
-      third_q        <= 20'(c3) * 20'sd3;
+      second_upper_q <= 20'(c2) - 20'(c3) * 20'sd3;
     end
   end
+
+  assign second_seed = {second_upper_q, 6'd0} + 26'(third);
 
   // DIFFERENCE RECURRENCE
   // E and D1 are split at bit 20, and the halved D2 and D3 at bit 19, where
@@ -75,7 +80,7 @@ module wdf_fit_profile (
 
   assign profile_low_sum = {1'b0, profile_low_q} + {1'b0, first_low_q};
   assign first_low_sum   = {1'b0, first_low_q} + {1'b0, second_low_q, 1'b0};
-  assign second_low_sum  = {1'b0, second_low_q} + {1'b0, third_q[18:0]};
+  assign second_low_sum  = {1'b0, second_low_q} + {1'b0, third[18:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,8 +101,8 @@ module wdf_fit_profile (
       first_low_q     <= first_seed_q[19:0];
       first_high_q    <= first_seed_q[32:20];
       first_carry_q   <= 1'b0;
-      second_low_q    <= second_seed_q[18:0];
-      second_high_q   <= second_seed_q[25:19];
+      second_low_q    <= second_seed[18:0];
+      second_high_q   <= second_seed[25:19];
       second_carry_q  <= 1'b0;
       hold_q          <= 1'b1;
     end else begin
@@ -111,7 +116,7 @@ module wdf_fit_profile (
       if (!hold_q) begin
         profile_high_q <= profile_high_q + 19'($signed(first_high_q)) + {18'd0, profile_carry_q};
         first_high_q   <= first_high_q + 13'($signed(second_high_q)) + {12'd0, first_carry_q};
-        second_high_q  <= second_high_q + {7{third_q[19]}} + {6'd0, second_carry_q};
+        second_high_q  <= second_high_q + {7{third[19]}} + {6'd0, second_carry_q};
       end
     end
   end

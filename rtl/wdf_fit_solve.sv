@@ -17,6 +17,7 @@ module wdf_fit_solve #(
   localparam int LANES = SOLVE_MULTIPLIERS;
   localparam int CYCLES = (16 + LANES - 1) / LANES;
   localparam int CYCLE_BITS = (CYCLES > 4) ? 3 : 2;
+  localparam int SUM_BITS = (LANES == 2) ? 31 : 32;   // lanes times 2^29, signed
   localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(CYCLES - 1);
 
   localparam logic signed [17:0] DEFAULT_MATRIX [16] = '{
@@ -199,16 +200,16 @@ module wdf_fit_solve #(
     // A row that spans two cycles is kept in the open totals. With three
     // lanes the products of the next row are summed separately and open the
     // next row in the cycle that the current row ends.
-    logic signed [31:0] low_sum_q;
-    logic signed [31:0] high_sum_q;
+    logic signed [SUM_BITS-1:0] low_sum_q;
+    logic signed [SUM_BITS-1:0] high_sum_q;
     logic               sum_valid_q;
     logic [CYCLE_BITS-1:0] sum_cycle_q;
     logic signed [31:0] open_low_q;
     logic signed [31:0] open_high_q;
     logic signed [31:0] total_low;
     logic signed [31:0] total_high;
-    logic signed [31:0] next_low_q;
-    logic signed [31:0] next_high_q;
+    logic signed [30:0] next_low_q;       // at most two lanes
+    logic signed [30:0] next_high_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -217,8 +218,8 @@ module wdf_fit_solve #(
         sum_valid_q <= 1'b0;
         sum_cycle_q <= '0;
       end else begin
-        low_sum_q   <= low_sum;
-        high_sum_q  <= high_sum;
+        low_sum_q   <= SUM_BITS'(low_sum);
+        high_sum_q  <= SUM_BITS'(high_sum);
         sum_valid_q <= product_valid_q;
         sum_cycle_q <= product_cycle_q;
       end
@@ -244,8 +245,8 @@ module wdf_fit_solve #(
           next_low_q  <= '0;
           next_high_q <= '0;
         end else begin
-          next_low_q  <= next_low;
-          next_high_q <= next_high;
+          next_low_q  <= 31'(next_low);
+          next_high_q <= 31'(next_high);
         end
       end
     end else begin : g_same_row
@@ -253,8 +254,8 @@ module wdf_fit_solve #(
       assign next_high_q = '0;
     end
 
-    assign total_low  = open_low_q + low_sum_q;
-    assign total_high = open_high_q + high_sum_q;
+    assign total_low  = open_low_q + 32'(low_sum_q);
+    assign total_high = open_high_q + 32'(high_sum_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -266,8 +267,8 @@ module wdf_fit_solve #(
         row_index_q <= '0;
       end else begin
         if (cycle_ends_row(sum_cycle_q)) begin
-          open_low_q  <= next_low_q;
-          open_high_q <= next_high_q;
+          open_low_q  <= 32'(next_low_q);
+          open_high_q <= 32'(next_high_q);
         end else begin
           open_low_q  <= total_low;
           open_high_q <= total_high;
