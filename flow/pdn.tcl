@@ -13,16 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The chip lands on the TopMetal1 straps from TopMetal2, so the straps are
 # the block's supply pins and no ring is drawn.
 #
-# Strap pitch, estimated before power is measured: about 60 mW in all, of
-# which 35 mW in the cells, gives 23 mA/mm2 in the logic at 1.2 V. Between
-# straps P apart a Metal1 rail (0.44 um, 0.31 ohm/um) carries 87 nA/um and
-# drops 87e-9 * 0.31 * (P/2)^2 / 2 = 0.03 mV at P = 100.8 um, and each via
-# stack carries under 10 uA. The drop stays far under the 36 mV limit, so
-# the pitch is set wide, to keep the via stacks out of the signal tracks,
-# and still crosses every SRAM with at least four straps of each net.
+# The strap pitch is set by the drop between straps, in the rail segments and
+# via stacks. With every input toggling at 0.2 per cycle (146 mW at the
+# typical corner, until the workload's own activity is measured) the routed
+# design dropped 2.8% at a pitch of 100.8 um and 0.7% at 50.4 um, which
+# leaves most of the 3% limit to the chip above.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 100.8 -offset 25.2
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRIDS
