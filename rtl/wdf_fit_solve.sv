@@ -90,7 +90,7 @@ module wdf_fit_solve #(
   end
 
   // LANE SELECT
-  logic       select_run_q;
+  logic                  select_run_q;
   logic [CYCLE_BITS-1:0] select_cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,8 +106,8 @@ module wdf_fit_solve #(
     end
   end
 
-  logic signed [17:0] lane_matrix_q [LANES];
-  logic               lane_valid_q;
+  logic signed [17:0]    lane_matrix_q [LANES];
+  logic                  lane_valid_q;
   logic [CYCLE_BITS-1:0] lane_cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,10 +133,10 @@ module wdf_fit_solve #(
   // MULTIPLIERS
   // Each 18 x 24 product is split at bit 12 of the moment into two partial
   // products, and the two halves are summed separately up to the row total.
-  logic signed [23:0] lane_moment [LANES];
-  logic signed [29:0] low_product_q [LANES];
-  logic signed [29:0] high_product_q [LANES];
-  logic               product_valid_q;
+  logic signed [23:0]    lane_moment [LANES];
+  logic signed [29:0]    low_product_q [LANES];
+  logic signed [29:0]    high_product_q [LANES];
+  logic                  product_valid_q;
   logic [CYCLE_BITS-1:0] product_cycle_q;
 
   always_comb begin
@@ -202,14 +202,14 @@ module wdf_fit_solve #(
     // next row in the cycle that the current row ends.
     logic signed [SUM_BITS-1:0] low_sum_q;
     logic signed [SUM_BITS-1:0] high_sum_q;
-    logic               sum_valid_q;
-    logic [CYCLE_BITS-1:0] sum_cycle_q;
-    logic signed [31:0] open_low_q;
-    logic signed [31:0] open_high_q;
-    logic signed [31:0] total_low;
-    logic signed [31:0] total_high;
-    logic signed [30:0] next_low_q;       // at most two lanes
-    logic signed [30:0] next_high_q;
+    logic                       sum_valid_q;
+    logic [CYCLE_BITS-1:0]      sum_cycle_q;
+    logic signed [31:0]         open_low_q;
+    logic signed [31:0]         open_high_q;
+    logic signed [31:0]         total_low;
+    logic signed [31:0]         total_high;
+    logic signed [30:0]         next_low_q;     // at most two lanes
+    logic signed [30:0]         next_high_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
