@@ -1,8 +1,15 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set tolerance 5.0   ;# um from the planned site, after detailed placement
-set plan_file [expr {[info exists ::env(SLICE_PLAN)] ? $::env(SLICE_PLAN) :
-  [file join [file dirname $::env(LAYOUT_DEF)] slice_plan.txt]}]
+# The plan comes from SLICE_PLAN, else from the flow's results folder
+# (RESULTS_DIR), else from beside the DEF.
+if {[info exists ::env(SLICE_PLAN)]} {
+  set plan_file $::env(SLICE_PLAN)
+} elseif {[info exists ::env(RESULTS_DIR)]} {
+  set plan_file [file join $::env(RESULTS_DIR) slice_plan.txt]
+} else {
+  set plan_file [file join [file dirname $::env(LAYOUT_DEF)] slice_plan.txt]
+}
 if {![file exists $plan_file]} {
   puts "FAIL: no slice plan $plan_file"
   exit 1

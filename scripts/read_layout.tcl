@@ -1,5 +1,5 @@
 # Reads the flow settings of flow/config.mk as the stock flow sees them, then
-# the layout in $::env(LAYOUT_DEF) with the flow's LEF files.
+# the layout in LAYOUT_DEF (or PLACED_DEF) with the flow's LEF files.
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
 proc flow_setting {name} {
@@ -9,8 +9,11 @@ proc flow_setting {name} {
   return [string trim [string range $line [string length "$name:"] end]]
 }
 
+if {![info exists ::env(LAYOUT_DEF)] && [info exists ::env(PLACED_DEF)]} {
+  set ::env(LAYOUT_DEF) $::env(PLACED_DEF)
+}
 if {![info exists ::env(LAYOUT_DEF)] || ![file exists $::env(LAYOUT_DEF)]} {
-  puts "FAIL: no layout; set LAYOUT_DEF to a DEF of the flow"
+  puts "FAIL: no layout; set LAYOUT_DEF or PLACED_DEF to a DEF of the flow"
   exit 1
 }
 
