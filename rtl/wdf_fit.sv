@@ -138,6 +138,7 @@ module wdf_fit #(
 
   wdf_clock_gate u_moment_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (moment_gate_q),
     .test_enable (scan_en),
     .gclk        (moment_clk)
@@ -145,6 +146,7 @@ module wdf_fit #(
 
   wdf_clock_gate u_solve_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (solve_gate_q),
     .test_enable (scan_en),
     .gclk        (solve_clk)
@@ -152,6 +154,7 @@ module wdf_fit #(
 
   wdf_clock_gate u_residual_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (residual_gate_q),
     .test_enable (scan_en),
     .gclk        (residual_clk)

@@ -36,6 +36,7 @@ module wdf_history (
 
   wdf_clock_gate u_write_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_enable),
     .test_enable (scan_en),
     .gclk        (write_clk)
@@ -74,6 +75,7 @@ module wdf_history (
 
   wdf_clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_enable),
     .test_enable (scan_en),
     .gclk        (read_clk)

@@ -29,6 +29,7 @@ module wdf_linear (
 
   wdf_clock_gate u_linear_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (linear_enable),
     .test_enable (scan_en),
     .gclk        (linear_clk)

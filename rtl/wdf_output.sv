@@ -51,6 +51,7 @@ module wdf_output (
 
   wdf_clock_gate u_output_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (output_enable),
     .test_enable (scan_en),
     .gclk        (output_clk)

@@ -71,6 +71,7 @@ module wdf_resampler (
 
   wdf_clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (trk_valid | burst_q),
     .test_enable (scan_en),
     .gclk        (burst_clk)

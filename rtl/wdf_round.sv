@@ -25,6 +25,7 @@ module wdf_round (
 
   wdf_clock_gate u_round_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (round_enable),
     .test_enable (scan_en),
     .gclk        (round_clk)

@@ -48,6 +48,7 @@ module wdf_sched (
 
   wdf_clock_gate u_queue_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (queue_enable),
     .test_enable (scan_en),
     .gclk        (queue_clk)
