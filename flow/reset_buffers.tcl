@@ -1,9 +1,10 @@
+set block [ord::get_db_block]
+
+# RESET NETS
 # Timing-driven global placement strings dozens of buffers in series on the
 # reset nets, which cost 1.8 ns of recovery at placement. Every buffer
 # between a reset synchronizer and the flops' reset pins is removed here, so
 # that design repair rebuilds each reset net as a fanout tree.
-set block [ord::get_db_block]
-
 set reset_buffers {}
 set seen_nets {}
 foreach inst [$block getInsts] {

@@ -1,7 +1,3 @@
-# Chains are stitched by location after global placement: chain 7 holds the
-# whole apb_clk domain, and the pix_clk flops are cut into seven chains of
-# equal length, one for each slab of the die from west to east. Within a slab
-# the chain snakes through bands of 30 um from south to north.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {30.0 * $dbu}]
@@ -74,6 +70,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
+# Chain 7 holds the whole apb_clk domain. The pix_clk flops are cut into
+# seven chains of equal length, one for each slab of the die from west to
+# east, and each chain snakes through bands of 30 um from south to north.
 set by_x {}
 foreach inst $pix_flops {
   lappend by_x [list [lindex [$inst getLocation] 0] $inst]

@@ -1,7 +1,3 @@
-# Every flop is swapped for its scan twin (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1
-# and so on) by editing the database, because the scan commands crash once
-# the power grid is built. The shift input of each flop is looped to its own
-# output until the chains are stitched after placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -10,6 +6,10 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "Scan swap: no net scan_en."
 }
 
+# SWAP
+# Each flop is swapped for its scan twin (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1
+# and so on) by editing the database, because the flow's own scan commands
+# crash once the power grid is built and stitch without regard to clocks.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,6 +36,8 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
 
+  # The shift input loops to the flop's own output until the chains are
+  # stitched after global placement.
   set loop_net [dict get $connections [expr {[dict exists $connections Q] ? "Q" : "Q_N"}]]
   [$scan_inst findITerm SCD] connect $loop_net
   [$scan_inst findITerm SCE] connect $scan_enable

@@ -1,7 +1,6 @@
-# Reads the flow settings of flow/config.mk as the stock flow sees them, then
-# the layout in LAYOUT_DEF (or PLACED_DEF) with the flow's LEF files.
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
+# A setting of flow/config.mk as the stock flow sees it
 proc flow_setting {name} {
   global project_dir
   set line [exec make -s -f $::env(FLOW_HOME)/Makefile \
@@ -9,6 +8,8 @@ proc flow_setting {name} {
   return [string trim [string range $line [string length "$name:"] end]]
 }
 
+# LAYOUT
+# The layout is LAYOUT_DEF, else PLACED_DEF, read with the flow's LEF files.
 if {![info exists ::env(LAYOUT_DEF)] && [info exists ::env(PLACED_DEF)]} {
   set ::env(LAYOUT_DEF) $::env(PLACED_DEF)
 }
