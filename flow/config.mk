@@ -53,3 +53,8 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+
+# FILL
+# Decap cells placed as fill after routing break the Metal1 spacing rule
+# M1.b, so fill is of filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -34,12 +34,16 @@ lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
+# Filler and decap cells of a routed layout count neither to the
+# utilization nor in the keep-outs.
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER" && ![string match sg13g2_decap* [$master getName]]
+      && ![string match sg13g2_fill* [$master getName]]} {
     lappend cells $inst
   }
 }
