@@ -11,9 +11,9 @@ uncertainty and the 5% derates in.
 Floorplan
 ---------
 
-For the RTL of commit 429704c, synthesis gave 31,763 cells, 4,880 of them
+For the RTL of commit a8e697d, synthesis gave 31,852 cells, 4,880 of them
 registers. Without the buffers that the floorplan step removes, the cells
-take 478,590 um2 and the seven SRAMs 480,136 um2. At 53% utilization that
+take 478,702 um2 and the seven SRAMs 480,136 um2. At 53% utilization that
 asks for a core of 1,809,000 um2, and with margins rounded up to whole sites
 and rows (10.08 um and 11.34 um) the hook chose:
 
@@ -108,28 +108,32 @@ drop must be checked again with the workload's activity.
 Results
 -------
 
-The current flow on the RTL of commit 429704c:
+The current flow on the RTL of commit a8e697d, taken on to the end of the
+stock flow to see that the floorplan routes:
 
 ============== ======== ======== ========= ========== =========== ==========
 stage          WNS (ns) TNS (ns) hold (ns) overflow   cells       util (%)
 ============== ======== ======== ========= ========== =========== ==========
-placement      +0.98    0.00     -0.59     \-         36,035      59.2
-clock tree     +0.87    0.00     \-        \-         \-          \-
-global route   +0.77    0.00     \-        1          37,187      60.1
+placement      +0.68    0.00     -0.56     \-         36,205      59.2
+clock tree     +0.65    0.00     \-        \-         \-          \-
+global route   +0.61    0.00     \-        0          37,174      60.1
+final          +0.71    0.00     \-        \-         37,174      60.1
 ============== ======== ======== ========= ========== =========== ==========
 
 Hold at placement has ideal clocks and no repair yet, and is mostly on SRAM
-inputs. The worst setup path at placement is a solve product
-(``u_fit.u_solve.high_product_q[3][28]``), and the worst recovery has
-+2.83 ns. Global routing left one track of overflow on Metal3, with the
-tightest area at 93% of what detailed routing can fill and Metal2 to Metal5
-at 33, 29, 21 and 17% use.
+inputs; the tree step then put in 220 hold buffers. The worst setup path at
+placement is a solve product (``u_fit.u_solve.high_product_q[3][28]``), and
+the worst recovery has +3.02 ns. Global routing ended without overflow, with
+the tightest area at 90% of what detailed routing can fill and Metal2 to
+Metal5 at 33, 27, 22 and 16% use. Detailed routing reported no violations,
+and the final figure is the flow's own, from its extracted parasitics.
 
-Both project checks pass on the placed and on the globally routed design::
+Both project checks pass on the placed, the globally routed and the final
+design::
 
     Slices: 292 registers in 7 slices, farthest 0.00 um from its site (limit 5.0)
     check_slices: PASS
-    Utilization: 60.1 % (cells 607307 um2, macros 480136 um2, core 1809410 um2, target 53 %)
+    Utilization: 60.1 % (cells 606483 um2, macros 480136 um2, core 1809410 um2, target 53 %)
     Scan: scan_in[0] chain of 636 flops
     Scan: scan_in[7] chain of 428 flops
     check_targets: PASS
@@ -138,7 +142,8 @@ The first runs of ``check_targets`` failed on good layouts, and the traces
 were widened each time. The tree that repair builds for scan_en uses
 inverter pairs, so the enable trace counts inversions. Hold repair puts delay
 cells on shift inputs and the tree adds buffers before the scan_out pins, so
-both traces pass through buffers, inverters and delay cells.
+both traces pass through buffers, inverters and delay cells. The fill of the
+routed design is left out of the utilization and the keep-outs.
 
 Failing inputs
 --------------
@@ -170,9 +175,10 @@ gave exit status 1 and::
 Not checked
 -----------
 
-- Detailed routing, extraction and sign-off timing were not run here.
-- Hold was not judged beyond the tree step's own repair, which put in 202
-  hold buffers.
+- Sign-off was not run on these layouts, beyond the early constraint check
+  (``signoff run --early`` on the placed DEF of commit a8e697d, which
+  passed its lock, sdc, constrained and exceptions checks).
+- Hold was not judged beyond the flow's own repair.
 - The grid was analysed with a uniform input activity, not the workload's,
   so the drop figures are estimates.
 - The fast corner was loaded by the flow but not reported here.
