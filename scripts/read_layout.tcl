@@ -3,9 +3,15 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 # A setting of flow/config.mk as the stock flow sees it
 proc flow_setting {name} {
   global project_dir
-  set line [exec make -s -f $::env(FLOW_HOME)/Makefile \
+  set output [exec make -s --no-print-directory -f $::env(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$project_dir/flow/config.mk print-$name]
-  return [string trim [string range $line [string length "$name:"] end]]
+  foreach line [split $output \n] {
+    if {[string match "$name:*" $line]} {
+      return [string trim [string range $line [string length "$name:"] end]]
+    }
+  }
+  puts "FAIL: the flow has no setting $name"
+  exit 1
 }
 
 # LAYOUT
