@@ -147,8 +147,9 @@ if {[array size box] == 7} {
 }
 
 # KEEP-OUTS
-# The band buffer keeps a 20 um halo, and the gaps inside the south row are
-# hard blockages. No cell may lie in either.
+# The band buffer keeps a 20 um halo, the row macros the flow's macro halo,
+# and the gaps inside the south row are hard blockages. No cell may lie in
+# any of them.
 set hard_blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
@@ -158,6 +159,12 @@ foreach blockage [$block getBlockages] {
 set keep_outs {}
 if {[info exists box(band_buffer)]} {
   lappend keep_outs "band buffer halo" [box_of [$macro(band_buffer) getBBox] 20.0]
+}
+set row_halo [lindex [flow_setting MACRO_PLACE_HALO] 0]
+foreach role {window_buffer column_averages history0 history1 history2 history3} {
+  if {[info exists box($role)]} {
+    lappend keep_outs "$role halo" [box_of [$macro($role) getBBox] $row_halo]
+  }
 }
 foreach {west east} {history0 history1 history2 history3} {
   if {[info exists box($west)] && [info exists box($east)]} {
