@@ -1,4 +1,11 @@
-# Words: output folder, SDC file, then the RTL sources in compile order.
+# Words: [-units] output folder, SDC file, then the RTL sources in compile order.
+# With -units the units keep their hierarchy and only the cell counts are
+# written, because the flat netlist names its gates without a unit prefix.
+set units_only 0
+if {[lindex $argv 0] eq "-units"} {
+    set units_only 1
+    set argv [lrange $argv 1 end]
+}
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set sources [lrange $argv 2 end]
@@ -35,6 +42,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+if {$units_only} {
+    set_keep_hierarchy {wdf_input wdf_tracker wdf_resampler wdf_sched wdf_fit wdf_history wdf_round wdf_linear wdf_output wdf_apb wdf_config_cdc}
+}
 set parameters {}
 if {[info exists env(SOLVE_MULTIPLIERS)] && $env(SOLVE_MULTIPLIERS) ne ""} {
     lappend parameters -parameter SOLVE_MULTIPLIERS=$env(SOLVE_MULTIPLIERS)
@@ -44,6 +54,35 @@ link_design wdf
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
+if {$units_only} {
+    synthesize
+    report_cell_usage > $out_dir/cell_usage_by_unit.txt
+    set usage [open $out_dir/cell_usage_by_unit.txt]
+    set table [open $out_dir/cells_per_unit.txt w]
+    puts $table [format "%-16s %8s %8s %6s %12s %12s" unit cells buffers macros cell_um2 macro_um2]
+    set module {}
+    foreach line [split [read $usage] \n] {
+        if {[regexp {^=== (.+) ===$} $line -> module]} {
+            set cells 0; set buffers 0; set macros 0; set area 0.0; set macro_area 0.0
+        } elseif {[regexp {^\s+(\d+)\s+([\d.]+)\s+(\S+)$} $line -> count part master]} {
+            if {[string match RM_* $master]} {
+                incr macros $count
+                set macro_area [expr {$macro_area + $part}]
+            } elseif {$master ne "cells"} {
+                incr cells $count
+                set area [expr {$area + $part}]
+                if {[regexp {^sg13g2_(buf|inv|tie)} $master]} { incr buffers $count }
+            }
+        } elseif {[string match "*Chip area for*" $line]} {
+            if {$module eq "design hierarchy"} { set module total }
+            puts $table [format "%-16s %8d %8d %6d %12.0f %12.0f" $module $cells $buffers $macros $area $macro_area]
+        }
+    }
+    close $usage
+    close $table
+    exit 0
+}
+
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
 
@@ -55,42 +94,24 @@ report_results > $out_dir/synth_report.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 
-# CELLS PER UNIT
+# AREA
 # Buffers, inverters and ties are counted apart because placement and repair
-# rebuild most of them.
-set counts {}
-set areas {}
+# rebuild most of them, and the outline is sized from the rest.
+set counts {cells 0 buffers 0 macros 0}
+set areas {cells 0.0 buffers 0.0 macros 0.0}
 foreach cell [get_cells *] {
-    set name [get_name $cell]
-    set unit top
-    if {[string first . $name] > 0} { set unit [lindex [split $name .] 0] }
     set master [get_property $cell ref_name]
-    set kind logic
+    set kind cells
     if {[get_property $cell is_macro]} {
-        set kind macro
+        set kind macros
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match sg13g2_tie* $master]} {
-        set kind buffer
+        set kind buffers
     }
-    dict incr counts "$unit $kind"
-    if {![dict exists $areas "$unit $kind"]} { dict set areas "$unit $kind" 0.0 }
-    dict set areas "$unit $kind" [expr {[dict get $areas "$unit $kind"] + [get_property $cell area]}]
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + [get_property $cell area]}]
 }
-
-proc figure {table key} { expr {[dict exists $table $key] ? [dict get $table $key] : 0} }
-
-set table [open $out_dir/cells_per_unit.txt w]
-puts $table [format "%-16s %8s %8s %6s %12s %12s %12s" unit logic buffer macro logic_um2 buffer_um2 macro_um2]
-set units [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
-foreach unit [concat $units total] {
-    set line [list $unit]
-    foreach kind {logic buffer macro} { lappend line [figure $counts "$unit $kind"] }
-    foreach kind {logic buffer macro} { lappend line [figure $areas "$unit $kind"] }
-    if {$unit ne "total"} {
-        foreach kind {logic buffer macro} {
-            dict incr counts "total $kind" [figure $counts "$unit $kind"]
-            dict set areas "total $kind" [expr {[figure $areas "total $kind"] + [figure $areas "$unit $kind"]}]
-        }
-    }
-    puts $table [format "%-16s %8d %8d %6d %12.0f %12.0f %12.0f" {*}$line]
+set summary [open $out_dir/area.txt w]
+foreach kind {cells buffers macros} {
+    puts $summary [format "%-8s %8d %12.0f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
-close $table
+close $summary
