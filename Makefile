@@ -61,7 +61,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH) $(SYNTH_DIR) constraints/wdf_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/cells_per_unit.txt
+	$(SYNTH) -units $(SYNTH_DIR)/units constraints/wdf_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/units.log 2>&1
+	cat $(SYNTH_DIR)/area.txt $(SYNTH_DIR)/units/cells_per_unit.txt
 
 # FLOORPLAN AND PLACEMENT
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
