@@ -228,10 +228,10 @@ def case_seam_edges(rng):
 
 
 def changed_set():
-    return [(model.ADDR_TRACK_FLOOR, 0x180),
+    return [(model.ADDR_TRACK_FLOOR, 0x181),
             (model.ADDR_TRACK_GAIN, 0x10C0),
             (model.ADDR_TRACK_START, 0x9C40),
-            (model.ADDR_DETECT_THRESH, 0x5018),
+            (model.ADDR_DETECT_THRESH, 0x5119),
             (model.ADDR_DETECT_SHIFT, 0x41)] + matrix_writes(quadratic_matrix())
 
 
