@@ -27,7 +27,7 @@ endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/* scripts/*))
 
-CHECK_SCRIPTS := scripts/check_floorplan.tcl scripts/check_slices.tcl
+CHECK_SCRIPTS := scripts/check_targets.tcl scripts/check_slices.tcl
 
 SYNTH_NETLIST := $(SYNTH_DIR)/wdf.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
