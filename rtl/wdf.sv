@@ -31,7 +31,7 @@ module wdf (
   output logic [7:0]  scan_out
 );
 
-  parameter int SOLVE_MULTIPLIERS = 4;
+  parameter int SOLVE_MULTIPLIERS = 2;
 
   // RESETS
   logic pix_rst_sync_n;
