@@ -2,9 +2,12 @@ include = "signoff/wdf.limits.toml"
 design = "design.json"
 patience = 2
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/wdf/base/6_final.def"
+
 [files]
 synth = "build/syn/wdf.v"
-def = "build/flow/results/ihp-sg13g2/wdf/base/6_final.def"
+def = "$layout"
 gds = "build/flow/results/ihp-sg13g2/wdf/base/6_final.gds"
 
 [[mode]]
@@ -94,6 +97,21 @@ scheme = "reset"
 modes = ["func"]
 from = ["pix_rst_n", "apb_rst_n"]
 reason = "each reset is asserted asynchronously and released through the two-stage wdf_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_apply_tx.req_q", "u_apb.u_clear_tx.req_q", "u_config_cdc.u_apply_rx.ack_q", "u_config_cdc.u_clear_rx.ack_q", "u_config_cdc.cfg_valid_q", "u_config_cdc.loaded_q", "u_config_cdc.error_q"]
+reason = "the apply and error-clear handshakes and the LOADING, DEFAULTS and ERROR levels each cross through a two-stage wdf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.matrix_q", "u_apb.floor_q", "u_apb.alpha_q", "u_apb.beta_q", "u_apb.start_q", "u_apb.lin_thr_q", "u_apb.round_thr_q", "u_apb.short_shift_q", "u_apb.long_shift_q"]
+reason = "the staged set is frozen while PENDING and the holding copy samples it only under the synchronized apply request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.clear_mask_q"]
+reason = "the error-clear mask is held while CLEARING and is taken only under the synchronized clear request"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
