@@ -300,3 +300,98 @@ section "Transformation module design") in fixed point: the matrix sits in
 registers and the moment vector streams through ``SOLVE_MULTIPLIERS``
 parallel 18 x 24 multipliers and an adder tree, one matrix row every
 ``4 / SOLVE_MULTIPLIERS`` cycles.
+
+Size
+----
+
+We counted cells at the first synthesis of the whole design and set
+``SOLVE_MULTIPLIERS`` from the counts. Synthesis of the RTL at commit a8e697d
+with four multipliers gave 31,852 cells, and its placement 36,180 cells (run
+record "First placement of the full netlist"), 17% over the planned 31,000
+placed cells. Two multipliers take about 3,700 cells off the fit, so the
+parameter is 2. The table gives the synthesis of each unit on its own at two
+multipliers (slow corner, 7.407 ns, buffers included); the flat synthesis of
+the same RTL gave 28,036 cells, 4,857 of them registers.
+
+================ ======= ======== ==============
+unit             cells   buffers  cell area um2
+================ ======= ======== ==============
+wdf_input        317     31       7,087
+wdf_tracker      6,313   1,192    96,291
+wdf_resampler    924     137      15,919
+wdf_fit          12,237  1,536    174,276
+wdf_sched        906     263      16,016
+wdf_history      1,317   363      29,752
+wdf_round        1,404   195      20,773
+wdf_linear       1,292   150      25,813
+wdf_output       302     43       7,836
+wdf_apb          1,831   536      32,936
+wdf_config_cdc   1,289   480      26,557
+wdf (top)        71      65       671
+total            28,203  4,991    453,927
+================ ======= ======== ==============
+
+The seven SRAMs take 480,136 um2. The fit is the largest unit: its moment
+accumulators, the 18 x 24 solve lanes and the forward-difference profile
+evaluator are all at full precision.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall and the data flows west to east. The
+core is sized by the floorplan script from the measured cell area (without
+the buffers that synthesis adds) and the macro area at 53% utilization, in
+whole rows and sites; the outline is frozen at RTL freeze.
+
+::
+
+    north   [window buffer 256x32]     APB pins      [column averages 256x32]
+            input  tracker  resampler [band buffer 256x16]  fit | detectors  output
+    west    pix_in_*       band path slices at mid-height, west to east     band_out_*, seam_out_*
+    south   scan, test  [history 0][history 1] pix_clk [history 2][history 3]
+
+- The north row holds the window buffer at the west end and the column
+  averages at the east end (R0, pins facing south into the core). The gap
+  between them, about 500 um, faces the APB pins.
+- The south row holds the four history memories (MX, pins facing north) in
+  two pairs about 15 um apart with a hard placement blockage in each gap, and
+  leaves about 200 um at the centre for ``pix_clk`` and the test pins.
+- The band buffer sits in the core, unrotated (R0, pins facing south), just
+  north of the band path between the resampler and the fit, with a 20 um
+  halo. Its Metal4 supply bars stay upright under the horizontal Metal5
+  straps.
+- The band path registers (``band_pixel_q``, ``moment_acc0_q`` to
+  ``moment_acc3_q``, ``residual_q`` and ``detect_residual_q``) are placed by
+  script in bit-ordered columns at mid-height, west to east in pipeline order,
+  before global placement. A project script checks that each lies within 5 um
+  of its site after detailed placement and that each column keeps its bit
+  order.
+- SRAM read data is captured by the wrappers' registers with no logic between
+  DOUT and the register, since clock to DOUT takes about 5.3 ns of the
+  7.407 ns period at the slow corner.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, vertical TopMetal1 straps over the whole core with
+via stacks down to Metal1, and horizontal Metal5 straps over each SRAM that
+cross its upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars. The
+TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
+The straps of each net are 50.4 um apart. With every input toggling at 0.2
+per cycle (146 mW at the typical corner) the grid analysis of the flow gave a
+worst drop of 2.81% at a 100.8 um pitch and 0.68% at 50.4 um, so we took the
+narrower pitch for margin under the 3% limit. The drop at the workload's
+measured power is judged by the sign-off run.
+
+Clock tree and scan
+-------------------
+
+- Each clock gets its own tree; the Liberty fanout limit of 8 binds the tree
+  too. The SRAM clock pins are taken off the register tree and driven early,
+  to cover the SRAM input hold time at the slow corner.
+- Full scan with eight chains, stitched by location after global placement:
+  chains 0 to 6 on ``pix_clk``, balanced within 10% of each other, and chain 7
+  on ``apb_clk`` holding that whole domain. No chain mixes domains or ends on a
+  synchronizer's first stage. Clock gates take ``scan_en`` on their test
+  enable, ``test_mode`` bypasses the reset synchronizers, and SRAM enables are
+  held off while ``scan_en`` is 1.
