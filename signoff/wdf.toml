@@ -113,6 +113,11 @@ scheme = "qualified"
 from = ["u_apb.clear_mask_q"]
 reason = "the error-clear mask is held while CLEARING and is taken only under the synchronized clear request"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 17, and the interface says that bits not listed ignore writes"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
