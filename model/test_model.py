@@ -127,6 +127,24 @@ def test_start_of_frame_mid_line():
     assert len(run.rows) == 2 and run.rows[1]["first"] == 1
 
 
+def test_live_reset_release_cycle():
+    # live reset of 4 cycles at cycle 40, frame start at 40 + offset
+    for offset in range(9):
+        words = [40, 0x40000004] + pixel_words(offset, last_at=-1) + pixel_words(1280, True) + [0xF0000000]
+        run = model.Model(words).run()
+        expected = [40 + offset + 1279] if offset >= 4 + model.RESET_SYNC_CYCLES else []
+        assert [row["T"] for row in run.rows] == expected, offset
+        assert run.errors == 0 and run.resets == [40]
+
+
+def test_live_reset_discards_cut_lines():
+    words = ([40] + pixel_words(1280, True) + [32] + pixel_words(600, last_at=-1) + [0x40000004]
+             + pixel_words(680) + [32] + pixel_words(1280) + [32] + pixel_words(1280, True) + [0xF0000000])
+    run = model.Model(words).run()
+    assert [row["T"] for row in run.rows] == [40 + 1279, 40 + 3 * 1312 + 1279]
+    assert run.rows[1]["first"] == 1 and run.errors == 0
+
+
 # CONFIGURATION SETS
 
 def test_apply_racing_start_of_frame_needs_a_choice():

@@ -362,6 +362,8 @@ class Model:
                 count = word & 0xFFFFFFF
                 self.pixel_reset(cycle, count)
                 cycle += count
+            elif op == 4:
+                self.pixel_reset(cycle, word & 0xFFFFFFF)
             elif op == 0xF:
                 break
             else:
