@@ -135,6 +135,10 @@ class Stream:
         self.cycle += count
         self.last_tlast = None
 
+    # The detector does not see this reset, so its own line timing carries on.
+    def live_reset(self, count):
+        self.items.append((self.cycle, "live_reset", count))
+
     def write(self, cycle, address, data):
         self.writes.append((cycle, len(self.writes), address, data & 0xFFFFFFFF))
 
@@ -168,6 +172,8 @@ class Stream:
                 position += 1
             if kind == "word":
                 words.append(value)
+            elif kind == "live_reset":
+                words.append(0x40000000 | value)
             else:
                 words.append(0x30000000 | value)
         for write in writes[position:]:
@@ -401,6 +407,46 @@ def case_reset_pix(rng):
     return stream, events[-1]
 
 
+def case_reset_live(rng):
+    stream = Stream()
+    stream.write_set(0, changed_set())
+    stream.idle(400)
+    release = 4 + model.RESET_SYNC_CYCLES
+
+    # eight rows on the changed set, five of them still in flight at the reset
+    seam = drifting_seam(640, 9)
+    stream.frame(frame_rows(rng, seam[:8], [Pore(2, 12), Crack(4, 8, -6)]))
+
+    # The frame start comes one cycle before the pixel domain leaves reset, so
+    # the whole frame is lost.
+    stream.blank_to(LINE_BLANK)
+    line = radiograph_row(rng, seam[8], 8)
+    stream.pixels(line[:700], last_at=-1)
+    reset = stream.cycle
+    stream.live_reset(4)
+    stream.pixels(line[700:700 + release - 1], last_at=-1)
+    lost = frame_rows(rng, drifting_seam(620, 3, phase=1.0), [Pore(1, -10)])
+    stream.pixels(lost[0], start_of_frame=True)
+    assert stream.cycle - LINE_PIXELS == reset + release - 1
+    for values in lost[1:]:
+        stream.line(values)
+
+    # default set after the reset, then a second reset that the next frame
+    # start follows in the first cycle that takes pixels again
+    seam = drifting_seam(636, 9, phase=2.0)
+    stream.frame(frame_rows(rng, seam[:8], [Pore(3, -16), Crack(1, 6, 8, amplitude=1400)]))
+    stream.blank_to(LINE_BLANK)
+    line = radiograph_row(rng, seam[8], 8)
+    stream.pixels(line[:500], last_at=-1)
+    reset = stream.cycle
+    stream.live_reset(4)
+    stream.pixels(line[500:500 + release], last_at=-1)
+    assert stream.cycle == reset + release
+    events = stream.frame(frame_rows(rng, drifting_seam(644, 6, phase=3.0), [Pore(2, 20), Pore(4, -30)]),
+                          blank=0)
+    return stream, events[-1]
+
+
 def case_reset_base(rng):
     stream = Stream()
     stream.idle(64)
@@ -418,6 +464,7 @@ CASES = {
     "periods": case_periods,
     "vblank": case_vblank,
     "reset_pix": case_reset_pix,
+    "reset_live": case_reset_live,
     "reset_base": case_reset_base,
 }
 
