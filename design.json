@@ -45,7 +45,7 @@
       "+test=input_errors",
       "+test=periods",
       "+test=vblank",
-      "+test=reset_pix",
+      "+test=reset_live",
       "+test=apply_race",
       "+test=reset_apb",
       "+test=reset_both",

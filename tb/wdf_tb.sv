@@ -285,6 +285,7 @@ module wdf_tb;
         4'h0, 4'h3: stream_cycles += word[27:0];
         4'h1: stream_cycles += 1;
         4'h2: index++;
+        4'h4: ;
         4'hF: break;
         default: fail($sformatf("stream word %0d has the unknown operation %h", index, word));
       endcase
@@ -343,7 +344,8 @@ module wdf_tb;
             break;
           end
         end
-        cycle += word[31:28] == 4'h1 ? 1 : int'(word[27:0]);
+        if (word[31:28] == 4'h1) cycle += 1;
+        else if (word[31:28] != 4'h4) cycle += int'(word[27:0]);
       end
       index++;
     end
@@ -780,12 +782,25 @@ module wdf_tb;
           pix_rst_n = 1'b1;
           void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
         end
+        4'h4: fork
+          automatic int cycles = word[27:0];
+          live_reset(cycles);
+        join_none
         4'hF: break;
         default: fail($sformatf("stream word %0d has the unknown operation %h", index, word));
       endcase
       index++;
     end
     drive_pixel(1'b0, '0, 1'b0, 1'b0);
+  endtask
+
+  // The west port keeps its stream while pix_rst_n is low.
+  task automatic live_reset(input int cycles);
+    pix_rst_n = 1'b0;
+    void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
+    repeat (cycles) pix_edge();
+    pix_rst_n = 1'b1;
+    void'(apb_push(APB_READ, ADDR_ID, '0, ID_VALUE, ALL_BITS, 0));
   endtask
 
   task automatic play_case(input bit with_alt);
@@ -1367,6 +1382,11 @@ module wdf_tb;
       end
       "seam_edges", "config", "input_errors", "periods", "vblank", "reset_pix": run_case(test_name, 1'b0);
       "apply_race": run_case("apply_race", 1'b1);
+      // The idle and the streaming pixel reset share one run, because the sign-off bench takes twelve runs at most.
+      "reset_live": begin
+        run_case("reset_pix", 1'b0);
+        run_case("reset_live", 1'b0);
+      end
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "apb_regs": test_apb_regs();
