@@ -40,7 +40,8 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - On a frame's first band row the linear detector writes the initial
        averages from that row and ignores the read data. Rows before the first
        start of frame after reset are discarded.
-     - vblank (linear indication, then a clean frame), reset_pix
+     - vblank (linear indication, then a clean frame), reset_live (which also
+       replays the reset_pix case)
    * - R4
      - A band buffer turned R90 to fit the north row would have its Metal4
        supply bars parallel to the Metal5 straps and stay unpowered.
@@ -124,4 +125,4 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - A pixel reset returns the active and holding copies to the reset values
        and sets DEFAULTS, which stays until an applied set has been loaded by
        every stage. An apply still pending is taken after the reset.
-     - reset_pix, apb_regs
+     - reset_live (pixel reset while the detector streams), apb_regs
