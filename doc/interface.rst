@@ -228,7 +228,10 @@ apb_rst_n    4 apb_clk       Clears the APB domain: staged registers return to t
 Both resets are asserted asynchronously and released through two-stage
 synchronizers, so a domain leaves reset two of its own clock edges after its
 reset input rises, with its clock running. While a domain is in reset no port
-of it accepts a transfer: pixels are not taken, and ``apb_pready`` is 0. The
+of it accepts a transfer: pixels are not taken, and ``apb_pready`` is 0.
+If the first ``pix_clk`` edge that samples ``pix_rst_n`` high is edge ``e``,
+the first pixel that can be taken is the one sampled at edge ``e + 2``; the
+input then discards lines up to the next start of frame. The
 lengths cover the clearing of the other side of each handshake: an APB reset
 of 4 ``apb_clk`` cycles keeps the request low for at least 10 ``pix_clk``
 cycles, more than the 3-cycle commit check needs.
