@@ -51,7 +51,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# CTS_ARGS replaces the flow's own tree options, so the cluster size and
+# buffer distance are repeated here. The Liberty fanout limit of 8 holds on
+# clock nets as well.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_MAX_SKEW = 0.25
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export WDF_SDC_FILE = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 0.8
 export HOLD_SLACK_MARGIN = 0.1
 
 # FILL
