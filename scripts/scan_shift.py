@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/wdf/base"
+REPORTS = ROOT / "build/flow/reports/ihp-sg13g2/wdf/base"
+NETLISTS = ("6_final.v", "3_place.odb.v")
+SRAMS = ("RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
+THREADS = 4
+
+
+def fail(message):
+    print(f"scan_shift: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def default_netlist():
+    found = [RESULTS / name for name in NETLISTS if (RESULTS / name).is_file()]
+    if not found:
+        fail(f"no netlist in {RESULTS} (run make place)")
+    return max(found, key=lambda path: path.stat().st_mtime)
+
+
+def default_chains(netlist):
+    for folder in (netlist.parent, REPORTS):
+        if (folder / "scan_chains.txt").is_file():
+            return folder / "scan_chains.txt"
+    fail(f"no scan_chains.txt beside {netlist} or in {REPORTS}")
+
+
+def read_chains(path):
+    chains = collections.defaultdict(list)
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        chain, position, flop = line.split(maxsplit=2)
+        chains[int(chain)].append((int(position), flop.replace("\\", "")))
+    if sorted(chains) != list(range(8)):
+        fail(f"{path} lists chains {sorted(chains)}, not 0 to 7")
+    for chain, flops in chains.items():
+        if [position for position, _ in flops] != list(range(len(flops))):
+            fail(f"{path}: chain {chain} positions are not 0 to {len(flops) - 1} in order")
+    return {chain: [flop for _, flop in flops] for chain, flops in chains.items()}
+
+
+def run(command, log, cwd=None):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd).returncode
+
+
+def tool(name):
+    path = shutil.which(name)
+    if path is None:
+        fail(f"{name} is not on PATH")
+    return path
+
+
+# CELL MODELS
+# Functional models come from the typical Liberty. The clock gate has no
+# function there, so its own model in tb/cells is compiled instead.
+def cell_models(pdk, work):
+    liberty = pdk / "libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+    if not liberty.is_file():
+        fail(f"no Liberty at {liberty}")
+    models = work / "cells.v"
+    script = f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"
+    if run([tool("yosys"), "-q", "-p", script], work / "cells.log") != 0 or not models.is_file():
+        fail(f"yosys could not write cell models, see {work / 'cells.log'}")
+    return models
+
+
+# CHAIN ORDER
+# The shift input of every flop must come from the Q of the flop before it in
+# the chain file, through buffers or delay cells at most, so that the file
+# handed to the tester matches the netlist and not only its lengths.
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s+\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
+OUTPUTS = ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO")
+
+
+def check_order(netlist, chains):
+    text = netlist.read_text()
+    aliases = dict(ASSIGN.findall(text))
+    cells = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        pins = dict(PIN.findall(match.group(3)))
+        cells[name] = (match.group(1), pins)
+        for pin in OUTPUTS:
+            if pin in pins:
+                drivers[pins[pin]] = name
+
+    def source(net):
+        while net in drivers or net in aliases:
+            if net in aliases:
+                net = aliases[net]
+                continue
+            cell, pins = cells[drivers[net]]
+            if not re.match(r"sg13g2_(buf|dlygate)", cell):
+                return net
+            net = pins["A"]
+        return net
+
+    breaks = {}
+    for chain, flops in sorted(chains.items()):
+        previous = f"scan_in[{chain}]"
+        breaks[chain] = []
+        for position, flop in enumerate(flops):
+            if flop not in cells:
+                breaks[chain].append(f"position {position}: {flop} not in the netlist")
+                previous = None
+                continue
+            pins = cells[flop][1]
+            if previous is not None and source(pins.get("SCD", "")) != previous:
+                breaks[chain].append(f"position {position}: {flop} shifts from {pins.get('SCD')}")
+            previous = pins.get("Q")
+        if previous is not None and source(f"scan_out[{chain}]") != previous:
+            breaks[chain].append(f"scan_out[{chain}] is not driven by the last flop")
+    return breaks
+
+
+# SELF-TEST NETLIST
+# The shift input of the middle flop of one chain is tied low, which cuts the
+# chain there. Every other chain must still pass.
+def cut_link(netlist, chains, chain, copy):
+    flop = chains[chain][len(chains[chain]) // 2]
+    text = netlist.read_text()
+    instance = re.compile(r"(?:\\" + re.escape(flop) + r"|\b" + re.escape(flop) + r")\s+\(.*?\);", re.S)
+    match = instance.search(text)
+    if match is None:
+        fail(f"flop {flop} of chain {chain} not found in {netlist}")
+    body, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", match.group(0))
+    if count != 1:
+        fail(f"flop {flop} has {count} SCD pins")
+    copy.write_text(text[:match.start()] + body + text[match.end():])
+    return flop
+
+
+def report_order(netlist, chains):
+    breaks = check_order(netlist, chains)
+    for chain, lines in sorted(breaks.items()):
+        print(f"chain {chain} order " + ("FAIL" if lines else "PASS"))
+        for line in lines[:4]:
+            print(f"  {line}")
+    return not any(breaks.values())
+
+
+def simulate(netlist, lengths, work, pdk, models, margin, seed):
+    sram_dir = pdk / "libs.ref/sg13g2_sram/verilog"
+    sources = [models, ROOT / "tb/cells/sg13g2_slgcp_1.v",
+               sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    sources += [sram_dir / f"{sram}.v" for sram in SRAMS]
+    sources += [netlist, ROOT / "tb/scan_shift_tb.sv"]
+    for source in sources:
+        if not source.is_file():
+            fail(f"missing source {source}")
+
+    objects = work / "obj"
+    shutil.rmtree(objects, ignore_errors=True)
+    command = [tool("verilator"), "--binary", "--timing", "--top-module", "scan_shift_tb",
+               "-Mdir", str(objects), "-j", str(THREADS), "--build-jobs", str(THREADS),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
+               "--x-assign", "unique", "--x-initial", "unique", "+define+FUNCTIONAL"]
+    command += [str(source) for source in sources]
+    started = time.monotonic()
+    if run(command, work / "build.log") != 0:
+        fail(f"verilator build failed, see {work / 'build.log'}")
+    print(f"built in {time.monotonic() - started:.0f} s")
+
+    plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
+    plusargs += [f"+margin={margin}", f"+seed={seed}",
+                 "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    result = subprocess.run([str(objects / "Vscan_shift_tb")] + plusargs,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (work / "sim.log").write_text(result.stdout)
+    print(result.stdout, end="")
+    passed = result.returncode == 0 and "SCAN SHIFT PASS" in result.stdout
+    return passed, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or routed netlist.")
+    parser.add_argument("--netlist", type=Path, help="default: the newer of 6_final.v and 3_place.odb.v")
+    parser.add_argument("--chains", type=Path, help="default: scan_chains.txt beside the netlist")
+    parser.add_argument("--work", type=Path, default=ROOT / "build/scan")
+    parser.add_argument("--margin", type=int, default=64, help="shift cycles past the longest chain")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--self-test", action="store_true",
+                        help="cut one chain in a copy of the netlist and expect exactly that chain to fail")
+    parser.add_argument("--cut-chain", type=int, default=3)
+    args = parser.parse_args()
+
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT is not set")
+    pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+    netlist = (args.netlist or default_netlist()).resolve()
+    chain_file = (args.chains or default_chains(netlist)).resolve()
+    chains = read_chains(chain_file)
+    lengths = {chain: len(flops) for chain, flops in chains.items()}
+    print(f"netlist {netlist}")
+    print(f"chains  {chain_file}")
+    print("lengths " + " ".join(f"{chain}:{length}" for chain, length in sorted(lengths.items())))
+
+    work = args.work.resolve() / ("self_test" if args.self_test else "shift")
+    work.mkdir(parents=True, exist_ok=True)
+    models = cell_models(pdk, work)
+
+    if not args.self_test:
+        ordered = report_order(netlist, chains)
+        passed, _ = simulate(netlist, lengths, work, pdk, models, args.margin, args.seed)
+        print("scan shift: " + ("PASS" if passed and ordered else "FAIL"))
+        return 0 if passed and ordered else 1
+
+    # SELF-TEST
+    broken = work / "cut_netlist.v"
+    flop = cut_link(netlist, chains, args.cut_chain, broken)
+    print(f"self-test: chain {args.cut_chain} cut at the shift input of {flop}")
+    report_order(broken, chains)
+    broken_order = {chain for chain, lines in check_order(broken, chains).items() if lines}
+    passed, output = simulate(broken, lengths, work, pdk, models, args.margin, args.seed)
+    failing = {int(chain) for chain in re.findall(r"^chain (\d+) length .* FAIL$", output, re.M)}
+    if not passed and failing == {args.cut_chain} and broken_order == {args.cut_chain}:
+        print(f"self-test: PASS, the cut chain {args.cut_chain} alone failed")
+        return 0
+    print(f"self-test: FAIL, failing chains {sorted(failing)}, expected [{args.cut_chain}]")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
