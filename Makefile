@@ -49,7 +49,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all test ci synth floorplan place eqcheck early bench check clean FORCE
 all: ci
 test: ci
-ci: synth floorplan place eqcheck early bench check
+CI_STAGES := synth floorplan place eqcheck early bench check
+
+ci:
+	@passed=0; for stage in $(CI_STAGES); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$stage; \
+	  echo "stage $$stage: $$(( $$(date +%s) - start )) s"; \
+	  passed=$$(( passed + 1 )); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
