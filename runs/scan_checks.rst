@@ -1,0 +1,109 @@
+Scan shift and reset checks
+===========================
+
+Both checks ran on the placed netlist of the flow (``3_place.odb.v``), in
+which every flop is a scan flop and the eight chains are stitched after global
+placement. No routed netlist (``6_final.v``) was there yet, so neither check
+has seen the clock trees.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` reads the chain file of the flow
+(``scan_chains.txt``) and checks the order of every chain in the netlist. The
+shift input of each flop must come from the Q of the flop before it, through
+buffers or delay cells at most, and ``scan_out[i]`` from the last Q. It then
+builds the netlist in Verilator with cell models read from the typical
+Liberty, the clock gate model in ``tb/cells`` and the kit's SRAM models with
+``FUNCTIONAL``. The bench (``tb/scan_shift_tb.sv``) holds ``test_mode`` and
+``scan_en`` at 1 and both resets high, clocks both clock ports in phase at
+40 ns and shifts a pseudo-random bit stream into each chain for the longest
+chain plus 64 cycles. Each ``scan_out[i]`` must repeat its ``scan_in[i]``
+exactly the chain length later.
+
+=========== ======= ================ ==========
+chain       length  bits compared    result
+=========== ======= ================ ==========
+0           632     66               PASS
+1           633     65               PASS
+2           633     65               PASS
+3           632     66               PASS
+4           633     65               PASS
+5           633     65               PASS
+6           633     65               PASS
+7 (apb)     428     270              PASS
+=========== ======= ================ ==========
+
+The run took 53 s, almost all of it the Verilator build. The shift itself,
+697 cycles, takes a few milliseconds.
+
+The self-test (``--self-test``) ties the shift input of the middle flop of
+chain 3 low in a copy of the netlist. It passes only if chain 3 alone fails
+both the order check and the shift::
+
+    self-test: chain 3 cut at the shift input of u_fit.u_solve.scaled_q[3][7]$_DFFE_PP0P_
+    chain 3 order FAIL
+      position 316: u_fit.u_solve.scaled_q[3][7]$_DFFE_PP0P_ shifts from 1'b0
+    chain 3 cycle 632: scan_out 0, expected 1
+    chain 3 length 632 compared 66 mismatches 29 FAIL
+    SCAN SHIFT FAIL: 1 of 8 chains
+    self-test: PASS, the cut chain 3 alone failed
+
+Note that the shift alone cannot see two flops that trade places in a chain,
+because the length stays the same. The order check catches that case. We
+tried it by swapping two entries of chain 0 in a copy of the chain file, and
+the check reported positions 10 to 12.
+
+Reset from unknown state
+------------------------
+
+``tools/reset_xcheck.sh`` runs ``tb/reset_xcheck_tb.sv`` in the four-state
+simulator, on the RTL and on the netlist with the kit's cell models and no
+specify blocks. Every register of the netlist starts at X. Both resets are
+asserted at time 0 and released after four rising edges of their own clock
+(7.407 ns and 20 ns), with every input idle and ``test_mode`` and ``scan_en``
+at 0. The control outputs (``band_out_tvalid``, ``band_out_tlast``,
+``band_out_tuser``, ``seam_out_tvalid``, ``seam_out_tuser``, ``apb_pready`` and
+``apb_pslverr``) are sampled at every falling edge of their clock for 2,000
+cycles after the release. The data outputs are sampled as well and only
+reported.
+
+============ ============================ ==========
+design       unknown samples (control)    result
+============ ============================ ==========
+RTL          0                            PASS
+netlist      0                            PASS
+self-test    5,982                        FAIL, as intended
+============ ============================ ==========
+
+Each run takes about a second.
+
+We first tied off the reset pin of the ``band_out_tvalid`` register itself,
+and the check passed. That register has no enable, so it loads a known 0 at
+the first clock edge inside reset, and the fault cannot be seen from the
+ports. The self-test therefore ties off the reset of the nearest register in
+the fan-in of ``band_out_tvalid`` that feeds its own input. For this netlist
+that is ``u_history.sweep_q``, eight register stages back::
+
+    self-test: reset of \u_history.sweep_q$_DFFE_PP0P_ tied off
+       74.1 ns control output band_out_tvalid is x
+       74.1 ns control output band_out_tlast is x
+       74.1 ns control output band_out_tuser is 0x0
+       74.1 ns note: data output band_out_tdata is 00xx0000
+    checked 2000 pix_clk and 2000 apb_clk cycles after reset
+    unknown control samples 5982, unknown data samples 1994
+    RESET XCHECK FAIL
+    self-test: PASS, the tied-off reset was seen
+
+Not checked
+-----------
+
+- The routed netlist, with clock trees and hold buffers, was not yet
+  available. Both scripts take the newer of ``6_final.v`` and
+  ``3_place.odb.v`` and should be run again once it exists.
+- Both simulations have no delays, so shift timing and hold across the clock
+  trees are left to static timing.
+- No capture cycle was simulated (``scan_en`` at 0 with ``test_mode`` at 1).
+- The reset check holds the inputs idle, so an unknown that only a row or an
+  APB access can reach is not seen. The data outputs are reported but not
+  judged.
