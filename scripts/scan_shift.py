@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import hashlib
 import os
 import re
 import shutil
@@ -51,9 +52,9 @@ def read_chains(path):
     return {chain: [flop for _, flop in flops] for chain, flops in chains.items()}
 
 
-def run(command, log, cwd=None):
+def run(command, log):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd).returncode
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
 
 
 def tool(name):
@@ -129,6 +130,15 @@ def check_order(netlist, chains):
     return breaks
 
 
+def report_order(netlist, chains):
+    breaks = check_order(netlist, chains)
+    for chain, lines in sorted(breaks.items()):
+        print(f"chain {chain} order " + ("FAIL" if lines else "PASS"))
+        for line in lines[:4]:
+            print(f"  {line}")
+    return {chain for chain, lines in breaks.items() if lines}
+
+
 # SELF-TEST NETLIST
 # The shift input of the middle flop of one chain is tied low, which cuts the
 # chain there. Every other chain must still pass.
@@ -146,15 +156,7 @@ def cut_link(netlist, chains, chain, copy):
     return flop
 
 
-def report_order(netlist, chains):
-    breaks = check_order(netlist, chains)
-    for chain, lines in sorted(breaks.items()):
-        print(f"chain {chain} order " + ("FAIL" if lines else "PASS"))
-        for line in lines[:4]:
-            print(f"  {line}")
-    return not any(breaks.values())
-
-
+# SIMULATION
 def simulate(netlist, lengths, work, pdk, models, margin, seed):
     sram_dir = pdk / "libs.ref/sg13g2_sram/verilog"
     sources = [models, ROOT / "tb/cells/sg13g2_slgcp_1.v",
@@ -166,16 +168,27 @@ def simulate(netlist, lengths, work, pdk, models, margin, seed):
             fail(f"missing source {source}")
 
     objects = work / "obj"
-    shutil.rmtree(objects, ignore_errors=True)
     command = [tool("verilator"), "--binary", "--timing", "--top-module", "scan_shift_tb",
                "-Mdir", str(objects), "-j", str(THREADS), "--build-jobs", str(THREADS),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
                "--x-assign", "unique", "--x-initial", "unique", "+define+FUNCTIONAL"]
     command += [str(source) for source in sources]
-    started = time.monotonic()
-    if run(command, work / "build.log") != 0:
-        fail(f"verilator build failed, see {work / 'build.log'}")
-    print(f"built in {time.monotonic() - started:.0f} s")
+
+    # The build is kept while its command and sources are unchanged.
+    digest = hashlib.sha256("\0".join(command).encode())
+    for source in sources:
+        digest.update(source.read_bytes())
+    stamp = work / "build.sha256"
+    if stamp.is_file() and stamp.read_text() == digest.hexdigest() and (objects / "Vscan_shift_tb").is_file():
+        print("build unchanged")
+    else:
+        shutil.rmtree(objects, ignore_errors=True)
+        stamp.unlink(missing_ok=True)
+        started = time.monotonic()
+        if run(command, work / "build.log") != 0:
+            fail(f"verilator build failed, see {work / 'build.log'}")
+        stamp.write_text(digest.hexdigest())
+        print(f"built in {time.monotonic() - started:.0f} s")
 
     plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     plusargs += [f"+margin={margin}", f"+seed={seed}",
@@ -216,7 +229,7 @@ def main():
     models = cell_models(pdk, work)
 
     if not args.self_test:
-        ordered = report_order(netlist, chains)
+        ordered = not report_order(netlist, chains)
         passed, _ = simulate(netlist, lengths, work, pdk, models, args.margin, args.seed)
         print("scan shift: " + ("PASS" if passed and ordered else "FAIL"))
         return 0 if passed and ordered else 1
@@ -225,14 +238,14 @@ def main():
     broken = work / "cut_netlist.v"
     flop = cut_link(netlist, chains, args.cut_chain, broken)
     print(f"self-test: chain {args.cut_chain} cut at the shift input of {flop}")
-    report_order(broken, chains)
-    broken_order = {chain for chain, lines in check_order(broken, chains).items() if lines}
+    broken_order = report_order(broken, chains)
     passed, output = simulate(broken, lengths, work, pdk, models, args.margin, args.seed)
     failing = {int(chain) for chain in re.findall(r"^chain (\d+) length .* FAIL$", output, re.M)}
     if not passed and failing == {args.cut_chain} and broken_order == {args.cut_chain}:
         print(f"self-test: PASS, the cut chain {args.cut_chain} alone failed")
         return 0
-    print(f"self-test: FAIL, failing chains {sorted(failing)}, expected [{args.cut_chain}]")
+    print(f"self-test: FAIL, chains {sorted(broken_order)} out of order and {sorted(failing)} failing,"
+          f" expected [{args.cut_chain}]")
     return 1
 
 
