@@ -34,8 +34,9 @@ chain       length  bits compared    result
 7 (apb)     428     270              PASS
 =========== ======= ================ ==========
 
-The run took 53 s, almost all of it the Verilator build. The shift itself,
-697 cycles, takes a few milliseconds.
+A run took 53 to 83 s, almost all of it the Verilator build, which is kept
+while the netlist and the bench are unchanged. The shift itself, 697 cycles,
+takes a few milliseconds.
 
 The self-test (``--self-test``) ties the shift input of the middle flop of
 chain 3 low in a copy of the netlist. It passes only if chain 3 alone fails
