@@ -14,9 +14,9 @@ proc ::wdf_arrival {pin clock inverted} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc ::wdf_center {iterm} {
+proc ::wdf_center {term} {
   upvar 1 dbu dbu
-  set box [$iterm getBBox]
+  set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -102,6 +102,35 @@ foreach clock [all_clocks] {
   }
   utl::info FLW 972 "Clock tree: [get_name $clock] had no tree, [llength $sinks] sinks now buffered."
 }
+
+# PORT BUFFERS
+# Port buffering skips inputs under case analysis, and the scan ports are
+# stitched only after global placement, so some scan ports meet a flop
+# directly. Every port but the clocks gets a buffer of its own here, and the
+# later repairs keep them.
+set_opt_config -keep_port_buffers 1
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || [$bterm getName] in {pix_clk apb_clk}} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|dlygate)} $master]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    lassign [wdf_center $bterm] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer \
+      -location [list $x $y]
+    incr port_buffers
+  }
+}
+utl::info FLW 979 "Clock tree: $port_buffers ports given a buffer."
 
 # SRAM CLOCKS
 # Each SRAM is clocked ahead of the registers by SRAM_CLOCK_LEAD at the slow
