@@ -26,7 +26,7 @@ proc ::wdf_center {term} {
 proc ::wdf_hang_sram {label tap_net inverted x y iterms} {
   upvar 1 block block dbu dbu
   set master [[ord::get_db] findMaster [expr {$inverted ? "sg13g2_inv_16" : "sg13g2_buf_16"}]]
-  set cell [odb::dbInst_create $block $master ${label}_clock]
+  set cell [odb::dbInst_create $block $master ${label}_clock_driver]
   $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect [$block findNet $tap_net]

@@ -1,0 +1,2 @@
+read_db $::env(FINAL_ODB)
+write_def $::env(FINAL_DEF)
