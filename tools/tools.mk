@@ -7,6 +7,7 @@ SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 # The stock flow runs on the router through the OpenROAD command line.
 LAYPNR ?= $(shell command -v laypnr)
 export OPENROAD_EXE := $(LAYPNR)
+PNR = $(LAYPNR)
 PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 
 # EQUIVALENCE
