@@ -32,6 +32,10 @@ CHECK_SCRIPTS := scripts/check_targets.tcl scripts/check_slices.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/wdf.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.odb.v
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_DEF := $(BUILD)/final/wdf.def
+VIEWS_DIR := $(BUILD)/views
 
 # A stage is redone when the content of its inputs changes. Each stamp holds a
 # hash of its inputs and is rewritten only when that hash changes, so file
@@ -46,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci synth floorplan place eqcheck early bench check clean FORCE
+.PHONY: all test ci synth floorplan place route eqcheck early bench check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place eqcheck early bench check
@@ -97,6 +101,40 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
 	$(ORFS) $(PLACE_KEEP) place
 	$(ORFS) $(PLACE_KEEP) 3_place.odb.def 3_place.odb.v
 
+# CLOCK TREE AND ROUTING
+route: $(FINAL_DEF)
+
+$(STAMPS)/route: $(PLACED_DEF) FORCE
+	$(call record_inputs,$(STAMPS)/place $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,$(PNR_VERSION))
+
+ROUTE_KEEP := $(PLACE_KEEP) $(foreach file,3_place.odb 3_place.sdc,-o $(FLOW_RESULTS)/$(file))
+
+$(FINAL_ODB) $(FINAL_GDS) &: $(STAMPS)/route
+	rm -f $(FLOW_RESULTS)/[456]_*
+	$(ORFS) $(ROUTE_KEEP) finish
+
+$(FINAL_DEF): $(FINAL_ODB)
+	@mkdir -p $(@D)
+	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$@ $(PNR) -exit flow/final_def.tcl
+
+# HAND-OFF VIEWS
+# Each corner's Liberty view is written in a session of its own, from the
+# final constraints without the driving cell, which the model would count
+# into every input arc.
+views: $(FINAL_DEF)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/wdf.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/wdf.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/wdf.spef
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt $(VIEWS_DIR)/pin_order.txt
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/wdf.sdc
+	for corner in slow fast; do \
+	  RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNER=$$corner \
+	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1; \
+	done
+	ls $(VIEWS_DIR)
+
 # EQUIVALENCE
 eqcheck: $(EQUIV_DIR)/passed
 
@@ -123,6 +161,13 @@ check: $(PLACED_DEF)
 	! grep -E "unconstrained endpoint|not found" $(BUILD)/layout_check.log
 	! grep -E "(WARNING|ERROR) PDN" $(FLOW_LOGS)/2_4_floorplan_pdn.log
 	for script in $(CHECK_SCRIPTS); do PLACED_DEF=$(PLACED_DEF) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
+
+# The whole sign-off of the routed layout, after the project's own layout
+# checks on the same DEF.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
+	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) --out $(BUILD)/signoff-full
 
 clean:
 	rm -rf $(BUILD)/*
