@@ -52,6 +52,9 @@ proc ::wdf_tree_report {stage} {
   }
   utl::info FLW 976 [format "Clock tree %s: worst clock pin slew %.0f ps at %s" \
     $stage [expr {1000.0 * $worst_slew}] $worst_pin]
+  if {$worst_slew > 0.15} {
+    utl::warn FLW 980 "Clock tree $stage: clock pin slew over 150 ps."
+  }
   foreach clock {pix_clk apb_clk} {
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -67,9 +70,13 @@ proc ::wdf_tree_report {stage} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
     utl::info FLW 977 [format "Clock tree %s: %s %d registers at %.3f to %.3f ns, mean %.3f ns (slow)" \
-      $stage $clock [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
-      [tcl::mathfunc::max {*}$arrivals] $mean]
+      $stage $clock [llength $arrivals] $earliest $latest $mean]
+    if {max($latest - $mean, $mean - $earliest) > 0.5} {
+      utl::warn FLW 981 "Clock tree $stage: $clock registers over 500 ps from the mean arrival."
+    }
   }
   foreach macro $::wdf_sram_macros {
     utl::info FLW 978 [format "Clock tree %s: %s clock at %.3f ns, slew %.0f ps (slow)" \
@@ -135,7 +142,7 @@ utl::info FLW 979 "Clock tree: $port_buffers ports given a buffer."
 # SRAM CLOCKS
 # Each SRAM is clocked ahead of the registers by SRAM_CLOCK_LEAD at the slow
 # corner. Its write data and byte mask need up to 1.07 ns of hold there (1.2
-# ns with derates and uncertainty), against 0.35 ns of clock to output, and
+# ns with derates and uncertainty), against 0.31 ns of clock to output, and
 # the lead also shortens the read path from DOUT. Each SRAM gets a driver of
 # its own on the ungated pix_clk tree, at the point whose arrival plus the
 # new wire comes nearest the target.
