@@ -163,11 +163,11 @@ check: $(PLACED_DEF)
 	for script in $(CHECK_SCRIPTS); do PLACED_DEF=$(PLACED_DEF) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 
 # The whole sign-off of the routed layout, after the project's own layout
-# checks on the same DEF.
+# checks on the same DEF. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
-	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) --out $(BUILD)/signoff-full
+	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 
 clean:
 	rm -rf $(BUILD)/*
