@@ -1,0 +1,5 @@
+run,commit,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,grt_overflow,drc_violations,cell_area_um2,die_area_um2,utilization_pct,record
+pnr_placement,a8e697d,flow final report,0.71,0.00,,0,0,606483,1872809,60.1,runs/pnr_placement.rst
+cts_first,8b16d5b,flow final report,1.29,0.00,,0,0,,1814741,,runs/full_signoff.rst
+layout_checks,8b16d5b,sign-off timing and layout checks,1.257,0.00,0.062,0,,,1814741,,runs/full_signoff.rst
+whole_signoff,a89fd36,whole sign-off,1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/full_signoff.rst
