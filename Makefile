@@ -50,10 +50,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci synth floorplan place route eqcheck early bench check views signoff clean FORCE
+.PHONY: all test ci synth floorplan place route eqcheck early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
-CI_STAGES := synth floorplan place eqcheck early bench check
+CI_STAGES := synth floorplan place eqcheck early bench mutants check
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
@@ -153,6 +153,11 @@ early: $(PLACED_DEF)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Mutants run in CI from the first landing whose testbench passes; a score
+# under the bar passes only while signoff/pending lists it.
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,mutants --out $(BUILD)/signoff-mutants
 
 # The placed layout is held to legal macros, connected supplies and constraints
 # that match and cover every endpoint, and the grid step must be clean.
