@@ -14,8 +14,7 @@ sram_libs=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
 )
-stages=$(dirname "$(realpath "$0")")/../build/syn/stages
-[ -n "${SYNTH_STAGES:-}" ] && stages=$SYNTH_STAGES
+stages=${SYNTH_STAGES:-$(dirname "$(realpath "$0")")/../build/syn/stages}
 
 # eqcheck refuses inputs in its working folder and paths through links
 rm -rf "$work"
