@@ -144,7 +144,7 @@ $(STAMPS)/eqcheck: $(PLACED_NETLIST) FORCE
 # The checker refuses paths through a link, and build is one.
 $(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
 	rm -f $@
-	$(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/eqcheck $(RTL_FILES)
+	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/eqcheck $(RTL_FILES)
 	touch $@
 
 # SIGN-OFF
