@@ -12,7 +12,8 @@ PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck
-EQUIV = bash tools/eqcheck_job.sh
+EQUIV_JOB := tools/eqcheck_job.sh
+EQUIV = bash $(EQUIV_JOB)
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # SIMULATION
@@ -20,4 +21,8 @@ POPPY ?= poppy
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
 
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION) / $(SIM_VERSION)
-TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# The equivalence stage also answers to the checker's own name.
+.PHONY: eqcheck
+eqcheck: equiv
