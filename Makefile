@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 NUM_CORES ?= 4
@@ -14,7 +15,7 @@ SYNTH_DIR := $(BUILD)/syn
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/wdf/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/wdf/base
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 SIGNOFF_CONFIG := signoff/wdf.toml
 
 # SOURCES
@@ -50,10 +51,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci synth floorplan place route eqcheck early bench mutants check views signoff clean FORCE
+.PHONY: all test ci check-tools synth floorplan place route equiv early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
-CI_STAGES := synth floorplan place eqcheck early bench mutants check
+CI_STAGES := synth floorplan place equiv early bench mutants check
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
@@ -63,6 +64,12 @@ ci:
 	  passed=$$(( passed + 1 )); \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# TOOLS
+check-tools:
+	@for command in $(TOOL_COMMANDS) signoff openroad sta yosys verilator klayout; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -136,15 +143,15 @@ views: $(FINAL_DEF)
 	ls $(VIEWS_DIR)
 
 # EQUIVALENCE
-eqcheck: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
 
-$(STAMPS)/eqcheck: $(PLACED_NETLIST) FORCE
-	$(call record_inputs,$(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION))
+$(STAMPS)/equiv: $(PLACED_NETLIST) FORCE
+	$(call record_inputs,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
 # The checker refuses paths through a link, and build is one.
-$(EQUIV_DIR)/passed: $(STAMPS)/eqcheck
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv
 	rm -f $@
-	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/eqcheck $(RTL_FILES)
+	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/equiv $(RTL_FILES)
 	touch $@
 
 # SIGN-OFF
