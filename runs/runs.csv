@@ -3,3 +3,4 @@ pnr_placement,a8e697d,flow final report,0.71,0.00,,0,0,606483,1872809,60.1,runs/
 cts_first,8b16d5b,flow final report,1.29,0.00,,0,0,,1814741,,runs/full_signoff.rst
 layout_checks,8b16d5b,sign-off timing and layout checks,1.257,0.00,0.062,0,,,1814741,,runs/full_signoff.rst
 whole_signoff,a89fd36,whole sign-off,1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/full_signoff.rst
+whole_signoff_clean,e4f9ed6,whole sign-off (open: mutants and rtl),1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/full_signoff.rst

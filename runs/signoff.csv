@@ -1,0 +1,18 @@
+name,figure,value
+wdf,bench_band_pixels_per_line,128
+wdf,bench_output_latency_max_cycles,6600
+wdf,bench_output_latency_min_cycles,6600
+wdf,bench_tracker_update_cycles,24
+wdf,cell_area_um2,567829
+wdf,core_area_um2,1.75234e+06
+wdf,die_area_um2,1.81474e+06
+wdf,excepted_endpoints,10842
+wdf,exceptions,10
+wdf,hold_slack_ns,0.065545
+wdf,max_delays_ns,7
+wdf,period_ns,7.407
+wdf,power_mw,22.8401
+wdf,setup_slack_ns,1.23042
+wdf,synth_cells,28029
+wdf,timed_endpoints,29340
+wdf,wire_length_um,1.56318e+06
