@@ -26,7 +26,7 @@ module wdf_history (
   logic [1:0]  write_memory_q;
   logic [7:0]  write_address_q;
   logic [15:0] write_data_q;
-  logic        tag_valid_q [8];
+  logic [7:0]  tag_valid_q;
   logic [3:0]  tag_frame_q [8];
   logic [3:0]  tag_count_q [8];
   logic        write_enable;
