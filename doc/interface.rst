@@ -44,6 +44,12 @@ scan_out              out   8     pix_clk   scan chain outputs (chain 7 on apb_c
 Neither stream has backpressure. All outputs are registered. In function
 ``test_mode`` and ``scan_en`` are held at 0.
 
+Scan ports are timed on the clock of their chain: ``scan_in[6:0]`` and
+``scan_out[6:0]`` on ``pix_clk``, ``scan_in[7]`` and ``scan_out[7]`` on
+``apb_clk``. In the shift mode (both clocks at 40 ns) their budget is 10.0 ns
+for input and for output delay, counted from the mean clock arrival like the
+other ports. In function they carry the 3.7 ns budget of the east outputs.
+
 Pixel input
 -----------
 
