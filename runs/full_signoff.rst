@@ -152,6 +152,27 @@ The whole run took 27 minutes on four cores. Its summary is in
 
     SIGNOFF OPEN wdf (not signed off): 27 passed; open: mutants, rtl; not applicable: frozen, rebuilt, levels, faults, record
 
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/views``:
+
+================= =====================================================
+file              content
+================= =====================================================
+``wdf.gds``       merged layout with the SRAM and cell layouts
+``wdf.lef``       abstract of the block
+``wdf.v``         final netlist
+``wdf_slow.lib``  timing model, slow corner, written in its own session
+``wdf_fast.lib``  timing model, fast corner, written in its own session
+``wdf.spef``      parasitics of the flow's extraction
+``wdf.sdc``       final constraints without the driving cell
+``pin_order.txt`` pins by edge in bit order, with their places
+================= =====================================================
+
+The fast model gives 0.91 ns from pix_clk to ``band_out_tvalid`` against
+2.15 ns in the slow one, so each corner kept its own clock to output.
+
 Figures
 -------
 
@@ -202,4 +223,5 @@ Not checked
   (``extra_rules = false``).
 - The feed points stand for a chip grid that is not drawn yet. At 22.8 mW
   the strap pitch of 50.4 um has a wide margin and could be relaxed.
-- The hand-off Liberty views were not read back into a chip-level timing run.
+- OpenSTA and OpenROAD read the hand-off Liberty and LEF views without
+  error, but no chip-level timing run has used them yet.
