@@ -65,10 +65,11 @@ A bare wire from a register to a 256x32 write data pin therefore needs
 1.07 + 0.05 + 0.1 + 0.05 - 0.31 = 0.96 ns of lead. The cells and wire on
 each data path give part of that, so we took 0.8 ns (``SRAM_CLOCK_LEAD``)
 and leave the rest to hold repair. The lead costs the SRAM inputs setup
-time, and they still meet it within the design's worst slack. The read path
+time, and every SRAM input still meets setup with at least the design's
+worst slack of +1.23 ns. The read path
 gains it, since clock to ``DOUT`` takes about 5.1 ns.
 
-Hold repair then added 76 delay cells after the tree and 9 at global
+Hold repair then added 76 hold buffers after the tree and 9 at global
 routing, against 220 after the stock tree of the earlier record.
 
 Routing
