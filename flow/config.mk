@@ -24,6 +24,13 @@ export CORNERS = slow fast
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_UTILIZATION = 53
+
+# Outline frozen at RTL freeze from the floorplan step's measurement of the
+# RTL of commit f82a7d6: 443,037 um2 of cells without synthesis buffers and
+# 480,136 um2 of SRAMs at 53% ask for 1,741,836 um2 of core, which in whole
+# rows and sites is 1884.48 x 929.88 um (52.7%), in a die twice as wide as tall.
+export DIE_AREA = 0 0 1905.12 952.56
+export CORE_AREA = 10.08 11.34 1894.56 941.22
 export CORE_MARGIN = 10.08
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
