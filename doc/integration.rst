@@ -31,13 +31,15 @@ views.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are block pins on the vertical TopMetal1 straps, 100.8 um
-apart. The chip connects them from TopMetal2 by vias onto the straps; the
+``VDD`` and ``VSS`` are block pins on the vertical TopMetal1 straps. The
+straps of each net are 50.4 um apart, and VDD and VSS alternate every
+25.2 um. The chip connects them from TopMetal2 by vias onto the straps; the
 block uses nothing above TopMetal1. The SRAM array supply ``VDDARRAY!`` is
 tied to ``VDD`` inside the block.
 
 The static drop limit of 3% of the supply holds for the block alone, measured
-from its TopMetal1 pins. The chip's own drop, from its bumps to those pins,
+from its TopMetal1 pins. The sign-off run feeds each strap where a chip
+TopMetal2 strap of its net would cross it, every 100.8 um of its length. The chip's own drop, from its bumps to those pins,
 adds to it, so the chip's budget must leave the block its 3%.
 
 Clocks and resets
