@@ -20,6 +20,10 @@ EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 POPPY ?= poppy
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
 
+# RESET CHECK
+# The four-state reset check runs in the simulator's four-state mode.
+XCHECK = POPPY=$(POPPY) bash tools/reset_xcheck.sh
+
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION) / $(SIM_VERSION)
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
