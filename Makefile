@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all test ci check-tools synth floorplan place route equiv early bench mutants check views signoff clean FORCE
+.PHONY: scan xcheck all test ci check-tools synth floorplan place route equiv early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check
@@ -159,7 +159,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 
 # Mutants run in CI from the first landing whose testbench passes; a score
 # under the bar passes only while signoff/pending lists it.
@@ -174,9 +174,23 @@ check: $(PLACED_DEF)
 	! grep -E "(WARNING|ERROR) PDN" $(FLOW_LOGS)/2_4_floorplan_pdn.log
 	for script in $(CHECK_SCRIPTS); do PLACED_DEF=$(PLACED_DEF) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 
-# The whole sign-off of the routed layout, after the project's own layout
-# checks on the same DEF. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# SCAN AND RESET CHECKS
+# Each check runs once on the netlist and once in its self-test, which plants
+# a fault in a copy of the netlist and passes only if the check catches it.
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+scan: $(FINAL_DEF)
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan
+	python3 scripts/scan_shift.py --self-test --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan-self-test
+
+xcheck: $(FINAL_DEF)
+	$(XCHECK) --netlist $(FINAL_NETLIST)
+	$(XCHECK) --self-test --netlist $(FINAL_NETLIST)
+
+# The whole sign-off of the routed layout, after the project's own layout,
+# scan and reset checks on the same layout. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
 	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full

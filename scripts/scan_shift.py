@@ -80,7 +80,7 @@ def cell_models(pdk, work):
 
 # CHAIN ORDER
 # The shift input of every flop must come from the Q of the flop before it in
-# the chain file, through buffers or delay cells at most, so that the file
+# the chain file, through buffers, delay cells or inverter pairs at most, so that the file
 # handed to the tester matches the netlist and not only its lengths.
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s+\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -101,16 +101,21 @@ def check_order(netlist, chains):
             if pin in pins:
                 drivers[pins[pin]] = name
 
+    # Timing repair may put inverter pairs on a shift path; an odd number of
+    # inversions would shift the complement, so it counts as a break.
     def source(net):
+        inverted = False
         while net in drivers or net in aliases:
             if net in aliases:
                 net = aliases[net]
                 continue
             cell, pins = cells[drivers[net]]
-            if not re.match(r"sg13g2_(buf|dlygate)", cell):
-                return net
+            if re.match(r"sg13g2_inv", cell):
+                inverted = not inverted
+            elif not re.match(r"sg13g2_(buf|dlygate)", cell):
+                break
             net = pins["A"]
-        return net
+        return f"not {net}" if inverted else net
 
     breaks = {}
     for chain, flops in sorted(chains.items()):
