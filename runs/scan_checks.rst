@@ -108,3 +108,20 @@ Not checked
 - The reset check holds the inputs idle, so an unknown that only a row or an
   APB access can reach is not seen. The data outputs are reported but not
   judged.
+
+Routed netlist
+--------------
+
+Both checks then ran on the routed netlist of the clean rebuild at commit
+e4f9ed6 (``build/full3``, ``6_final.v``). The reset check and its self-test
+passed as on the placed netlist. The chain order check first failed seven
+links in chains 2 to 6::
+
+    chain 2 order FAIL
+      position 108: u_fit.product1_d_q[6]$_DFF_PP0_ shifts from net2968
+
+although the shift itself passed on all eight chains. Timing repair had put
+inverter pairs (``rebuffer*`` inverters) on those shift paths, which the
+trace did not follow. It now follows inverters and counts them, and an odd
+count is a break. After that change the order check and the shift pass on
+all eight chains, and the self-test still fails the cut chain 3 alone.
