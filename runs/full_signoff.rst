@@ -226,3 +226,26 @@ Not checked
   the strap pitch of 50.4 um has a wide margin and could be relaxed.
 - OpenSTA and OpenROAD read the hand-off Liberty and LEF views without
   error, but no chip-level timing run has used them yet.
+
+Frozen RTL and outline
+----------------------
+
+The RTL check's 8 differing registers were the history tag valid bits, an
+unpacked array that the check paired with the netlist's bits in another
+order. Declared as one packed vector (commit f82a7d6, no change of logic),
+and with the outline frozen in ``flow/config.mk`` at the floorplan step's
+own measurement, a clean rebuild (``make BUILD=build/full4
+SIGNOFF_FLAGS=--record signoff``) gave the same layout figures and::
+
+    FAIL  rtl          7 of 8 items passed, 906 s
+            fail pending/registers: nothing fails under the pending row wdf:rtl:registers: remove the row
+            note: not a full proof: 335 of 16197 compare points rest on 20000 random cycles
+    OPEN  mutants      1 of 2 items passed, 978 s
+    SIGNOFF FAIL wdf (not signed off): 27 passed; failed: rtl; open: mutants
+
+The rtl row left ``signoff/pending``, so the run's verdict on the same
+layout is SIGNOFF OPEN with the mutant score as the only open item. The 335
+compare points that rest on random cycles are solve and moment products
+(``u_fit.product1_q`` and the like), which the proof does not decide.
+The scan shift, the four-state reset check, ``check_targets.tcl`` and
+``check_slices.tcl`` pass on this layout's routed netlist and final DEF.
