@@ -143,7 +143,7 @@ utl::info FLW 979 "Clock tree: $port_buffers ports given a buffer."
 # Each SRAM is clocked ahead of the registers by SRAM_CLOCK_LEAD at the slow
 # corner. Its write data and byte mask need up to 1.07 ns of hold there (1.2
 # ns with derates and uncertainty), against 0.31 ns of clock to output, and
-# the lead also shortens the read path from DOUT. Each SRAM gets a driver of
+# the clock lead also shortens the read path from DOUT. Each SRAM gets a driver of
 # its own on the ungated pix_clk tree, at the point whose arrival plus the
 # new wire comes nearest the target.
 source /opt/signoff/sdc.tcl

@@ -46,7 +46,7 @@ arrival, with slews of 63 to 135 ps at the slow corner.
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The lead is set by the SRAM input hold at the slow corner, which is the
+The clock lead is set by the SRAM input hold at the slow corner, which is the
 larger one in these models (0.28 to 0.43 ns at the fast corner):
 
 =============================== ================================
@@ -64,7 +64,7 @@ check adds 0.05 ns of hold uncertainty, repair aims 0.1 ns beyond it, and the
 A bare wire from a register to a 256x32 write data pin therefore needs
 1.07 + 0.05 + 0.1 + 0.05 - 0.31 = 0.96 ns of lead. The cells and wire on
 each data path give part of that, so we took 0.8 ns (``SRAM_CLOCK_LEAD``)
-and leave the rest to hold repair. The lead costs the SRAM inputs setup
+and leave the rest to hold repair. The clock lead costs the SRAM inputs setup
 time, and every SRAM input still meets setup with at least the design's
 worst slack of +1.23 ns. The read path
 gains it, since clock to ``DOUT`` takes about 5.1 ns.
