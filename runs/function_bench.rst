@@ -42,7 +42,7 @@ inside a write-before-read margin of over 100 cycles. The score stays in
 ======================= ============= ============= ======================
 run                     bench items   mutants all   mutants control
 ======================= ============= ============= ======================
-integration, 96bb516     8 of 16       not run       not run
+integration, 5b165e4     8 of 16       not run       not run
 gates open in reset      16 of 16      23 of 30      passed
 odd thresholds           16 of 16      24 of 30      passed
 ======================= ============= ============= ======================
