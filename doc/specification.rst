@@ -311,7 +311,8 @@ record "First placement of the full netlist"), 17% over the planned 31,000
 placed cells. Two multipliers take about 3,700 cells off the fit, so the
 parameter is 2. The table gives the synthesis of each unit on its own at two
 multipliers (slow corner, 7.407 ns, buffers included); the flat synthesis of
-the same RTL gave 28,036 cells, 4,857 of them registers.
+the same RTL gave 28,036 cells, 4,857 of them registers. After routing the
+block has 33,276 placed cells.
 
 ================ ======= ======== ==============
 unit             cells   buffers  cell area um2
@@ -380,8 +381,9 @@ TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
 The straps of each net are 50.4 um apart. With every input toggling at 0.2
 per cycle (146 mW at the typical corner) the grid analysis of the flow gave a
 worst drop of 2.81% at a 100.8 um pitch and 0.68% at 50.4 um, so we took the
-narrower pitch for margin under the 3% limit. The drop at the workload's
-measured power is judged by the sign-off run.
+narrower pitch for margin under the 3% limit. At the workload's measured
+22.8 mW the whole sign-off run (record "Clock trees, routing and the whole
+sign-off") gave a drop of 0.05%.
 
 Clock tree and scan
 -------------------
