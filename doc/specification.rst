@@ -379,7 +379,8 @@ via stacks down to Metal1, and horizontal Metal5 straps over each SRAM that
 cross its upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars. The
 TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
 The straps of each net are 50.4 um apart. With every input toggling at 0.2
-per cycle (146 mW at the typical corner) the grid analysis of the flow gave a
+per cycle (146 mW at the typical corner) the grid analysis of the flow (record
+"Placement of the full netlist") gave a
 worst drop of 2.81% at a 100.8 um pitch and 0.68% at 50.4 um, so we took the
 narrower pitch for margin under the 3% limit. At the workload's measured
 22.8 mW the whole sign-off run (record "Clock trees, routing and the whole
