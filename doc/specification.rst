@@ -307,7 +307,7 @@ Size
 We counted cells at the first synthesis of the whole design and set
 ``SOLVE_MULTIPLIERS`` from the counts. Synthesis of the RTL at commit a8e697d
 with four multipliers gave 31,852 cells, and its placement 36,180 cells (run
-record "First placement of the full netlist"), 17% over the planned 31,000
+record "Placement of the full netlist"), 17% over the planned 31,000
 placed cells. Two multipliers take about 3,700 cells off the fit, so the
 parameter is 2. The table gives the synthesis of each unit on its own at two
 multipliers (slow corner, 7.407 ns, buffers included); the flat synthesis of
