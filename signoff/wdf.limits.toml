@@ -83,3 +83,10 @@ max = 6600
 figure = "bench_output_latency_max_cycles"
 min = 6600
 max = 6600
+
+# Outline frozen at RTL freeze: 1905.12 x 952.56 um, twice as wide as tall,
+# from the measured cell and SRAM area at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 1814000
+max = 1815500
