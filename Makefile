@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: scan xcheck all test ci check-tools synth floorplan place route equiv early bench mutants check views signoff clean FORCE
+.PHONY: scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check
@@ -154,6 +154,22 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(PLACED_NETLIST) $(realpath $(BUILD))/equiv $(RTL_FILES)
 	touch $@
 
+# The routed netlist gets the same proof, so that the netlist handed off is
+# proved whole and not only on the compare points that sign-off decides.
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_EQUIV_DIR := $(BUILD)/equiv-final
+
+equiv-final: $(FINAL_EQUIV_DIR)/passed
+
+$(STAMPS)/equiv-final: $(FINAL_ODB) FORCE
+	$(call record_inputs,$(FINAL_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+$(FINAL_EQUIV_DIR)/passed: $(STAMPS)/equiv-final
+	rm -f $@
+	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(FINAL_NETLIST) $(realpath $(BUILD))/equiv-final $(RTL_FILES) \
+	  2>&1 | tee $(BUILD)/equiv-final.log
+	touch $@
+
 # SIGN-OFF
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
@@ -177,7 +193,6 @@ check: $(PLACED_DEF)
 # SCAN AND RESET CHECKS
 # Each check runs once on the netlist and once in its self-test, which plants
 # a fault in a copy of the netlist and passes only if the check catches it.
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 
 scan: $(FINAL_DEF)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan
@@ -188,9 +203,9 @@ xcheck: $(FINAL_DEF)
 	$(XCHECK) --self-test --netlist $(FINAL_NETLIST)
 
 # The whole sign-off of the routed layout, after the project's own layout,
-# scan and reset checks on the same layout. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck
+# scan, reset and equivalence checks on the same layout. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
 	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
