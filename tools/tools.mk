@@ -20,6 +20,9 @@ EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 POPPY ?= poppy
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
 
+# SCAN SHIFT
+SCAN_SIM = env POPPY=$(POPPY) bash tools/scan_sim.sh
+
 # RESET CHECK
 # The four-state reset check runs in the simulator's four-state mode.
 XCHECK = POPPY=$(POPPY) bash tools/reset_xcheck.sh
