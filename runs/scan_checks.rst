@@ -13,13 +13,15 @@ Scan shift
 (``scan_chains.txt``) and checks the order of every chain in the netlist. The
 shift input of each flop must come from the Q of the flop before it, through
 buffers or delay cells at most, and ``scan_out[i]`` from the last Q. It then
-builds the netlist in Verilator with cell models read from the typical
-Liberty, the clock gate model in ``tb/cells`` and the kit's SRAM models with
-``FUNCTIONAL``. The bench (``tb/scan_shift_tb.sv``) holds ``test_mode`` and
-``scan_en`` at 1 and both resets high, clocks both clock ports in phase at
-40 ns and shifts a pseudo-random bit stream into each chain for the longest
-chain plus 64 cycles. Each ``scan_out[i]`` must repeat its ``scan_in[i]``
-exactly the chain length later.
+simulates the netlist with the bench (``tb/scan_shift_tb.sv``), which holds
+``test_mode`` and ``scan_en`` at 1 and both resets high, clocks both clock
+ports in phase at 40 ns and shifts a pseudo-random bit stream into each chain
+for the longest chain plus 64 cycles. Each ``scan_out[i]`` must repeat its
+``scan_in[i]`` exactly the chain length later.
+
+The runs in this section and under Routed netlist used Verilator, with cell
+models read from the typical Liberty, the clock gate model in ``tb/cells`` and
+the kit's SRAM models with ``FUNCTIONAL``. Registers started at random values.
 
 =========== ======= ================ ==========
 chain       length  bits compared    result
@@ -34,8 +36,7 @@ chain       length  bits compared    result
 7 (apb)     428     270              PASS
 =========== ======= ================ ==========
 
-A run took 53 to 83 s, almost all of it the Verilator build, which is kept
-while the netlist and the bench are unchanged. The shift itself, 697 cycles,
+A run took 53 to 83 s, almost all of it the Verilator build. The shift itself, 697 cycles,
 takes a few milliseconds.
 
 The self-test (``--self-test``) ties the shift input of the middle flop of
@@ -125,3 +126,59 @@ inverter pairs (``rebuffer*`` inverters) on those shift paths, which the
 trace did not follow. It now follows inverters and counts them, and an odd
 count is a break. After that change the order check and the shift pass on
 all eight chains, and the self-test still fails the cut chain 3 alone.
+
+Four-state shift
+----------------
+
+The scan shift now runs in the four-state simulator, with the kit's own cell
+and SRAM models and no specify blocks, as the reset check does. Every
+register starts at X, so a flop that is never loaded through its shift input
+shows up as X at ``scan_out`` instead of a random bit that can match by
+chance. The command is given in Team tools, section Scan shift simulation.
+
+We ran ``make scan`` on the routed netlist of commit e9191f1 (``build/full4``,
+``6_final.v`` and ``scan_chains.txt``), once with each simulator. The order
+check is the same code in both and passed on all eight chains. The shift
+results match bit for bit:
+
+=========== ======= ================ =============== ===============
+chain       length  bits compared    Verilator       four-state
+=========== ======= ================ =============== ===============
+0           632     66               PASS            PASS
+1           633     65               PASS            PASS
+2           633     65               PASS            PASS
+3           632     66               PASS            PASS
+4           633     65               PASS            PASS
+5           633     65               PASS            PASS
+6           633     65               PASS            PASS
+7 (apb)     428     270              PASS            PASS
+=========== ======= ================ =============== ===============
+
+==================== ================= ==================
+                     Verilator         four-state
+==================== ================= ==================
+build and run        51 s              0.7 s
+cell models          from Liberty      the kit's Verilog
+start state          random            X
+==================== ================= ==================
+
+The self-test on the same netlist still cuts chain 3 alone::
+
+    self-test: chain 3 cut at the shift input of u_fit.u_solve.scaled_q[3][7]$_DFFE_PP0P_
+    chain 3 order FAIL
+      position 316: u_fit.u_solve.scaled_q[3][7]$_DFFE_PP0P_ shifts from 1'b0
+    chain 3 length 632 compared 66 mismatches 29 FAIL
+    SCAN SHIFT FAIL: 1 of 8 chains
+    simulator exit 1 after 0.7 s
+    self-test: PASS, the cut chain 3 alone failed
+
+A run with the simulator missing from the path ended with ``scan shift:
+FAIL``, as it must. We also gave the bench a length of 631 for chain 0, and
+chain 0 alone failed (35 of 67 bits), its first compared bit still X::
+
+    chain 0 cycle 631: scan_out x, expected 0
+    chain 0 length 631 compared 67 mismatches 35 FAIL
+
+The clock gate model in ``tb/cells`` is no longer used by the scan shift,
+because the kit's model of the gating cell has a function. Shift timing and
+the capture cycle are still not simulated.

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import hashlib
 import os
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 import time
@@ -15,7 +14,6 @@ RESULTS = ROOT / "build/flow/results/ihp-sg13g2/wdf/base"
 REPORTS = ROOT / "build/flow/reports/ihp-sg13g2/wdf/base"
 NETLISTS = ("6_final.v", "3_place.odb.v")
 SRAMS = ("RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
-THREADS = 4
 
 
 def fail(message):
@@ -50,32 +48,6 @@ def read_chains(path):
         if [position for position, _ in flops] != list(range(len(flops))):
             fail(f"{path}: chain {chain} positions are not 0 to {len(flops) - 1} in order")
     return {chain: [flop for _, flop in flops] for chain, flops in chains.items()}
-
-
-def run(command, log):
-    with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-
-
-def tool(name):
-    path = shutil.which(name)
-    if path is None:
-        fail(f"{name} is not on PATH")
-    return path
-
-
-# CELL MODELS
-# Functional models come from the typical Liberty. The clock gate has no
-# function there, so its own model in tb/cells is compiled instead.
-def cell_models(pdk, work):
-    liberty = pdk / "libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-    if not liberty.is_file():
-        fail(f"no Liberty at {liberty}")
-    models = work / "cells.v"
-    script = f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"
-    if run([tool("yosys"), "-q", "-p", script], work / "cells.log") != 0 or not models.is_file():
-        fail(f"yosys could not write cell models, see {work / 'cells.log'}")
-    return models
 
 
 # CHAIN ORDER
@@ -162,46 +134,31 @@ def cut_link(netlist, chains, chain, copy):
 
 
 # SIMULATION
-def simulate(netlist, lengths, work, pdk, models, margin, seed):
+# The kit's cell models start every register at X, so a chain that does not
+# shift its pattern through leaves X or a wrong bit at its scan_out.
+def simulate(netlist, lengths, work, pdk, simulator, margin, seed):
+    cell_dir = pdk / "libs.ref/sg13g2_stdcell/verilog"
     sram_dir = pdk / "libs.ref/sg13g2_sram/verilog"
-    sources = [models, ROOT / "tb/cells/sg13g2_slgcp_1.v",
-               sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    libraries = [cell_dir / "sg13g2_udp.v", cell_dir / "sg13g2_stdcell.v"]
+    sources = [sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     sources += [sram_dir / f"{sram}.v" for sram in SRAMS]
     sources += [netlist, ROOT / "tb/scan_shift_tb.sv"]
-    for source in sources:
+    for source in libraries + sources:
         if not source.is_file():
             fail(f"missing source {source}")
 
-    objects = work / "obj"
-    command = [tool("verilator"), "--binary", "--timing", "--top-module", "scan_shift_tb",
-               "-Mdir", str(objects), "-j", str(THREADS), "--build-jobs", str(THREADS),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
-               "--x-assign", "unique", "--x-initial", "unique", "+define+FUNCTIONAL"]
-    command += [str(source) for source in sources]
-
-    # The build is kept while its command and sources are unchanged.
-    digest = hashlib.sha256("\0".join(command).encode())
-    for source in sources:
-        digest.update(source.read_bytes())
-    stamp = work / "build.sha256"
-    if stamp.is_file() and stamp.read_text() == digest.hexdigest() and (objects / "Vscan_shift_tb").is_file():
-        print("build unchanged")
-    else:
-        shutil.rmtree(objects, ignore_errors=True)
-        stamp.unlink(missing_ok=True)
-        started = time.monotonic()
-        if run(command, work / "build.log") != 0:
-            fail(f"verilator build failed, see {work / 'build.log'}")
-        stamp.write_text(digest.hexdigest())
-        print(f"built in {time.monotonic() - started:.0f} s")
+    files = work / "sources.f"
+    lines = ["+define+FUNCTIONAL"] + [f"-v {library}" for library in libraries]
+    files.write_text("\n".join(lines + [str(source) for source in sources]) + "\n")
 
     plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
-    plusargs += [f"+margin={margin}", f"+seed={seed}",
-                 "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
-    result = subprocess.run([str(objects / "Vscan_shift_tb")] + plusargs,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    plusargs += [f"+margin={margin}", f"+seed={seed}"]
+    command = simulator + [str(files), "scan_shift_tb", str(seed)] + plusargs
+    started = time.monotonic()
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (work / "sim.log").write_text(result.stdout)
     print(result.stdout, end="")
+    print(f"simulator exit {result.returncode} after {time.monotonic() - started:.1f} s")
     passed = result.returncode == 0 and "SCAN SHIFT PASS" in result.stdout
     return passed, result.stdout
 
@@ -213,6 +170,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/scan")
     parser.add_argument("--margin", type=int, default=64, help="shift cycles past the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=f"bash {shlex.quote(str(ROOT / 'tools/scan_sim.sh'))}",
+                        help="command given the file list, the top and the seed, then the plusargs")
     parser.add_argument("--self-test", action="store_true",
                         help="cut one chain in a copy of the netlist and expect exactly that chain to fail")
     parser.add_argument("--cut-chain", type=int, default=3)
@@ -231,11 +190,11 @@ def main():
 
     work = args.work.resolve() / ("self_test" if args.self_test else "shift")
     work.mkdir(parents=True, exist_ok=True)
-    models = cell_models(pdk, work)
+    simulator = shlex.split(args.simulator)
 
     if not args.self_test:
         ordered = not report_order(netlist, chains)
-        passed, _ = simulate(netlist, lengths, work, pdk, models, args.margin, args.seed)
+        passed, _ = simulate(netlist, lengths, work, pdk, simulator, args.margin, args.seed)
         print("scan shift: " + ("PASS" if passed and ordered else "FAIL"))
         return 0 if passed and ordered else 1
 
@@ -244,7 +203,7 @@ def main():
     flop = cut_link(netlist, chains, args.cut_chain, broken)
     print(f"self-test: chain {args.cut_chain} cut at the shift input of {flop}")
     broken_order = report_order(broken, chains)
-    passed, output = simulate(broken, lengths, work, pdk, models, args.margin, args.seed)
+    passed, output = simulate(broken, lengths, work, pdk, simulator, args.margin, args.seed)
     failing = {int(chain) for chain in re.findall(r"^chain (\d+) length .* FAIL$", output, re.M)}
     if not passed and failing == {args.cut_chain} and broken_order == {args.cut_chain}:
         print(f"self-test: PASS, the cut chain {args.cut_chain} alone failed")
