@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
+.PHONY: feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check
@@ -195,8 +195,18 @@ check: $(PLACED_DEF)
 # a fault in a copy of the netlist and passes only if the check catches it.
 
 scan: $(FINAL_DEF)
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan
-	python3 scripts/scan_shift.py --self-test --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan-self-test
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --self-test --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(BUILD)/scan-self-test
+
+# FEED POINTS
+# The supply feed points of the sign-off configuration are generated from the
+# final DEF's straps; the check fails when the committed list differs.
+feed-points: $(FINAL_DEF)
+	python3 scripts/feed_points.py --def $(FINAL_DEF)
+
+feed-check: $(FINAL_DEF)
+	python3 scripts/feed_points.py --def $(FINAL_DEF) --check
+	python3 scripts/feed_points.py --def $(FINAL_DEF) --self-test
 
 xcheck: $(FINAL_DEF)
 	$(XCHECK) --netlist $(FINAL_NETLIST)
@@ -205,7 +215,7 @@ xcheck: $(FINAL_DEF)
 # The whole sign-off of the routed layout, after the project's own layout,
 # scan, reset and equivalence checks on the same layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
-signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final
+signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
 	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full

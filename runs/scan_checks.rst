@@ -179,6 +179,6 @@ chain 0 alone failed (35 of 67 bits), its first compared bit still X::
     chain 0 cycle 631: scan_out x, expected 0
     chain 0 length 631 compared 67 mismatches 35 FAIL
 
-The clock gate model in ``tb/cells`` is no longer used by the scan shift,
-because the kit's model of the gating cell has a function. Shift timing and
-the capture cycle are still not simulated.
+The scan shift no longer needs a model of its own for the clock gating cell,
+because the kit's model of that cell has a function, so the earlier model
+was removed. Shift timing and the capture cycle are still not simulated.
