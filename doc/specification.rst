@@ -9,23 +9,23 @@ indications. Band rows and a per-row seam record leave on the east edge.
 Everything except the APB register file runs on ``pix_clk``.
 
 What is seen at the ports and registers is specified in the interface
-document (``doc/interface.rst``). This document fixes the arithmetic, the row
-schedule, the units and the physical plan. The reference model
-(``model/wdf_model.py``) follows it bit for bit.
+document. This document fixes the arithmetic, the row schedule, the units and
+the physical plan. The reference model (``model/wdf_model.py``) follows it bit
+for bit.
 
 Clocks and resets
 -----------------
 
-========== ================= ============================================
-clock      period            domain
-========== ================= ============================================
+========== ================== ============================================
+clock      period             domain
+========== ================== ============================================
 pix_clk    7.407 ns (135 MHz) input, tracker, band path, all seven SRAMs
-apb_clk    20 ns (50 MHz)    APB slave, staged registers, error flags
-========== ================= ============================================
+apb_clk    20 ns (50 MHz)     APB slave, staged registers, error flags
+========== ================== ============================================
 
 The clocks are asynchronous. In the ``shift`` mode both clock ports are driven
 by the tester at 40 ns. Each reset is asserted asynchronously and released
-through a two-stage reset synchronizer of its own domain; ``test_mode``
+through a two-stage reset synchronizer of its own domain, and ``test_mode``
 bypasses both synchronizers. The resets, their minimum lengths and what a
 reset of one domain alone does are given in the interface document.
 
@@ -59,7 +59,7 @@ Search window of a row::
 
     ws = sat(((P + 32) >> 6) - 128, 0, 1024)
 
-The window holds ``p[ws .. ws+255]``; ``j = x - ws`` is the window index.
+The window holds ``p[ws .. ws+255]``, and ``j = x - ws`` is the window index.
 
 Running box sums. For a pixel ``x`` let ``A(x) = p[x] + p[x-1] + ... + p[x-7]``.
 For each window index ``j`` from 23 to 255 (so that all 24 pixels lie in the
@@ -109,7 +109,7 @@ The band is centred on ``xf``. Band pixel ``k`` (0 to 127) lies at
     b_k = (pw[i0+k] * (64 - f) + pw[i0+k+1] * f + 32) >> 6
 
 where ``pw[j] = p[ws + j]``. The resampler reads the 129 window entries
-``i0 .. i0+128``. The band is clamped when ``s != sc``; the seam record
+``i0 .. i0+128``. The band is clamped when ``s != sc``, and the seam record
 carries that flag.
 
 Bead profile fit
@@ -132,7 +132,7 @@ Q2.16 (18 bits). For ``i`` from 0 to 3::
     C_i   = sat((Acc_i + 2^16) >> 17, -131072, 131071)
 
 ``C_i`` is a signed Q2.16 number whose raw integer is the coefficient in
-pixel units: the profile is ``C_0 + C_1 u + C_2 u^2 + C_3 u^3``. The default
+pixel units, so the profile is ``C_0 + C_1 u + C_2 u^2 + C_3 u^3``. The default
 matrix is ``1024`` times the inverse of the band's normalized Gram matrix
 ``G[i][j] = (1/128) sum_k u_k^(i+j)``, rounded half up. This scaling puts its
 largest entry at 0.684 in Q2.16, and with it the solve gives the
@@ -187,7 +187,7 @@ Configuration sets
 The staged registers (fit matrix, thresholds, tracker floor, gains, start
 centre and decay shifts) take effect as one set. A committed set is loaded by
 the tracker at the start of the first frame whose first row is accepted after
-the commit; the fit loads it at that row's solve and the detectors at that
+the commit. The fit loads it at that row's solve and the detectors at that
 row's output. Rows still in flight from earlier frames keep the old set. The
 interface document gives the registers and the handshake.
 
@@ -211,14 +211,15 @@ next row's first pixel (32 cycles of blanking)       T+33 or later
 window buffer reads (129), band beats 0 to 127       T+22 to T+150, T+27 to T+154
 coefficient solve done                               T+190 at the latest
 residual burst: band buffer read, evaluate, write    T+600 to T+740
-output event, history reads of columns 0 to 130      T+6587, T+6589 to T+6719
+output event, history sweep of columns 0 to 130      T+6587, T+6589 to T+6719
 band row at the east port (first beat to last)       T+6600 to T+6727
 =================================================== ==================
 
-``D = 8`` is the read-to-port pipeline depth of the output stage; the output
-event starts at T+6587 and the history read of column ``k`` is issued at
-T+6589+k. The offsets are those of the RTL. Only the seam record and band
-row offsets are part of the interface.
+``D = 8`` is the read-to-port pipeline depth of the output stage. The output
+event starts at T+6587, and the sweep reaches column ``k`` at T+6589+k. Reads
+are issued for columns 0 to 127 only, and columns 128 to 130 close the 7x7 box
+with absent data. The offsets are those of the RTL. Only the seam record and
+band row offsets are part of the interface.
 
 The tracker bound. The detector's line blanking is 32 cycles, so the first
 pixel of the next row can be sampled at T+33. The window start must be valid
@@ -233,25 +234,26 @@ box in the history ring. Row ``n + 3`` at the longest accepted line period
 ``Pmax`` writes its column ``k`` by ``T + 3 Pmax + 600 + k + 12``, and the
 output stage reads column ``k`` at ``T + 6600 - D - 3 + k``. With ``D = 8``
 and ``Pmax = 1948`` the write leads the read by 133 cycles. The latency of
-6,600 cycles is the requirement's; the accepted period range follows from it.
+6,600 cycles is the requirement's, and the accepted period range follows
+from it.
 
 Residual burst offset W = 600. The burst needs the finished solve (T+190).
 It must write column ``k`` of row ``n`` (at ``T + W + k + 12``) before output
 row ``n - 3`` reads it (at ``T - 3 Pmax + 6600 - D - 3 + k``), which gives
 ``W < 6585 - D - 3 Pmax = 733`` at ``D = 8``. It must not rewrite the slot
-of row ``n - 8`` before output row ``n - 5`` has read it: that read ends
+of row ``n - 8`` before output row ``n - 5`` has read it. That read ends
 ``6600 - D - 3 + 127`` cycles after row ``n - 5``'s event, and the rewrite
 comes ``5 Pmin + W = 7160`` cycles after it at the shortest period, a margin
 of 444 cycles. So ``190 <= W < 733``, and we fix W = 600.
 
-History ring. Eight slots, ``slot = row count mod 8``; slots ``2i`` and
-``2i + 1`` share history memory ``i`` at addresses 0 to 127 and 128 to 255.
-Each slot has a tag (valid, frame number, row count). Output row ``n`` reads
-the seven slots ``n - 3`` to ``n + 3`` at columns 0 to 127 only, and a slot
-counts as present only when its tag shows row ``n + i`` of the same frame. A
-read of an absent slot is not issued. The write of the residual burst always
-has port A of its memory; the only read that can meet it is of its own slot,
-which then holds a row of another frame and is absent.
+History ring. There are eight slots, with ``slot = row count mod 8``. Slots
+``2i`` and ``2i + 1`` share history memory ``i`` at addresses 0 to 127 and 128
+to 255. Each slot has a tag (valid, frame number, row count). Output row ``n``
+reads the seven slots ``n - 3`` to ``n + 3`` at columns 0 to 127 only, and a
+slot counts as present only when its tag shows row ``n + i`` of the same
+frame. A read of an absent slot is not issued. The write of the residual burst
+always has port A of its memory. The only read that can meet it is of its own
+slot, which then holds a row of another frame and is absent.
 
 Output event queue. At the shortest period (1,312 cycles) at most six row
 events are pending between ``T`` and ``T + 6600``, so the queue has six
@@ -260,34 +262,33 @@ entries and cannot overflow under the input rules.
 Units
 -----
 
-=================== =================================================== ==========================
-unit                function                                            memory
-=================== =================================================== ==========================
+=================== ===================================================== ==========================
+unit                function                                              memory
+=================== ===================================================== ==========================
 wdf_input           registers the west port, checks lines, raises the
                     row event
 wdf_tracker         box sums, contrast score, centroid sums, radix-4
                     divider, alpha-beta filter, next window, seam record
-wdf_resampler       writes the search window, reads it around ``xf``,   window buffer 256x32
+wdf_resampler       writes the search window, reads it around ``xf``,     window buffer 256x32
                     interpolates 128 band pixels
-wdf_fit             four moment MACs, coefficient solve with            band buffer 256x16
+wdf_fit             four moment MACs, coefficient solve with              band buffer 256x16
                     ``SOLVE_MULTIPLIERS`` multipliers, profile,
                     saturating residual
-wdf_history         ring of eight residual rows, tags, seven reads       four 256x16
+wdf_history         ring of eight residual rows, tags, seven reads        four 256x16
                     per column
 wdf_round           7x7 box sum and threshold
-wdf_linear          leaky column averages, read-modify-write            column averages 256x32
+wdf_linear          leaky column averages, read-modify-write              column averages 256x32
 wdf_sched           output event queue and stage timers
 wdf_output          band row and seam record at the east port
 wdf_apb             APB3 slave and staged registers
 wdf_config_cdc      apply and error-clear handshakes, holding copy
-=================== =================================================== ==========================
+=================== ===================================================== ==========================
 
 Clock gates, synchronizers, reset synchronizers and SRAMs sit behind the
 wrappers ``wdf_clock_gate``, ``wdf_sync``, ``wdf_reset_sync``,
 ``wdf_sram_2p256x16`` and ``wdf_sram_2p256x32``. Every burst stage
 (resampler, moments, solve, residual burst, output reads) runs on a gated
-clock. Clock gates take ``scan_en`` on their test enable, and the SRAM enables
-are held off while ``scan_en`` is high.
+clock.
 
 The window buffer keeps two window rows in its two 16-bit halves (byte mask
 by row parity), written on port A and read on port B. The band buffer keeps
@@ -296,7 +297,7 @@ keeps ``{L_k, S_k}`` at address ``k``.
 
 The coefficient solve is the streaming form of the reference document (Sahin,
 "A 32-bit floating-point module design for 3D graphic transformations",
-section "Transformation module design") in fixed point: the matrix sits in
+section "Transformation module design") in fixed point. The matrix sits in
 registers and the moment vector streams through ``SOLVE_MULTIPLIERS``
 parallel 18 x 24 multipliers and an adder tree, one matrix row every
 ``4 / SOLVE_MULTIPLIERS`` cycles.
@@ -305,14 +306,18 @@ Size
 ----
 
 We counted cells at the first synthesis of the whole design and set
-``SOLVE_MULTIPLIERS`` from the counts. Synthesis of the RTL at commit a8e697d
-with four multipliers gave 31,852 cells, and its placement 36,180 cells (run
-record "Placement of the full netlist"), 17% over the planned 31,000
-placed cells. Two multipliers take about 3,700 cells off the fit, so the
-parameter is 2. The table gives the synthesis of each unit on its own at two
-multipliers (slow corner, 7.407 ns, buffers included); the flat synthesis of
-the same RTL gave 28,036 cells, 4,857 of them registers. After routing the
-block has 33,276 placed cells.
+``SOLVE_MULTIPLIERS`` from the counts. With four multipliers, synthesis of the
+RTL at commit a8e697d gave 31,852 cells and its placement 36,205 cells (record
+"Placement of the full netlist"), 17% over the planned 31,000 placed cells.
+Two multipliers take about 3,700 cells off the fit, so the parameter is 2.
+
+The table gives the synthesis of each unit on its own at two multipliers
+(slow corner, 7.407 ns, buffers included) for the frozen RTL of commit
+f82a7d6, in the clean rebuild of the record "Clock trees, routing and the
+whole sign-off". The flat synthesis in the same rebuild gave 28,036 cells,
+4,857 of them registers. That count includes the seven SRAMs, which the
+sign-off's count of 28,029 leaves out. After routing, the block has 33,276
+placed cells (same record).
 
 ================ ======= ======== ==============
 unit             cells   buffers  cell area um2
@@ -332,31 +337,45 @@ wdf (top)        71      65       671
 total            28,203  4,991    453,927
 ================ ======= ======== ==============
 
-The seven SRAMs take 480,136 um2. The fit is the largest unit: its moment
-accumulators, the 18 x 24 solve lanes and the forward-difference profile
-evaluator are all at full precision.
+The seven SRAMs take 480,136 um2. The fit is the largest unit, because its
+moment accumulators, the 18 x 24 solve lanes and the forward-difference
+profile evaluator are all at full precision.
 
 Floorplan
 ---------
 
 The die is twice as wide as it is tall and the data flows west to east. The
-core is sized by the floorplan script from the measured cell area (without
-the buffers that synthesis adds) and the macro area at 53% utilization, in
-whole rows and sites; the outline is frozen at RTL freeze.
+floorplan script sizes the core from the measured cell area, without the
+buffers that synthesis adds, and the macro area at 53% utilization, in whole
+rows (3.78 um) and sites (0.48 um). The outline was frozen in the flow
+settings at RTL freeze, from the floorplan step's measurement of the RTL of
+commit f82a7d6 in the clean rebuild of the record "Clock trees, routing and
+the whole sign-off".
+
+=============================== ==============================
+cells without synthesis buffers 443,037 um2
+seven SRAMs                     480,136 um2
+core asked at 53%               1,741,836 um2
+core in whole rows and sites    1884.48 x 929.88 um (52.7%)
+die                             1905.12 x 952.56 um
+=============================== ==============================
+
+The core spans (10.08, 11.34) to (1894.56, 941.22) um in the die.
 
 ::
 
     north   [window buffer 256x32]     APB pins      [column averages 256x32]
             input  tracker  resampler [band buffer 256x16]  fit | detectors  output
     west    pix_in_*       band path slices at mid-height, west to east     band_out_*, seam_out_*
-    south   scan, test  [history 0][history 1] pix_clk [history 2][history 3]
+    south   [history 0][history 1]  scan, test, pix_rst_n, pix_clk  [history 2][history 3]
 
 - The north row holds the window buffer at the west end and the column
   averages at the east end (R0, pins facing south into the core). The gap
-  between them, about 500 um, faces the APB pins.
+  between them, 478 um in the layout of commit e9191f1, faces the APB pins.
 - The south row holds the four history memories (MX, pins facing north) in
   two pairs about 15 um apart with a hard placement blockage in each gap, and
-  leaves about 200 um at the centre for ``pix_clk`` and the test pins.
+  leaves 174 um at the centre for ``pix_clk``, ``pix_rst_n`` and the test
+  pins in the same layout.
 - The band buffer sits in the core, unrotated (R0, pins facing south), just
   north of the band path between the resampler and the fit, with a 20 um
   halo. Its Metal4 supply bars stay upright under the horizontal Metal5
@@ -368,30 +387,33 @@ whole rows and sites; the outline is frozen at RTL freeze.
   of its site after detailed placement and that each column keeps its bit
   order.
 - SRAM read data is captured by the wrappers' registers with no logic between
-  DOUT and the register, since clock to DOUT takes about 5.3 ns of the
-  7.407 ns period at the slow corner.
+  DOUT and the register, since clock to DOUT takes 5.1 ns (256x16) to 5.3 ns
+  (256x32) of the 7.407 ns period in the kit's slow-corner Liberty.
 
 Power grid
 ----------
 
-Metal1 follow-pin rails, vertical TopMetal1 straps over the whole core with
-via stacks down to Metal1, and horizontal Metal5 straps over each SRAM that
-cross its upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars. The
-TopMetal1 straps are the block's supply pins; TopMetal2 is left to the chip.
-The straps of each net are 50.4 um apart. With every input toggling at 0.2
-per cycle (146 mW at the typical corner) the grid analysis of the flow (record
-"Placement of the full netlist") gave a
-worst drop of 2.81% at a 100.8 um pitch and 0.68% at 50.4 um, so we took the
-narrower pitch for margin under the 3% limit. At the workload's measured
-22.8 mW the whole sign-off run (record "Clock trees, routing and the whole
-sign-off") gave a drop of 0.05%.
+The grid has Metal1 follow-pin rails, vertical TopMetal1 straps over the whole
+core with via stacks down to Metal1, and horizontal Metal5 straps over each
+SRAM that cross its upright Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars.
+``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``. The
+TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the
+chip. The straps of each net are 50.4 um apart. With every input toggling at
+0.2 per cycle (146 mW at the typical corner) the grid analysis of the flow
+(record "Placement of the full netlist") gave a worst drop of 2.81% at a 100.8 um
+pitch and 0.68% at 50.4 um, so we took the narrower pitch for margin under
+the 3% limit. At the workload's measured 22.8 mW the whole sign-off run
+(record "Clock trees, routing and the whole sign-off") gave a drop of 0.05%.
 
 Clock tree and scan
 -------------------
 
-- Each clock gets its own tree; the Liberty fanout limit of 8 binds the tree
-  too. The SRAM clock pins are taken off the register tree and driven early,
-  to cover the SRAM input hold time at the slow corner.
+- Each clock gets its own tree, and the Liberty fanout limit of 8 binds the
+  trees too. The SRAM clock pins are taken off the register tree, and each
+  SRAM is clocked from a tap of its own about 0.8 ns ahead of the mean
+  register arrival, to cover the SRAM input hold time at the slow corner. The
+  leads were 0.72 to 0.88 ns in the record "Clock trees, routing and the
+  whole sign-off".
 - Full scan with eight chains, stitched by location after global placement:
   chains 0 to 6 on ``pix_clk``, balanced within 10% of each other, and chain 7
   on ``apb_clk`` holding that whole domain. No chain mixes domains or ends on a
