@@ -26,7 +26,7 @@ endif
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES := $(shell find flow scripts -type f ! -path '*/__pycache__/*' | sort)
+FLOW_FILES := $(shell find flow -type f ! -path '*/__pycache__/*' | sort)
 
 CHECK_SCRIPTS := scripts/check_targets.tcl scripts/check_slices.tcl
 
