@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
+.PHONY: picture feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check
@@ -135,12 +135,21 @@ views: $(FINAL_DEF)
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/wdf.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/wdf.spef
 	cp $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt $(VIEWS_DIR)/pin_order.txt
+	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEWS_DIR)/scan_chains.txt
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/wdf.sdc
 	for corner in slow fast; do \
 	  RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNER=$$corner \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1; \
 	done
+	python3 scripts/pin_table.py $(FINAL_DEF) --doc doc/integration.rst --pin-order $(VIEWS_DIR)/pin_order.txt
+	python3 scripts/pin_table.py $(FINAL_DEF) --self-test --pin-order $(VIEWS_DIR)/pin_order.txt
 	ls $(VIEWS_DIR)
+
+# LAYOUT PICTURE
+# doc/layout.png is a copy of this picture from the run that the README names.
+picture: $(FINAL_DEF)
+	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(BUILD))/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
 
 # EQUIVALENCE
 equiv: $(EQUIV_DIR)/passed
