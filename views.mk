@@ -1,0 +1,36 @@
+# HAND-OFF VIEW CHECKS
+# Each check runs on the views and then in its self-test, which plants one
+# fault in a copy of a view and passes only if the check catches it.
+VIEW_CHECKS_DIR ?= $(BUILD)/view-checks
+VIEW_DEF ?= $(FINAL_DEF)
+VIEW_CELLS ?= flow
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-pins
+.NOTPARALLEL: view-checks-only
+
+view-checks: views
+	$(MAKE) --no-print-directory view-checks-only
+
+view-checks-only: view-liberty view-lef view-gds view-sdc view-pins
+
+# The timing model against the routed netlist, at both corners
+view-liberty:
+	python3 scripts/views/check_liberty.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty
+	python3 scripts/views/check_liberty.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty-self-test
+
+view-lef:
+	python3 scripts/views/check_lef.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
+	python3 scripts/views/check_lef.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/lef-self-test
+
+view-gds:
+	$(KLAYOUT_PYTHON) scripts/views/check_gds.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
+	$(KLAYOUT_PYTHON) scripts/views/check_gds.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/gds-self-test
+
+view-sdc:
+	python3 scripts/views/check_sdc.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
+	python3 scripts/views/check_sdc.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
+
+view-pins:
+	python3 scripts/views/check_pin_order.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
+	python3 scripts/views/check_pin_order.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/pins-self-test
