@@ -145,6 +145,8 @@ views: $(FINAL_DEF)
 	python3 scripts/pin_table.py $(FINAL_DEF) --self-test --pin-order $(VIEWS_DIR)/pin_order.txt
 	ls $(VIEWS_DIR)
 
+include views.mk
+
 # LAYOUT PICTURE
 # doc/layout.png is a copy of this picture from the run that the README names.
 picture: $(FINAL_DEF)

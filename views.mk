@@ -6,13 +6,13 @@ VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-pins
+.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc
 .NOTPARALLEL: view-checks-only
 
 view-checks: views
 	$(MAKE) --no-print-directory view-checks-only
 
-view-checks-only: view-liberty view-lef view-gds view-sdc view-pins
+view-checks-only: view-liberty view-lef view-gds view-sdc
 
 # The timing model against the routed netlist, at both corners
 view-liberty:
@@ -30,7 +30,3 @@ view-gds:
 view-sdc:
 	python3 scripts/views/check_sdc.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
 	python3 scripts/views/check_sdc.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
-
-view-pins:
-	python3 scripts/views/check_pin_order.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
-	python3 scripts/views/check_pin_order.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/pins-self-test

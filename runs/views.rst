@@ -41,8 +41,9 @@ GDS        ``check_gds.py``       PASS   ``sg13g2_nand2_1`` cleared: ``cell sg13
 SDC        ``check_sdc.py``       PASS   ``create_clock`` of apb_clk dropped: ``clock apb_clk is not
                                          defined``, with ``There are 428 unclocked register/latch
                                          pins`` and ``There are 891 unconstrained endpoints``
-pin order  ``check_pin_order.py`` PASS   ``band_out_tdata[0]`` and ``[1]`` swapped: ``east edge
-                                         order differs from the placement at position 0``
+pin order  ``pin_table.py``         PASS   ``pix_in_tdata[1]`` and ``[2]`` swapped: ``west 1:
+                                         pix_in_tdata[1] in the layout, pix_in_tdata[2] in the pin
+                                         order file``
 ========== ====================== ====== ============================================================
 
 Every self-test passed, that is, each planted fault failed its check.
@@ -210,10 +211,11 @@ Pin order
 ---------
 
 ``pin_order.txt`` lists the 225 signal pins once each, 19 on the west, 103 on
-the east, 83 on the north and 20 on the south edge. Every pin is on the edge
-of the DEF and of the pin plan, at the DEF's place within 0.006 um, and each
-edge's order numbers follow the DEF's placement from south to north or from
-west to east.
+the east, 83 on the north and 20 on the south edge, and each edge's order
+follows the DEF's placement from south to north or from west to east. This
+check is ``scripts/pin_table.py``, which ``make views`` runs on the pin order
+file and on the pin tables of the integration notes. The LEF check holds each
+pin to the DEF's place.
 
 Not checked
 -----------
