@@ -326,4 +326,15 @@ module wdf_history (
   assign detect_column = detect_column_q;
   assign detect_residual = detect_residual_q;
 
+  // READ SWEEP ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(out_start, 2) |-> column_read && column_index == 7'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   column_read && column_index == 7'd0 |-> $past(out_start, 2));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   column_read && column_index != 7'd127
+                   |=> column_read && column_index == $past(column_index) + 7'd1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   column_read && column_index == 7'd127 |=> !column_read);
+
 endmodule

@@ -182,4 +182,17 @@ module wdf_sched (
   assign out_count = out_count_q;
   assign out_cfg_load = out_cfg_load_q;
 
+  // SCHEDULE ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   row_event |=> burst_due_q + 13'd1 == $past(time_q) + 13'd599);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   burst_start |-> time_q == burst_due_q + 13'd1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   row_event |=> entry_due_q[newest_q] + 13'd1 == $past(time_q) + 13'd6586);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   out_start |-> time_q == $past(entry_due_q[read_pointer_q]) + 13'd1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   read_pointer_q < 3'(ENTRIES) && write_pointer_q < 3'(ENTRIES)
+                   && newest_q < 3'(ENTRIES));
+
 endmodule
