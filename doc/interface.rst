@@ -241,3 +241,11 @@ input then discards lines up to the next start of frame. The
 lengths cover the clearing of the other side of each handshake: an APB reset
 of 4 ``apb_clk`` cycles keeps the request low for at least 10 ``pix_clk``
 cycles, more than the 3-cycle commit check needs.
+
+An APB reset alone also restarts the synchronizers that carry ``ERROR`` and
+the ``LOADING`` and ``DEFAULTS`` bits of ``STATUS`` from the pixel domain,
+which keeps its flags. If the first ``apb_clk`` edge that samples
+``apb_rst_n`` high is edge ``e``, a read whose setup phase is sampled at edge
+``e + 3`` or earlier returns the reset values (``ERROR`` 0, ``LOADING`` 0,
+``DEFAULTS`` 1). A read whose setup phase is sampled at edge ``e + 4`` or
+later returns the pixel domain's flags.

@@ -1276,6 +1276,48 @@ module wdf_tb;
       apply_reset_offset = -1;
       $display("APB reset %0d apb_clk cycles after APPLY: the frame matched %s", offset, main_ok ? string'("band.hex") : string'("band_alt.hex"));
     end
+
+    check_flags_after_apb_reset();
+  endtask
+
+  // An APB reset, then a read whose setup phase is sampled at apb_clk edge e + idle, where e is the
+  // first edge that samples apb_rst_n high.
+  task automatic read_after_apb_reset(input logic [11:0] addr, input int idle, input logic [31:0] expected);
+    int ticket;
+    void'(apb_push(APB_RESET, '0, 4, '0, '0, -1));
+    void'(apb_push(APB_IDLE, '0, idle, '0, '0, -1));
+    ticket = apb_push(APB_READ, addr, '0, '0, '0, 0);
+    apb_wait(ticket);
+    if (apb_result_data[ticket % 256] !== expected)
+      fail($sformatf("read %h from %h set up at edge e + %0d after an APB reset, expected %h",
+                     apb_result_data[ticket % 256], addr, idle, expected));
+  endtask
+
+  // ERROR and the LOADING and DEFAULTS bits read their reset values up to a setup phase at e + 3
+  // and the pixel domain's flags from e + 4 on.
+  task automatic check_flags_after_apb_reset();
+    reset_domains(8, 5);
+    start_directed();
+    watchdog_limit = edge_count + 60000;
+    repeat (10) apb_edge();
+
+    // one set loaded, the next one in the holding copy, SHORT_LINE set
+    apb_write(ADDR_CTRL, 32'h1, 0);
+    wait_status(LOADING | DEFAULTS, 20);
+    send_frame(1);
+    drain_rows();
+    wait_status('0, 20);
+    apb_write(ADDR_CTRL, 32'h1, 0);
+    wait_status(LOADING, 20);
+    make_error();
+
+    for (int idle = 0; idle <= 6; idle++) begin
+      read_after_apb_reset(ADDR_ERROR, idle, idle <= 3 ? '0 : 32'h1);
+      read_after_apb_reset(ADDR_STATUS, idle, idle <= 3 ? DEFAULTS : LOADING);
+    end
+    wait_cycle(now_cycle() + 64);
+    monitor_on = 1'b0;
+    close_rows();
   endtask
 
   task automatic test_reset_both();
