@@ -230,7 +230,15 @@ def case_seam_edges(rng):
 
     # flat plate
     flat = stream.frame(frame_rows(rng, [None] * 4, bead=False), blank=400)
-    return stream, flat[-1]
+    stream.write_set(flat[0] + 6700, [(model.ADDR_TRACK_START, 0)])
+
+    # Window at column 0 after lines that end in a bright block, at the
+    # shortest blanking and after a blank of 2,000 cycles. Window index 23
+    # takes the box sums of pixels 0 to 7.
+    for blank in (3200, 2000):
+        rows = [radiograph_row(rng, 90 + 3 * y, y)[:-16] + [60000] * 16 for y in range(4)]
+        events = stream.frame(rows, blank=blank)
+    return stream, events[-1]
 
 
 def changed_set():
@@ -265,7 +273,16 @@ def case_config(rng):
     stream.write_set(second[0] + 6700, extreme_set())
 
     third = stream.frame(frame_rows(rng, drifting_seam(636, 4, phase=4.0), [Pore(1, 5)]))
-    return stream, third[-1]
+    stream.write_set(third[0] + 6700, changed_set())
+
+    # A frame of one row loads the changed set, and the extreme set is applied
+    # after the next frame has started. That frame keeps the changed set.
+    single = stream.frame(frame_rows(rng, drifting_seam(640, 1), [Pore(0, -10)]), blank=3200)
+    stream.write_set(single[0] + 100, extreme_set(), apply=False)
+    kept = stream.frame(frame_rows(rng, drifting_seam(632, 3, phase=1.0), [Pore(1, 9)]), blank=5500)
+    stream.write(kept[0] - (LINE_PIXELS - 1) + 100, model.ADDR_CTRL, 1)
+    last = stream.frame(frame_rows(rng, drifting_seam(638, 2, phase=3.0)), blank=400)
+    return stream, last[-1]
 
 
 def case_apply_race(rng):
@@ -362,7 +379,17 @@ def case_periods(rng):
     events = stream.frame(frame_rows(rng, drifting_seam(640, 1)), blank=200)
     stream.idle(events[0] + 1949 - (LINE_PIXELS - 1) - stream.cycle)
     stream.pixels(radiograph_row(rng, 641, 1))
-    events = good_frame(stream, rng, blank=100)
+    good_frame(stream, rng, blank=100)
+
+    # The seam record of row n + 5 (period 1,314) or n + 4 (period 1,642)
+    # leaves while the output stage of row n waits for its first beat.
+    stream.frame(frame_rows(rng, drifting_seam(636, 7, phase=5.0), [Pore(3, -8)]), blank=200, period=1314)
+    stream.frame(frame_rows(rng, drifting_seam(642, 5, phase=6.0), [Crack(1, 4, 5)]), blank=200, period=1642)
+
+    # At period 1,494 the residual burst of row n writes each column one cycle
+    # before output row n - 4 reads it, on the other port of the same memory.
+    events = stream.frame(frame_rows(rng, drifting_seam(638, 9, phase=7.0), [Pore(4, 11)]),
+                          blank=200, period=1494)
     return stream, events[-1]
 
 
