@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by readers who had no part in it, from the
 requirements and the plan alone. Every finding below was worked through on a
 concrete case and the plan was changed as stated. The last column names the
-testbench run (``+test=NAME``) or the flow run that covers the case.
+testbench run (``+test=NAME``) or the flow run that covers the case. Rows
+whose id starts with T come from warnings of the tools on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,15 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        and sets DEFAULTS, which stays until an applied set has been loaded by
        every stage. An apply still pending is taken after the reset.
      - reset_live (pixel reset while the detector streams), apb_regs
+   * - T1
+     - Synthesis warns that the six-entry output event queue of ``wdf_sched``
+       is read through 3-bit pointers (``read_pointer_q``,
+       ``write_pointer_q``, ``newest_q``) that could index entries 6 and 7,
+       where simulation gives X and the netlist any value.
+     - low
+     - None in the logic. Each pointer resets to 0 and steps from 5 back to 0
+       by compare, and ``newest_q`` only copies the write pointer, so no input
+       takes one past 5. An assertion in ``wdf_sched`` checks that all three
+       stay below 6 in every cycle out of reset.
+     - every bench run (the assertion), workload (six rows pending at the
+       shortest period)
