@@ -46,3 +46,108 @@ integration, 5b165e4     8 of 16       not run       not run
 gates open in reset      16 of 16      23 of 30      passed
 odd thresholds           16 of 16      24 of 30      passed
 ======================= ============= ============= ======================
+
+Mutant survivors and schedule assertions
+----------------------------------------
+
+The whole sign-off run of e9191f1 caught 24 of 30 mutants over all modules
+(bar 26) and 16 of 20 in control logic (bar 14). We took each survivor back
+to the interface document and rebuilt the sign-off's mutant bench from its
+own build command, with our changed bench, so that one run against one
+mutant took about a second.
+
+Survivor 18 (``u_apb.u_error_sync.meta_q`` never reset) breaks a rule that
+the interface did not state. After an APB reset alone the first stage is
+reloaded from the pixel domain's flags during the reset, so the flags reach
+``ERROR`` one ``apb_clk`` edge early. The Resets section of the interface now
+gives the edge, and the last part of ``reset_apb`` holds SHORT_LINE and
+LOADING in the pixel domain and reads ``ERROR`` and ``STATUS`` after an APB
+reset with setup phases at edges ``e`` to ``e + 6``. The design returns the
+reset values up to ``e + 3`` and the flags from ``e + 4``. The mutant fails::
+
+    BENCH FAIL read 00000001 from 00c set up at edge e + 3 after an APB reset, expected 00000000
+
+For the other survivors we made three directed attempts against the mutant
+build before accepting the earlier reading that they change no port.
+
+1. Survivor 9 (``u_output.row_first_q`` toggles on every gated edge that is
+   not an output event). A probe bound to ``wdf_output`` in a scratch build
+   (not kept) showed the output clock gate closed in the ten cycles between
+   the output event and beat 0 of every row of the eight case runs we
+   probed, so the toggle count was always 0. A seam record opens the gate for three cycles. Rows at
+   a period of 1,314 cycles put the record of row n + 5 in that window, and
+   rows at 1,642 cycles that of row n + 4. Both frames are now in the
+   ``periods`` case, and the mutant fails on the first row of the 1,314 frame
+   (``tuser 000``, expected ``001``). The reading was wrong here.
+2. Survivors 30 (residual burst 4 cycles early for some rows) and 11 (history
+   read gate always open). At a period of 1,494 cycles the burst of row n
+   writes each column one cycle before output row n - 4 reads it, on port A of
+   a memory whose other slot is read on port B. The same probe counted 366
+   such cycles in the new ``periods`` frame, against 26 in ``vblank`` and
+   none in the other cases. Both mutants pass. The early burst widens the
+   write-before-read margin of the specification from 133 to 137 cycles and
+   narrows the margin before a slot is written again from 444 to 440. The open
+   read gate only clocks the read pipeline on idle cycles, where it reloads
+   the idle values it already holds.
+3. Survivors 22 (box-sum delay shifting on idle cycles) and 14
+   (``u_input.px_valid`` never reset). The ``seam_edges`` case now ends with
+   two frames tracked at window start 0, whose lines end in a block of 16
+   pixels at 60,000, after 32 idle cycles and after 2,000. Both mutants pass.
+   The contrast is used from window index 23 on, where all 16 delay taps hold
+   pixels of the same line. ``px_valid`` is loaded with 0 at the two release
+   edges of the reset synchronizer, because the port register is still held
+   in reset then.
+
+In the control draw, survivor 111 (the solve step counter skips the even
+steps) was caught by a new end of the ``config`` case. A frame of one row
+loads a set and the next set is applied 100 cycles after the following frame
+has started. The design keeps the loaded set for that frame. In the mutant
+the solve restarts every 8 cycles with the one-row frame's load flag still
+set and takes the new matrix from the holding copy. Survivors 92 and 97 are
+lost resets of registers that are reloaded before they are used (the port
+valid register at the release edges, the fit's load flag at every row's first
+band beat). This run set 90 aside as a change of idle RAM pins and drew 112,
+which ``apb_regs`` catches.
+
+=========================== ============= ============= ===============
+run                         bench items   mutants all   mutants control
+=========================== ============= ============= ===============
+whole sign-off, e9191f1     16 of 16      24 of 30      16 of 20
+this change                 16 of 16      26 of 30      18 of 20
+=========================== ============= ============= ===============
+
+The second row comes from ``signoff run signoff/wdf.toml -j 4 --only
+lock,design,bench,coverage`` (coverage 99.2% of lines, 98.1% of branches) and
+``--only lock,mutants`` on the commits of this change, with the mutant row
+taken off ``signoff/pending``. In two such runs the twelve bench runs took
+3.3 s and 5.1 s together on the RTL, and 4.4 s and 5.6 s on the mutant
+netlist with no mutant on.
+
+The Row schedule table is now checked by assertions in ``wdf_sched`` and
+``wdf_history``. Verilator 5.046 rejects ``row_event |-> ##599 burst_start``
+("Unsupported: Implication with sequence expression"), and
+``$past(row_event, 6586)`` took the workload run from 0.3 s to 26 s. The
+offsets are therefore checked through the queue's timestamp: at a row event
+the burst and output due times are set 599 and 6,586 cycles ahead, each start
+pulse comes one cycle after its due time, and the history sweep reads column
+0 two cycles after the output event and then one column per cycle up to 127.
+A row event whose pulses never come is left to the bench, which checks every
+band row and its data. With one offset made wrong at a time (600, 6,587, and three
+cycles to column 0) the workload run stopped at the matching assertion::
+
+    [10477000] %Error: wdf_sched.sv:186: Assertion failed in wdf_tb.dut.u_sched: 'assert' failed.
+    [10477000] %Error: wdf_sched.sv:190: Assertion failed in wdf_tb.dut.u_sched: 'assert' failed.
+    [59275000] %Error: wdf_history.sv:330: Assertion failed in wdf_tb.dut.u_history: 'assert' failed.
+
+The queue pointer assertion fired at 49,349 ns of the workload run when the
+bound for ``write_pointer_q`` was set to 5 instead of 6. With the correct
+bounds no assertion fires in any of the twelve runs. The mutants are
+simulated without assertions, so survivor 30 stays in the score. With its
+change made in the RTL by hand, the first assertion fired in eight of the
+twelve runs. The workload run passed, because its row events lie a
+multiple of 8 cycles apart and bit 2 of all their due times is 0.
+
+We rebuilt the gate-level bench of the same whole run with this bench. All
+twelve runs pass on the synthesized netlist from all ones and from three
+random starts (48 runs). The routed netlist and the whole sign-off were not
+run.
