@@ -242,6 +242,13 @@ lengths cover the clearing of the other side of each handshake: an APB reset
 of 4 ``apb_clk`` cycles keeps the request low for at least 10 ``pix_clk``
 cycles, more than the 3-cycle commit check needs.
 
+The two resets are independent. Each clears its own domain only, and either
+may be released first. Both clocks must run while a reset is held for its
+minimum length, because that length also clears the other side of each
+handshake. With ``test_mode`` at 1 the synchronizers are bypassed and each
+reset pin drives the clear pins of its domain directly, so both resets are
+held high during shift.
+
 An APB reset alone also restarts the synchronizers that carry ``ERROR`` and
 the ``LOADING`` and ``DEFAULTS`` bits of ``STATUS`` from the pixel domain,
 which keeps its flags. If the first ``apb_clk`` edge that samples

@@ -151,3 +151,11 @@ We rebuilt the gate-level bench of the same whole run with this bench. All
 twelve runs pass on the synthesized netlist from all ones and from three
 random starts (48 runs). The routed netlist and the whole sign-off were not
 run.
+
+A weakness of the queue pointer assertion: from an all-ones start it fires at
+4 ns, before the first reset, because the reset synchronizer then starts
+released and the pointers start at 7. The assertion is only disabled while
+the module's reset is low, and it has no way to know that no reset has come
+yet. Sign-off runs the RTL from zeros, and the mutant and gate-level runs use
+netlists without assertions, so no sign-off run meets this, but an RTL run
+from all ones or from a random start would fail on it before any stimulus.
