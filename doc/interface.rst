@@ -80,7 +80,7 @@ line period               inside a frame, a pixel taken more than 1,948 cycles a
 ========================= ============================================================ ============
 
 - After a start of frame in mid-line, the partial line is discarded and the
-  pixel with ``pix_in_tuser`` starts a new frame; its line is checked and
+  pixel with ``pix_in_tuser`` starts a new frame. Its line is checked and
   normally accepted.
 - After a short line, a gap or a long line the rest of the line is ignored.
   A long line's pixels are ignored up to the next start of frame.
@@ -96,10 +96,10 @@ line period               inside a frame, a pixel taken more than 1,948 cycles a
 - If the line started by a mid-line ``pix_in_tuser`` breaks a rule as well,
   both bits are set.
 - The blanking rule and the line length give every accepted row event at least
-  1,312 cycles after the previous one; the period rule bounds it at 1,948
+  1,312 cycles after the previous one, and the period rule bounds it at 1,948
   inside a frame. There is no upper bound between frames.
 - A frame should hold at most 1,024 rows. The row index in the seam record is
-  kept modulo 1,024; nothing else depends on it.
+  kept modulo 1,024, and nothing else depends on it.
 
 Band output
 -----------
@@ -147,11 +147,11 @@ APB
 
 APB3 slave, 32-bit data, byte addresses ``apb_paddr[11:0]``. Reads have no
 side effect. ``apb_pready`` is 1 in every access phase once the APB domain is
-out of reset; it is 0 while the APB domain's internal reset is active, so an
+out of reset. It is 0 while the APB domain's internal reset is active, so an
 access then waits. ``apb_pslverr`` is 1 in the access phase of an access to
 an unmapped or unaligned address, of a write to a staged register while
 ``PENDING`` is 1, of a write of 1 to ``APPLY`` while ``PENDING`` is 1, and of
-a write to ``ERROR`` while ``CLEARING`` is 1; such a write changes nothing and
+a write to ``ERROR`` while ``CLEARING`` is 1. Such a write changes nothing and
 such a read returns 0.
 
 ====== ============= ====== ============== ===============================================
@@ -185,7 +185,7 @@ copy once the holding copy is free, and ``PENDING`` then falls. ``LOADING``
 is 1 from that copy until every stage has loaded the set: the tracker at the
 start of the first frame whose first row is then accepted, the fit at that
 row's solve and the detectors at that row's output. A new apply may be
-written while ``LOADING`` is 1; it stays ``PENDING`` until the holding copy is
+written while ``LOADING`` is 1, and it stays ``PENDING`` until the holding copy is
 free. ``DEFAULTS`` is 1 while the stages run on the reset values, from a
 pixel domain reset until a set has been loaded by every stage.
 
@@ -199,13 +199,13 @@ Timing of an apply against a start of frame. The apply reaches the holding
 copy within 4 ``apb_clk`` cycles and 8 ``pix_clk`` cycles of the APB write
 when the holding copy is free. A frame whose first pixel is taken more than
 16 ``pix_clk`` cycles plus 4 ``apb_clk`` cycles after the write's access
-phase uses the new set; a frame that starts before the write uses the old
+phase uses the new set, and a frame that starts before the write uses the old
 one. In between the order is free, and either set is used whole.
 
 Error flags
 ~~~~~~~~~~~
 
-The pixel domain keeps the six sticky error bits; ``ERROR`` reads them through
+The pixel domain keeps the six sticky error bits, and ``ERROR`` reads them through
 synchronizers, 2 to 3 ``apb_clk`` cycles late. Writing 1 to a bit clears it:
 the write sets ``CLEARING``, and the mask reaches the pixel domain by the same
 kind of handshake. In the cycle that the clear is applied, an error that
@@ -236,7 +236,7 @@ synchronizers, so a domain leaves reset two of its own clock edges after its
 reset input rises, with its clock running. While a domain is in reset no port
 of it accepts a transfer: pixels are not taken, and ``apb_pready`` is 0.
 If the first ``pix_clk`` edge that samples ``pix_rst_n`` high is edge ``e``,
-the first pixel that can be taken is the one sampled at edge ``e + 2``; the
+the first pixel that can be taken is the one sampled at edge ``e + 2``. The
 input then discards lines up to the next start of frame. The
 lengths cover the clearing of the other side of each handshake: an APB reset
 of 4 ``apb_clk`` cycles keeps the request low for at least 10 ``pix_clk``
