@@ -148,10 +148,12 @@ views: $(FINAL_DEF)
 include views.mk
 
 # LAYOUT PICTURE
-# doc/layout.png is a copy of this picture from the run that the README names.
+# doc/layout.png is a copy of this picture from the run that the README names,
+# scaled to 1,200 pixels and 256 colours by ImageMagick.
 picture: $(FINAL_DEF)
-	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(BUILD))/layout.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(BUILD))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl
+	convert $(BUILD)/layout_full.png -resize 1200x -colors 256 PNG8:$(BUILD)/layout.png
 
 # EQUIVALENCE
 equiv: $(EQUIV_DIR)/passed
