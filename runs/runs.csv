@@ -8,3 +8,4 @@ whole_signoff_frozen,f82a7d6,whole sign-off (open: mutants),1.230,0.00,0.066,0,0
 bench_zero_start,5b165e4,testbench (8 of 16 items),,,,,,,,,runs/function_bench.rst
 mutants_odd_thresholds,438f1dc,mutants (24 of 30),,,,,,,,,runs/function_bench.rst
 release_1_0,e33b247,whole sign-off and release (PASS),1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/release_1_0.rst
+mutant_survivor_tests,750971a,mutants (26 of 30),,,,,,,,,runs/function_bench.rst
