@@ -288,7 +288,12 @@ Clock gates, synchronizers, reset synchronizers and SRAMs sit behind the
 wrappers ``wdf_clock_gate``, ``wdf_sync``, ``wdf_reset_sync``,
 ``wdf_sram_2p256x16`` and ``wdf_sram_2p256x32``. Every burst stage
 (resampler, moments, solve, residual burst, output reads) runs on a gated
-clock.
+clock. A gate is open while its stage has work in flight and while its
+domain is in reset, and closed otherwise. The gate is kept open in reset so
+that the registers behind it take their reset values in a simulation that
+starts in reset, where the reset has no falling edge. In the circuit the
+asynchronous reset clears them either way. Neither rule shows at the ports,
+so the testbench does not check them, and a gate left open costs only power.
 
 The window buffer keeps two window rows in its two 16-bit halves (byte mask
 by row parity), written on port A and read on port B. The band buffer keeps
