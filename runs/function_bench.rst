@@ -90,8 +90,8 @@ build before accepting the earlier reading that they change no port.
    read gate only clocks the read pipeline on idle cycles, where it reloads
    the idle values it already holds. The specification now says when a clock
    gate is open (work in flight, or the domain in reset) and that neither
-   rule shows at the ports, so the testbench leaves both to the power and
-   reset reading, and survivor 11 stays.
+   rule shows at the ports, so the testbench does not check them and
+   survivor 11 stays.
 3. Survivors 22 (box-sum delay shifting on idle cycles) and 14
    (``u_input.px_valid`` never reset). The ``seam_edges`` case now ends with
    two frames tracked at window start 0, whose lines end in a block of 16
