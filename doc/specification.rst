@@ -288,7 +288,7 @@ Clock gates, synchronizers, reset synchronizers and SRAMs sit behind the
 wrappers ``wdf_clock_gate``, ``wdf_sync``, ``wdf_reset_sync``,
 ``wdf_sram_2p256x16`` and ``wdf_sram_2p256x32``. Every burst stage
 (resampler, moments, solve, residual burst, output reads) runs on a gated
-clock. A gate is open while its stage has work in flight and while its
+clock. A gate is open in the cycles in which its stage works and while its
 domain is in reset, and closed otherwise. The gate is kept open in reset so
 that the registers behind it take their reset values in a simulation that
 starts in reset, where the reset has no falling edge. In the circuit the

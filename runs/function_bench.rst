@@ -89,7 +89,7 @@ build before accepting the earlier reading that they change no port.
    narrows the margin before a slot is written again from 444 to 440. The open
    read gate only clocks the read pipeline on idle cycles, where it reloads
    the idle values it already holds. The specification now says when a clock
-   gate is open (work in flight, or the domain in reset) and that neither
+   gate is open (while its stage works, or the domain is in reset) and that neither
    rule shows at the ports, so the testbench does not check them and
    survivor 11 stays.
 3. Survivors 22 (box-sum delay shifting on idle cycles) and 14
