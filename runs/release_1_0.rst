@@ -26,6 +26,17 @@ The release run left out the kit's extra DRC rules, as it does for every
 design of over 10,000 cells. The verdict lines of both runs, with their
 notes, are in ``runs/release_1_0_report.txt``.
 
+A trial run before the release
+------------------------------
+
+Before the bench changes landed we ran ``make signoff NUM_CORES=4`` once
+from an empty build folder at commit 7fe887b, to see the new equivalence
+step and the whole chain work from nothing. It took 27 minutes 38 seconds,
+gave the same layout figures and ended ``SIGNOFF OPEN wdf (not signed off):
+29 passed; open: mutants``, on the mutant score of 24 of 30 that the pending
+row then listed. The routed netlist's proof ended ``EQUIVALENT (exit 0)``.
+``make view-checks`` on that build, at commit da2e60f, passed in 4 minutes.
+
 What changed since the frozen layout
 ------------------------------------
 

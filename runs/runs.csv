@@ -9,3 +9,6 @@ bench_zero_start,5b165e4,testbench (8 of 16 items),,,,,,,,,runs/function_bench.r
 mutants_odd_thresholds,438f1dc,mutants (24 of 30),,,,,,,,,runs/function_bench.rst
 release_1_0,e33b247,whole sign-off and release (PASS),1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/release_1_0.rst
 mutant_survivor_tests,750971a,mutants (26 of 30),,,,,,,,,runs/function_bench.rst
+scan_shift_simulator,3b8342e,scan shift of the e9191f1 routed netlist in the team's simulator (PASS),,,,,,,,,runs/scan_checks.rst
+view_checks_e9191f1,96689e0,hand-off view checks on the e9191f1 layout (PASS),,,,,,,,,runs/views.rst
+trial_signoff,7fe887b,whole sign-off from an empty build (open: mutants),1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/release_1_0.rst
