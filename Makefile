@@ -146,6 +146,7 @@ views: $(FINAL_DEF)
 	ls $(VIEWS_DIR)
 
 include views.mk
+include eco.mk
 
 # LAYOUT PICTURE
 # doc/layout.png is a copy of this picture from the run that the README names,
