@@ -9,15 +9,18 @@ seed=1
 netlist=
 self_test=0
 rtl=1
+sources_root=$root
 
 usage() {
-  echo "usage: tools/reset_xcheck.sh [--netlist FILE] [--seed N] [--no-rtl] [--self-test]" >&2
+  echo "usage: tools/reset_xcheck.sh [--netlist FILE] [--sources DIR] [--work DIR] [--seed N] [--no-rtl] [--self-test]" >&2
   exit 2
 }
 
 while [[ $# -gt 0 ]]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --sources) sources_root=$(realpath "$2"); shift 2 ;;
+    --work) work=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --no-rtl) rtl=0; shift ;;
     --self-test) self_test=1; rtl=0; shift ;;
@@ -167,8 +170,8 @@ fi
 # RUNS
 failed=0
 if [[ $rtl -eq 1 ]]; then
-  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
-  write_options "$work/rtl.f" "${sources[@]/#/$root/}"
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$sources_root/design.json")
+  write_options "$work/rtl.f" "${sources[@]/#/$sources_root/}"
   simulate rtl || failed=1
 fi
 
