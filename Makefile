@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
-.PHONY: picture feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
+.PHONY: signoff-1.0 picture feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check
@@ -226,10 +226,13 @@ xcheck: $(FINAL_DEF)
 	$(XCHECK) --netlist $(FINAL_NETLIST)
 	$(XCHECK) --self-test --netlist $(FINAL_NETLIST)
 
-# The whole sign-off of the routed layout, after the project's own layout,
-# scan, reset and equivalence checks on the same layout. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-signoff: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
+# The whole sign-off of each release. Release 1.0 is the routed layout of the
+# sources, after the project's own layout, scan, reset and equivalence checks
+# on the same layout; release 1.1 is the ECO on that layout (eco.mk).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: signoff-1.0 eco-signoff
+
+signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D layout=$(FINAL_DEF) -D netlist=$(SYNTH_NETLIST) \
 	  -D stream=$(patsubst $(CURDIR)/%,%,$(FINAL_GDS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
