@@ -20,3 +20,25 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_CONFIG := signoff/wdf_eco.toml
 
 include eco/function.mk
+
+# SIGN-OFF OF RELEASE 1.1
+# The project's own checks run on the ECO layout as on release 1.0. The scan
+# chains and the slice plan are those of release 1.0, which the ECO keeps.
+.PHONY: eco eco-signoff eco-scan eco-xcheck eco-feed-check
+
+eco: eco-signoff
+
+eco-scan: $(ECO_FINAL_DEF)
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --netlist $(ECO_FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(ECO_DIR)/scan
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --self-test --netlist $(ECO_FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(ECO_DIR)/scan-self-test
+
+eco-xcheck: $(ECO_FINAL_DEF) $(ECO_DESIGN)
+	$(XCHECK) --netlist $(ECO_FINAL_NETLIST) --sources $(ECO_SRC) --work $(ECO_DIR)/xcheck
+	$(XCHECK) --self-test --netlist $(ECO_FINAL_NETLIST) --work $(ECO_DIR)/xcheck-self-test
+
+eco-feed-check: $(ECO_FINAL_DEF)
+	python3 scripts/feed_points.py --def $(ECO_FINAL_DEF) --check
+
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_DESIGN) eco-scan eco-xcheck eco-equiv eco-feed-check
+	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco
