@@ -132,7 +132,8 @@ views: $(FINAL_DEF)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/wdf.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/wdf.v
+	RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(PNR) -exit scripts/views/write_netlist.tcl \
+	  > $(VIEWS_DIR)/netlist.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/wdf.spef
 	cp $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt $(VIEWS_DIR)/pin_order.txt
 	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEWS_DIR)/scan_chains.txt
