@@ -6,13 +6,13 @@ VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc
+.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-spef
 .NOTPARALLEL: view-checks-only
 
 view-checks: views
 	$(MAKE) --no-print-directory view-checks-only
 
-view-checks-only: view-liberty view-lef view-gds view-sdc
+view-checks-only: view-liberty view-lef view-gds view-sdc view-spef
 
 # The timing model against the routed netlist, at both corners
 view-liberty:
@@ -30,3 +30,8 @@ view-gds:
 view-sdc:
 	python3 scripts/views/check_sdc.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
 	python3 scripts/views/check_sdc.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
+
+# A timer reads the netlist and the SPEF without a warning
+view-spef:
+	python3 scripts/views/check_spef.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/spef
+	python3 scripts/views/check_spef.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/spef-self-test

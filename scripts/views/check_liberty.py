@@ -117,9 +117,8 @@ def run_session(side, corner, views, liberty, top, budgets, cells, work):
         if len(words) != 6 or words[0] != "arc":
             raise CheckError(f"{log_path}: line not read: {line}")
         slacks[words[1]] = tuple(None if value == "INF" else float(value) for value in words[4:6])
-    # Warnings of the SPEF are judged by the constraints check.
     warnings = [line for line in text.split("=== slacks", 1)[0].splitlines()
-                if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line) and "/wdf.spef line" not in line]
+                if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line)]
     return slacks, warnings
 
 

@@ -13,7 +13,6 @@ from limits import LimitsError, function_mode
 ROOT = Path(__file__).resolve().parents[2]
 SESSION = Path(__file__).resolve().parent / "load_sdc.tcl"
 SIGNOFF_NAMES = ("signoff", "sdc.tcl", "at_mean_arrival", "mean_clock_arrival")
-DIODE_MASTERS = ("sg13g2_antennanp",)
 SHOWN = 20
 
 
@@ -31,29 +30,6 @@ def sections_of(log):
         elif current is not None:
             sections[current].append(line)
     return sections
-
-
-# Antenna diodes that the SPEF names, by instance name
-def spef_diodes(spef):
-    names = {}
-    diodes = set()
-    in_map = False
-    with open(spef) as handle:
-        for line in handle:
-            if line.startswith("*NAME_MAP"):
-                in_map = True
-                continue
-            if in_map:
-                words = line.split()
-                if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
-                    names[words[0]] = words[1]
-                    continue
-                if line.strip():
-                    in_map = False
-            if line.startswith("*I ") and line.split()[-1] in DIODE_MASTERS:
-                reference = line.split()[1].split(":")[0]
-                diodes.add(names.get(reference, reference).replace("\\", ""))
-    return diodes
 
 
 def check(views, sdc, limits_path, work, cell_source):
@@ -86,7 +62,7 @@ def check(views, sdc, limits_path, work, cell_source):
         raise CheckError(f"the timer session stopped (exit {result.returncode}), see {log_path}")
 
     # LOAD MESSAGES
-    for name in ("libraries", "constraints"):
+    for name in ("libraries", "parasitics", "constraints"):
         messages = {}
         for line in sections.get(name, []):
             if line.strip():
@@ -95,20 +71,6 @@ def check(views, sdc, limits_path, work, cell_source):
         for message, lines in messages.items():
             more = f" (and {len(lines) - 1} more like it)" if len(lines) > 1 else ""
             faults.append(f"{name}: {lines[0]}{more}")
-    # The netlist leaves out the antenna diodes, which the SPEF still names.
-    diodes = None
-    waived = {}
-    for line in sections.get("parasitics", []):
-        match = re.search(r"(?:instance|net) (\S+?)(?::\S+)? not found", line)
-        if match and diodes is None:
-            diodes = spef_diodes(views / "wdf.spef")
-        if match and match.group(1) in diodes:
-            waived[match.group(1)] = waived.get(match.group(1), 0) + 1
-        elif line.strip():
-            faults.append(f"parasitics: {line.strip()}")
-    for name, count in waived.items():
-        notes.append(f"parasitics: {count} warnings that {name} is not found, an antenna diode of the SPEF "
-                     "that the netlist leaves out")
 
     # PORTS
     ports = {}
