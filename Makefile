@@ -124,30 +124,46 @@ $(FINAL_DEF): $(FINAL_ODB)
 	@mkdir -p $(@D)
 	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$@ $(PNR) -exit flow/final_def.tcl
 
+include eco.mk
+
 # HAND-OFF VIEWS
-# Each corner's Liberty view is written in a session of its own, from the
-# final constraints without the driving cell, which the model would count
-# into every input arc.
-views: $(FINAL_DEF)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/wdf.gds
-	RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(PNR) -exit scripts/views/write_netlist.tcl \
-	  > $(VIEWS_DIR)/netlist.log 2>&1
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/wdf.spef
-	cp $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt $(VIEWS_DIR)/pin_order.txt
-	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEWS_DIR)/scan_chains.txt
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/wdf.sdc
+# One recipe makes the views of either release from its results folder,
+# final DEF and views folder. Each corner's Liberty view is written in a
+# session of its own, from the final constraints without the driving cell,
+# which the model would count into every input arc. The ECO moves no pin and
+# no scan flop, so the chain file is that of release 1.0, and the pin order
+# written from each DEF must equal the pin plan of release 1.0.
+PIN_PLAN := $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt
+
+define hand_off_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(1)/6_final.gds $(3)/wdf.gds
+	RESULTS_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(3)) $(PNR) -exit scripts/views/write_netlist.tcl \
+	  > $(3)/netlist.log 2>&1
+	cp $(1)/6_final.spef $(3)/wdf.spef
+	cp $(FLOW_RESULTS)/scan_chains.txt $(3)/scan_chains.txt
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(3)/wdf.sdc
 	for corner in slow fast; do \
-	  RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNER=$$corner \
-	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1; \
+	  RESULTS_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(3)) VIEW_CORNER=$$corner \
+	    $(PNR) -exit flow/views.tcl > $(3)/views_$$corner.log 2>&1; \
 	done
-	python3 scripts/pin_table.py $(FINAL_DEF) --doc doc/integration.rst --pin-order $(VIEWS_DIR)/pin_order.txt
-	python3 scripts/pin_table.py $(FINAL_DEF) --self-test --pin-order $(VIEWS_DIR)/pin_order.txt
-	ls $(VIEWS_DIR)
+	python3 scripts/pin_table.py $(2) --write-pin-order $(3)/pin_order.txt
+	diff $(PIN_PLAN) $(3)/pin_order.txt
+	python3 scripts/pin_table.py $(2) --doc doc/integration.rst --pin-order $(3)/pin_order.txt
+	python3 scripts/pin_table.py $(2) --self-test --pin-order $(3)/pin_order.txt
+	ls $(3)
+endef
+
+.PHONY: eco-views
+
+views: $(FINAL_DEF)
+	$(call hand_off_views,$(FLOW_RESULTS),$(FINAL_DEF),$(VIEWS_DIR))
+
+eco-views: $(ECO_FINAL_DEF)
+	$(call hand_off_views,$(ECO_FLOW_RESULTS),$(ECO_FINAL_DEF),$(ECO_VIEWS_DIR))
 
 include views.mk
-include eco.mk
 
 # LAYOUT PICTURE
 # doc/layout.png is a copy of this picture from the run that the README names,

@@ -6,13 +6,20 @@ VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-spef
+ECO_VIEW_CHECKS_DIR := $(ECO_DIR)/view-checks
+
+.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-spef eco-view-checks
 .NOTPARALLEL: view-checks-only
 
 view-checks: views
 	$(MAKE) --no-print-directory view-checks-only
 
 view-checks-only: view-liberty view-lef view-gds view-sdc view-spef
+
+# The same checks on the views of release 1.1, in a folder of their own
+eco-view-checks: eco-views
+	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DEF=$(ECO_FINAL_DEF) \
+	  VIEW_CHECKS_DIR=$(ECO_VIEW_CHECKS_DIR)
 
 # The timing model against the routed netlist, at both corners
 view-liberty:

@@ -202,6 +202,14 @@ def read_pin_order(text):
     return edges
 
 
+def pin_order_text(placed):
+    lines = [f"{'edge':<6} {'order':<5} {'pin':<22} {'x_um':>10} {'y_um':>10}"]
+    for edge in EDGES:
+        for order, (name, _, x, y) in enumerate(placed[edge]):
+            lines.append(f"{edge:<6} {order:<5} {name:<22} {x:10.2f} {y:10.2f}")
+    return "\n".join(lines) + "\n"
+
+
 def compare(placed, listed):
     misses = []
     for edge in EDGES:
@@ -234,6 +242,7 @@ def main():
     parser = argparse.ArgumentParser(description="Pin tables of the integration notes from a DEF.")
     parser.add_argument("layout", type=Path, help="final DEF")
     parser.add_argument("--pin-order", type=Path, help="pin_order.txt to hold to the layout's order")
+    parser.add_argument("--write-pin-order", type=Path, help="pin_order.txt to write from the layout")
     parser.add_argument("--doc", type=Path, help="document whose pin tables are compared")
     parser.add_argument("--write", action="store_true", help="rewrite the pin tables of --doc")
     parser.add_argument("--self-test", action="store_true", help="swap two pins of --pin-order and expect a fail")
@@ -251,6 +260,11 @@ def main():
             if not arguments.pin_order:
                 raise Failure("--self-test needs --pin-order")
             self_test(placed, arguments.pin_order.read_text())
+            return 0
+
+        if arguments.write_pin_order:
+            arguments.write_pin_order.write_text(pin_order_text(placed))
+            print(f"{arguments.write_pin_order}: pin order written")
             return 0
 
         if arguments.pin_order:
