@@ -217,6 +217,60 @@ check is ``scripts/pin_table.py``, which ``make views`` runs on the pin order
 file and on the pin tables of the integration notes. The LEF check holds each
 pin to the DEF's place.
 
+Netlist and SPEF
+----------------
+
+The views first took the stock flow's ``6_final.v``, which leaves out every
+cell of a physical-only LEF class. Besides the fill cells this dropped the
+one antenna diode of the global router's repair, ``ANTENNA_1``
+(``sg13g2_antennanp``, LEF class ``CORE ANTENNACELL``) on
+``u_history.u_history1.b_rdata_q[12]``. The SPEF names the diode's pin on that
+net and in its coupling to two other nets, so ``sta`` printed nine warnings
+and the router's timer six::
+
+    Warning 1648: .../wdf.spef line 912136, instance ANTENNA_1:A not found.
+    [WARNING STA-1647] .../wdf.spef: net u_history\.u_history1\.b_rdata_q\[12\] has no pin ANTENNA_1:A.
+
+``make views`` now writes the netlist from the final database with
+``scripts/views/write_netlist.tcl``, which leaves out only the cells without
+a signal pin. We kept the diode rather than taking it out of the SPEF,
+because its cell holds two diodes that a layout-versus-netlist check finds in
+the layout, and its pin load belongs to the net. The new check,
+``check_spef.py`` (``make view-spef``), reads the netlist and the SPEF in
+``sta`` with the slow cell and SRAM Liberty. It fails on any line that the
+reading prints and on a driver without parasitics that drives a pin. Its
+self-test adds a diode that the netlist lacks to the first net of a copy of
+the SPEF. The constraints and Liberty checks no longer let the diode's
+warnings pass.
+
+================================= ============ ============
+                                  flow netlist views netlist
+================================= ============ ============
+cells                             33,282       33,283
+``sta`` warnings                  9            0
+router timer warnings             6            0
+================================= ============ ============
+
+``make view-checks`` on the release 1.0 layout of commit e33b247 passed all
+six checks in 2 minutes 59 seconds, with all 756 Liberty arcs again within
+13.3 ps. The new check's self-test failed as planted::
+
+    spef FAIL parasitics: Warning 1648: .../planted_cell.spef line 67093, instance planted_diode:A not found.
+
+The 80 drivers without parasitics are SRAM ``A_DOUT`` pins that drive
+nothing. The equivalence proof of ``make equiv-final`` was run once by hand
+on this netlist, which has the same hash as the one that the views wrote. It
+passed in 17 s and set the diode aside as a cell that only loads a net. The
+scan and reset simulations still read the flow's netlist and were not run on
+this one.
+
+``make eco-view-checks`` was run with ``ECO_FLOW_RESULTS`` and
+``ECO_FINAL_DEF`` pointing at a copy of the release 1.0 results and DEF,
+because the ECO layout did not exist yet. All six checks passed in 3 minutes
+32 seconds. With ``pix_in_tvalid`` moved 0.42 um north in another copy of the
+DEF, ``make eco-views`` stopped where the pin order file is compared with the
+pin plan of release 1.0.
+
 Not checked
 -----------
 
