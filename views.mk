@@ -6,13 +6,20 @@ VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc
+ECO_VIEW_CHECKS_DIR := $(ECO_DIR)/view-checks
+
+.PHONY: view-checks view-checks-only view-liberty view-lef view-gds view-sdc view-spef eco-view-checks
 .NOTPARALLEL: view-checks-only
 
 view-checks: views
 	$(MAKE) --no-print-directory view-checks-only
 
-view-checks-only: view-liberty view-lef view-gds view-sdc
+view-checks-only: view-liberty view-lef view-gds view-sdc view-spef
+
+# The same checks on the views of release 1.1, in a folder of their own
+eco-view-checks: eco-views
+	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DEF=$(ECO_FINAL_DEF) \
+	  VIEW_CHECKS_DIR=$(ECO_VIEW_CHECKS_DIR)
 
 # The timing model against the routed netlist, at both corners
 view-liberty:
@@ -30,3 +37,8 @@ view-gds:
 view-sdc:
 	python3 scripts/views/check_sdc.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
 	python3 scripts/views/check_sdc.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
+
+# A timer reads the netlist and the SPEF without a warning
+view-spef:
+	python3 scripts/views/check_spef.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/spef
+	python3 scripts/views/check_spef.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/spef-self-test
