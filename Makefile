@@ -26,7 +26,9 @@ endif
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES := $(shell find flow -type f ! -path '*/__pycache__/*' | sort)
+# flow/views.tcl only writes the timing models, so it is left out of the
+# layout's inputs.
+FLOW_FILES := $(shell find flow -type f ! -path '*/__pycache__/*' ! -name views.tcl | sort)
 
 CHECK_SCRIPTS := scripts/check_targets.tcl scripts/check_slices.tcl
 
@@ -187,17 +189,20 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 # The routed netlist gets the same proof, so that the netlist handed off is
 # proved whole and not only on the compare points that sign-off decides.
+# The proof reads the hand-off netlist, which keeps the connected antenna
+# diode that the flow's netlist leaves out.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+HANDOFF_NETLIST := $(VIEWS_DIR)/wdf.v
 FINAL_EQUIV_DIR := $(BUILD)/equiv-final
 
 equiv-final: $(FINAL_EQUIV_DIR)/passed
 
-$(STAMPS)/equiv-final: $(FINAL_ODB) FORCE
-	$(call record_inputs,$(FINAL_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+$(STAMPS)/equiv-final: views FORCE
+	$(call record_inputs,$(HANDOFF_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
 $(FINAL_EQUIV_DIR)/passed: $(STAMPS)/equiv-final
 	rm -f $@
-	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(FINAL_NETLIST) $(realpath $(BUILD))/equiv-final $(RTL_FILES) \
+	SYNTH_STAGES=$(CURDIR)/$(SYNTH_DIR)/stages $(EQUIV) $(HANDOFF_NETLIST) $(realpath $(BUILD))/equiv-final $(RTL_FILES) \
 	  2>&1 | tee $(BUILD)/equiv-final.log
 	touch $@
 
