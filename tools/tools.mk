@@ -16,6 +16,11 @@ EQUIV_JOB := tools/eqcheck_job.sh
 EQUIV = bash $(EQUIV_JOB)
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
+# ECO COMPARISON
+# The 1.0 and 1.1 netlists are compared register by register; the changed
+# registers are the ECO's starting points.
+ECO_DIFF = bash tools/eco_diff.sh
+
 # SIMULATION
 POPPY ?= poppy
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
