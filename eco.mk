@@ -20,3 +20,4 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_CONFIG := signoff/wdf_eco.toml
 
 include eco/function.mk
+include eco/layout.mk
