@@ -167,7 +167,7 @@ $(ECO_TIMING_AFTER): $(STAMPS)/eco-timing-after
 	$(ECO_PNR_ENV) ECO_IN_ODB=$(ECO_FINAL_ODB) ECO_REGISTERS=$(ECO_REGISTERS) ECO_TIMING_REPORT=$@ \
 	  $(PNR) -exit eco/eco_timing.tcl > $(ECO_LOGS)/timing_after.log 2>&1
 
-$(STAMPS)/eco-figures: $(ECO_FINAL_DEF) $(ECO_TIMING_BEFORE) $(ECO_TIMING_AFTER) FORCE
+$(STAMPS)/eco-figures: $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_TIMING_BEFORE) $(ECO_TIMING_AFTER) FORCE
 	$(call record_inputs,$(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_TIMING_BEFORE) $(ECO_TIMING_AFTER) $(wildcard $(ECO_TIMES)/*) \
 	  $(ECO_REPORTS)/placement.txt eco/eco_figures.py,)
 
