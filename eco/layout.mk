@@ -131,7 +131,7 @@ $(STAMPS)/eco-fix: $(ECO_ROUTE_ODB) FORCE
 
 $(ECO_FILL_ODB) $(ECO_FILL_SDC) &: $(STAMPS)/eco-fix
 	@mkdir -p $(ECO_FLOW_RESULTS)
-	rm -f $(ECO_FLOW_RESULTS)/6_*
+	rm -f $(ECO_FILL_ODB) $(ECO_FILL_SDC)
 	$(ECO_PNR_ENV) ECO_IN_ODB=$(ECO_ROUTE_ODB) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_ODB=$(ECO_FILL_ODB) \
 	  $(ECO_TIME)/7_fix $(PNR) -exit eco/eco_fix.tcl 2>&1 | tee $(ECO_LOGS)/4_fix.log
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FILL_SDC)
