@@ -18,6 +18,6 @@ gds = "$stream"
 start = "build/final/wdf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells listed are the gates of the old base offset cone, and the buffers and diodes on its nets, which the ECO removes once the new cone drives the changed registers"
-# REMOVED CELLS
+# FROZEN EXCEPTIONS
 except = []
-# END REMOVED CELLS
+# END FROZEN EXCEPTIONS
