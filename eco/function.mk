@@ -19,7 +19,7 @@ $(ECO_DESIGN): $(STAMPS)/eco-src
 	find $(ECO_CASES) -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
 	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_CASES)
 	python3 $(ECO_SRC)/model/test_model.py
-	python3 $(ECO_SRC)/model/wdf_model.py --case $(ECO_CASES)/workload --check
+	python3 $(ECO_SRC)/model/wdf_model.py --case $(ECO_CASES)/seam_centre --check
 	python3 $(ECO_SRC)/model/wdf_model.py --case $(ECO_CASES)/apply_race --outcome new --check
 	python3 eco/design_json.py $(ECO_SRC) $@
 
