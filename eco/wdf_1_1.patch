@@ -11,6 +11,40 @@
        end
        if ((step_q >= STEP_DIVIDE) && (step_q < STEP_ROUND)) begin
          if (!trial_less_3[26]) begin
+--- a/rtl/wdf_sched.sv
++++ b/rtl/wdf_sched.sv
+@@ -183,15 +183,26 @@
+   assign out_cfg_load = out_cfg_load_q;
+ 
+   // SCHEDULE ASSERTIONS
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  // A start state that no reset has cleared can hold any pointers and start
++  // pulses, so the assertions wait for the first reset. The flag starts at 0
++  // in simulation only, and synthesis removes it because nothing reads it.
++  bit reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    row_event |=> burst_due_q + 13'd1 == $past(time_q) + 13'd599);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    burst_start |-> time_q == burst_due_q + 13'd1);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    row_event |=> entry_due_q[newest_q] + 13'd1 == $past(time_q) + 13'd6586);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    out_start |-> time_q == $past(entry_due_q[read_pointer_q]) + 13'd1);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    read_pointer_q < 3'(ENTRIES) && write_pointer_q < 3'(ENTRIES)
+                    && newest_q < 3'(ENTRIES));
+ 
 --- a/model/wdf_model.py
 +++ b/model/wdf_model.py
 @@ -134,7 +134,11 @@
