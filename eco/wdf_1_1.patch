@@ -13,18 +13,21 @@
          if (!trial_less_3[26]) begin
 --- a/rtl/wdf_sched.sv
 +++ b/rtl/wdf_sched.sv
-@@ -183,15 +183,26 @@
+@@ -183,15 +183,29 @@
    assign out_cfg_load = out_cfg_load_q;
  
    // SCHEDULE ASSERTIONS
 -  assert property (@(posedge clk) disable iff (!rst_n)
 +  // A start state that no reset has cleared can hold any pointers and start
-+  // pulses, so the assertions wait for the first reset. The flag starts at 0
-+  // in simulation only, and synthesis removes it because nothing reads it.
-+  bit reset_seen = 1'b0;
++  // pulses, so the assertions wait until rst_n has been low at three edges in
++  // a row, which also clears their $past history. These flags start at 0 in
++  // simulation only, and synthesis removes them because nothing reads them.
++  bit [1:0] reset_low = 2'b00;   // rst_n at the last two edges
++  bit       reset_seen = 1'b0;
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
++    reset_low <= {reset_low[0], !rst_n};
++    if (!rst_n && (reset_low == 2'b11)) begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -45,6 +48,41 @@
                     read_pointer_q < 3'(ENTRIES) && write_pointer_q < 3'(ENTRIES)
                     && newest_q < 3'(ENTRIES));
  
+--- a/rtl/wdf_history.sv
++++ b/rtl/wdf_history.sv
+@@ -327,14 +327,28 @@
+   assign detect_residual = detect_residual_q;
+ 
+   // READ SWEEP ASSERTIONS
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  // A start state that no reset has cleared can hold a sweep and start
++  // pulses, so the assertions wait until rst_n has been low at three edges in
++  // a row, which also clears their $past history. These flags start at 0 in
++  // simulation only, and synthesis removes them because nothing reads them.
++  bit [1:0] reset_low = 2'b00;   // rst_n at the last two edges
++  bit       reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_low <= {reset_low[0], !rst_n};
++    if (!rst_n && (reset_low == 2'b11)) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    $past(out_start, 2) |-> column_read && column_index == 7'd0);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    column_read && column_index == 7'd0 |-> $past(out_start, 2));
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    column_read && column_index != 7'd127
+                    |=> column_read && column_index == $past(column_index) + 7'd1);
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                    column_read && column_index == 7'd127 |=> !column_read);
+ 
+ endmodule
 --- a/model/wdf_model.py
 +++ b/model/wdf_model.py
 @@ -134,7 +134,11 @@
