@@ -11,6 +11,17 @@
        end
        if ((step_q >= STEP_DIVIDE) && (step_q < STEP_ROUND)) begin
          if (!trial_less_3[26]) begin
+--- a/rtl/wdf_apb.sv
++++ b/rtl/wdf_apb.sv
+@@ -35,7 +35,7 @@
+   input  logic [5:0]   pix_error
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5744_4601;
++  localparam logic [31:0] ID_VALUE = 32'h5744_4602;
+ 
+   localparam logic [287:0] DEFAULT_MATRIX = {   // H[3][3] first, H[0][0] in bits 17:0
+     18'sd44838,  18'sd1051,   -18'sd26891, -18'sd210,
 --- a/rtl/wdf_sched.sv
 +++ b/rtl/wdf_sched.sv
 @@ -183,15 +183,29 @@
@@ -288,6 +299,15 @@
 +the largest such distance as ``FIGURE centre_error_max_lsb``.
 --- a/tb/wdf_tb.sv
 +++ b/tb/wdf_tb.sv
+@@ -16,7 +16,7 @@
+   localparam int FAR_PAST = -1000000000;
+ 
+   // REGISTER MAP
+-  localparam logic [31:0] ID_VALUE = 32'h5744_4601;
++  localparam logic [31:0] ID_VALUE = 32'h5744_4602;
+   localparam logic [11:0] ADDR_ID = 12'h000;
+   localparam logic [11:0] ADDR_CTRL = 12'h004;
+   localparam logic [11:0] ADDR_STATUS = 12'h008;
 @@ -101,6 +101,7 @@
  
    // RUN SETTINGS
