@@ -48,7 +48,7 @@ foreach leaf $eco_leaves {
         if {[$iterm isInputSignal]} { set iterm } else { continue }
       }]
       if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[lindex $loads 0] getInst] findITerm X] getNet]
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
       }
     }
     default {
