@@ -140,9 +140,10 @@ $(ECO_FILL_ODB) $(ECO_FILL_SDC) &: $(STAMPS)/eco-fix
 $(STAMPS)/eco-final: $(ECO_FILL_ODB) FORCE
 	$(call record_inputs,$(ECO_FILL_ODB) $(ECO_FILL_SDC) $(FLOW_FILES) tools/tools.mk,$(PNR_VERSION))
 
-$(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) &: $(STAMPS)/eco-final
+$(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_FLOW_RESULTS)/6_final.sdc &: $(STAMPS)/eco-final
 	rm -f $(ECO_FLOW_RESULTS)/6_[!1]*
 	$(ECO_TIME)/8_final $(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_FILL_SDC) $(ECO_FLOW_RESULTS)/6_final.sdc
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_ODB)
 	@mkdir -p $(@D)
