@@ -143,6 +143,60 @@ while {$pending ne {}} {
   odb::dbNet_destroy $net
 }
 
+# FANOUT
+# A leaf net keeps its old loads and gains the cone's, which can take it past
+# the Liberty fanout limit of 8. The cone's loads on such a net are then
+# moved behind buffers of their own, eight at most on each. Where the old
+# loads with those buffers still exceed the limit, old loads other than scan
+# inputs join the buffered group as well.
+set max_fanout 8
+set buffer_master [$db findMaster sg13g2_buf_2]
+set added_names [dict create]
+foreach entry $added { dict set added_names [lindex $entry 0] 1 }
+set buffer_count 0
+foreach leaf $eco_leaves {
+  set net $leaf_net([lindex $leaf 0])
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} { set iterm } else { continue }
+  }]
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set group {}
+  set others {}
+  foreach iterm $loads {
+    if {[dict exists $added_names [[$iterm getInst] getName]]} {
+      lappend group $iterm
+    } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+      lappend others $iterm
+    }
+  }
+  set others [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $others]
+  while {[llength $loads] - [llength $group] + ([llength $group] + $max_fanout - 1) / $max_fanout > $max_fanout} {
+    if {$others eq {}} {
+      utl::error ECO 109 "Netlist: [$net getName] drives [llength $loads] inputs and has no load left to buffer."
+    }
+    lappend group [lindex $others 0]
+    set others [lrange $others 1 end]
+  }
+  for {set first 0} {$first < [llength $group]} {incr first $max_fanout} {
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buf_$buffer_count]
+    set buffered [odb::dbNet_create $block eco_fanout_net_$buffer_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm [lrange $group $first [expr {$first + $max_fanout - 1}]] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    lappend added [list [$buffer getName] sg13g2_buf_2]
+    dict set touched [$buffered getName] 1
+  }
+}
+if {$buffer_count > 0} {
+  utl::info ECO 110 "Netlist: $buffer_count buffers put between leaf nets and their loads for the fanout limit."
+}
+
 # Nets whose driver went away drop out of the list of touched nets; the
 # rest lost or gained a pin.
 set touched [lmap name [dict keys $touched] {
