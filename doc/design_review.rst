@@ -5,7 +5,8 @@ The plan was reviewed twice by readers who had no part in it, from the
 requirements and the plan alone. Every finding below was worked through on a
 concrete case and the plan was changed as stated. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the case. Rows
-whose id starts with T come from warnings of the tools on the RTL.
+whose id starts with T come from warnings of the tools on the RTL, and rows
+whose id starts with E from defects found after a release.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,18 @@ whose id starts with T come from warnings of the tools on the RTL.
        stay below 6 in every cycle out of reset.
      - every bench run (the assertion), workload (six rows pending at the
        shortest period)
+   * - E1
+     - Release 1.0 weights the contrast at ``q(j) = j - 12``, but the middle
+       box of ``K(j)`` is centred at ``j - 11.5``. A straight seam whose bead
+       is symmetric about column 640 gives ``m = 40,928`` in every row, and
+       ``xf`` settles at 40,928 instead of 40,960, 32 LSB west (reference
+       model, default set, 60 rows; the same offset at columns 200, 333, 641,
+       900.5 and 1,100).
+     - medium
+     - Release 1.1 adds 32 to ``m`` where the tracker forms ``e = m - P``
+       (``base_offset_q``), which is the centroid at ``q(j) = j - 11.5``, in
+       the same cycle. ``ID`` reads 0x57444602. Made as an ECO on the routed
+       release 1.0 layout.
+     - seam_edges with the straight-seam case of release 1.1 (settled centre
+       error in the bench figure ``centre_error_max_lsb``), and the release
+       1.1 sign-off

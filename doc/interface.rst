@@ -157,7 +157,7 @@ such a read returns 0.
 ====== ============= ====== ============== ===============================================
 offset name          access reset          fields
 ====== ============= ====== ============== ===============================================
-0x000  ID            RO     0x57444601     constant
+0x000  ID            RO     0x57444602     constant, [7:0] release (see Releases)
 0x004  CTRL          WO     0              [0] APPLY: 1 commits the staged set; reads 0
 0x008  STATUS        RO     0x4            [0] PENDING, [1] LOADING, [2] DEFAULTS,
                                            [3] CLEARING
@@ -256,3 +256,31 @@ which keeps its flags. If the first ``apb_clk`` edge that samples
 ``e + 3`` or earlier returns the reset values (``ERROR`` 0, ``LOADING`` 0,
 ``DEFAULTS`` 1). A read whose setup phase is sampled at edge ``e + 4`` or
 later returns the pixel domain's flags.
+
+Releases
+--------
+
+Release 1.1 is release 1.0 with the half-pixel correction of the measured
+centre that the specification's Seam tracker section gives. Every port,
+register, cycle and field is the same in both releases except these:
+
+============ ================================== ==================================
+item         release 1.0                        release 1.1
+============ ================================== ==================================
+``ID``       0x57444601                         0x57444602
+``xf``       settles within 1 LSB of            settles within 1 LSB of ``64 c``
+             ``64 c - 32`` on a straight seam   on a straight seam whose bead is
+             whose bead is symmetric about      symmetric about column ``c``
+             column ``c``
+============ ================================== ==================================
+
+``c`` is a whole, half or quarter column, and at whole and half columns the
+settled ``xf`` is exact. The testbench measures this with ``TRACK_GAIN``
+0x60E0, and the reference model gives the same with the reset gains.
+
+The difference in ``xf`` also moves the band, whose start follows ``xf``, and
+the next window start ``wsn`` wherever the prediction lies near a rounding
+edge, so band beats and seam records of the two releases differ for every
+row that has a seam. A host that reads ``ID[7:0]`` can tell which rule the
+seam records follow.
+

@@ -78,9 +78,22 @@ A bead absorbs more than the plate, so it shows as a dip and gives a positive
 Measured centre (unsigned 12.6). If ``SW > 0``::
 
     cq = (SQ * 128 + SW) // (2 * SW)            round half up of SQ * 64 / SW
-    m  = ws * 64 + cq
+    m  = ws * 64 + cq + 32                      release 1.1
+    m  = ws * 64 + cq                           release 1.0
 
-``cq`` is at most 243 * 64, so it has 14 bits.
+The middle box of ``K(j)`` covers pixels ``x-15`` to ``x-8``, whose centre is
+at window index ``j - 11.5``, half a pixel east of ``q(j)``. Release 1.1 adds
+that half pixel (32 in 12.6) to ``m``, which is the centroid taken at
+``q(j) = j - 11.5``, because with ``SQ' = SQ + SW / 2``::
+
+    ((SQ' * 128 + SW) // (2 * SW)) = cq + 32    exactly
+
+Release 1.0 leaves it out, so a bead that is symmetric about column ``c`` is
+measured at ``64 c - 32`` and the filtered centre of a straight seam settles
+32 LSB (half a pixel) west of the seam. ``cq`` is at most 243 * 64, and
+``cq + 32`` at most 15,584, so both fit 14 bits and ``m`` stays below 81,856
+before the filter's saturation. No field, width or cycle of the schedule
+differs between the releases.
 
 Alpha-beta filter, with ``ALPHA`` and ``BETA`` unsigned Q0.8 gains::
 
