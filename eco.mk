@@ -43,3 +43,12 @@ eco-feed-check: $(ECO_FINAL_DEF)
 eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_DESIGN) eco-scan eco-xcheck eco-equiv eco-feed-check eco-frozen-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco
+
+# LAYOUT PICTURE
+# The picture of the ECO layout, drawn as that of release 1.0 is.
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FINAL_DEF)
+	LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(ECO_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
+	convert $(ECO_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(ECO_DIR)/layout.png
