@@ -155,10 +155,85 @@ twelve runs pass on the synthesized netlist from all ones and from three
 random starts (48 runs). The routed netlist and the whole sign-off were not
 run.
 
-A weakness of the queue pointer assertion: from an all-ones start it fires at
-4 ns, before the first reset, because the reset synchronizer then starts
-released and the pointers start at 7. The assertion is only disabled while
-the module's reset is low, and it has no way to know that no reset has come
-yet. Sign-off runs the RTL from zeros, and the mutant and gate-level runs use
-netlists without assertions, so no sign-off run meets this, but an RTL run
-from all ones or from a random start would fail on it before any stimulus.
+A weakness of the queue pointer assertion in release 1.0: from an all-ones
+start it fires at 4 ns, before the first reset, because the reset
+synchronizer then starts released and the pointers start at 7. The assertion
+is only disabled while the module's reset is low, and it has no way to know
+that no reset has come yet. Sign-off runs the RTL from zeros, and the mutant
+and gate-level runs use netlists without assertions, so no sign-off run meets
+this, but an RTL run from all ones or from a random start fails on it before
+any stimulus. Release 1.1 mends it in its patch (section "Release 1.1"
+below). The release 1.0 sources keep the weakness, since they are frozen.
+
+Release 1.1
+-----------
+
+The patch of release 1.1 (``eco/wdf_1_1.patch``) changes the measured centre
+by half a pixel (``base_offset_q`` gains 32), reads 0x57444602 in ``ID``,
+weights the model's contrast at ``j - 11.5`` bit for bit with the RTL, adds
+the case ``seam_centre`` and its true centres (``truth.hex``), and lets the
+schedule and read sweep assertions of ``wdf_sched`` and ``wdf_history`` wait
+until ``rst_n`` has been low at three edges in a row. ``make eco-src``
+applies it to a copy in ``build/eco/src`` and generates every case of the
+copy again from the patched model, so the committed cases of release 1.0
+never reach the patched bench.
+
+``seam_centre`` holds seven straight seams of 18 rows whose bead is
+symmetric about columns 640.25, 200.0, 333.5, 900.75, 1,100.5, 21.0 and
+1,258.0, with no noise and ``TRACK_GAIN`` 0x60E0. Two start with the bead
+across the low and the high end of the first window, one is tracked at
+window start 0 from start centre 0, and one at window start 1,024 from
+``TRACK_START`` 0x3FFFF, which saturates to 1,279.0. A slanted seam of 20
+rows at 1.25 pixels a row follows. The ``seam_edges`` run plays the case
+after its own, checks it against the model like every case, and fails when
+a settled row (rows 14 to 17 of each straight seam) lies more than 1 LSB
+from the true centre or gave no seam record. It prints
+``FIGURE centre_error_max_lsb``. The slanted seam is left out of the figure.
+
+Before the fix, the release 1.0 model on this case gave settled errors of -32
+LSB at the five whole and half columns, -31 at 640.25 and -33 at 900.75. The
+patched bench on the release 1.0 RTL, with cases from the release 1.0 model,
+failed only there::
+
+    fail run/test=seam_edges,cases=cases: BENCH FAIL filtered centre 40945 on
+    settled row 14 is 31 LSB from the true centre 40976, over the bound of 1
+
+With the release 1.1 cases, 10 of the 12 runs failed on the release 1.0 RTL
+at their first seam record, for example ``tdata 00000200ffe89fe9`` where
+``00000200fff89ff9`` was expected.
+
+=============================== ============== ==============
+item                            release 1.0    release 1.1
+=============================== ============== ==============
+bench items                     16 of 16       16 of 16
+band pixels per line            128            128
+tracker update (cycles)         24             24
+latency min and max (cycles)    6,600          6,600
+settled centre error (LSB)      31 to 33       1
+lines covered                   99.2%          99.2%
+branches covered                98.1%          98.1%
+mutants, all                    26 of 30       26 of 30
+mutants, control                17 of 20       18 of 20
+=============================== ============== ==============
+
+The release 1.1 column comes from ``make eco-bench`` and ``make
+eco-mutants`` on the patch of commit e65e7b9 (the one with the ``ID``
+change, which the release keeps), and the release 1.0 column from the release run of e33b247, whose
+centre error is that of the patched bench on the release 1.0 RTL above. The
+twelve runs took 4.8 s together on the RTL, 1.5 s of it in ``seam_edges``
+(0.26 s before). The draw is the same 55 mutants as in release 1.0 apart from
+the line of mutant 3, which the tracker hunk moves by two lines and
+``apply_race`` catches. No mutant lands in the assertion flags. The survivors
+are those of release 1.0 (11, 14, 22 and 30, and 92 and 97 in control), with
+the reasons given above. Control mutant 90 stayed a survivor in the release
+run of release 1.0, where the analysis that sets it aside did not finish.
+This run set it aside and drew 112, which ``apb_regs`` catches.
+
+The twelve runs passed in the simulator from zeros, all ones and five random
+starts of the patched RTL of commit 1c8faf6, before the ``ID`` change (84 runs), and in the sign-off build from all ones
+and six random seeds (84 runs). With the write pointer bound set to 5 the
+pointer assertion still fired (49,349 ns), and with the sweep start moved to
+three cycles the sweep assertion fired (59,275 ns). Synthesis of the patched
+RTL with and without the assertion hunks gave the same netlist. The six flag
+bits are removed as unread, and synthesis warns four times (FLOW-061) that
+their start values are not held by cells.
