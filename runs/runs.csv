@@ -12,3 +12,6 @@ mutant_survivor_tests,750971a,mutants (26 of 30),,,,,,,,,runs/function_bench.rst
 scan_shift_simulator,3b8342e,scan shift of the e9191f1 routed netlist in the team's simulator (PASS),,,,,,,,,runs/scan_checks.rst
 view_checks_e9191f1,96689e0,hand-off view checks on the e9191f1 layout (PASS),,,,,,,,,runs/views.rst
 trial_signoff,7fe887b,whole sign-off from an empty build (open: mutants),1.230,0.00,0.066,0,0,567829,1814741,59.8,runs/release_1_0.rst
+eco_trial_signoff,cec7837,whole sign-off of the ECO layout (fail: electrical fanout on 6 pins),1.227,0.00,0.066,,0,568816,1814741,59.9,runs/release_1_1.rst
+eco_fanout_check,9e12998,sign-off groups frozen electrical slack routing antenna placement drc on the ECO layout (PASS),1.230,0.00,0.066,,0,568871,1814741,59.9,runs/release_1_1.rst
+release_1_1,bbb6c47,ECO from an empty build; whole sign-off of both releases and release run (PASS),1.230,0.00,0.066,,0,568871,1814741,59.9,runs/release_1_1.rst

@@ -271,6 +271,12 @@ because the ECO layout did not exist yet. All six checks passed in 3 minutes
 DEF, ``make eco-views`` stopped where the pin order file is compared with the
 pin plan of release 1.0.
 
+In the release run of commit bbb6c47 (record "Release 1.1"), ``make eco``
+built the views of the real ECO layout and all six checks passed on them.
+The Liberty models agree with the routed netlist on 756 arcs at both corners
+within 7.8 ps, and the pin order file equals that of release 1.0. ``make
+view-checks`` passed on release 1.0's views of the same build (179 s).
+
 Not checked
 -----------
 

@@ -8,49 +8,84 @@ centred on the seam at 1/64-pixel steps, fits and removes a cubic bead
 profile, and flags linear and round indications. Band rows leave on the east
 edge exactly 6,600 cycles after their last raw pixel, with a seam record per
 row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains and
-thresholds. The block has 33,276 placed cells and seven two-port SRAMs.
+thresholds. The block has 33,419 placed cells and seven two-port SRAMs.
 
-![Routed layout of release 1.0](doc/layout.png)
+Release 1.1 is the current release. It is release 1.0 with the seam
+centroid's reference moved half a pixel east, made as an ECO on the routed
+layout of release 1.0.
+
+![Routed layout of release 1.1](doc/layout.png)
 
 The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: signed off.** The release run of commit e33b247 (record "Release
-1.0" in `runs/`) rebuilt everything from an empty build folder. `make
-signoff` ended with SIGNOFF PASS, with `signoff/pending` empty, and
-`signoff run signoff/wdf.toml --release` on the same build passed too. The
-project's own checks passed on that same layout.
+**Status: both releases signed off.** The release run of commit bbb6c47
+(record "Release 1.1" in `runs/`) started from an empty build folder. `make
+eco` rebuilt the release 1.0 layout, applied the ECO, ran the project's own
+checks on the ECO layout and its sign-off configuration, and ended with
+SIGNOFF PASS and its frozen check passing. `signoff run
+signoff/wdf_eco.toml --release` on the same build passed too, and `make
+signoff-1.0` on that build ended SIGNOFF PASS for release 1.0. `make
+signoff` runs both. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures from the release run of commit e33b247 (`make signoff`, then
-`make view-checks` and `signoff run signoff/wdf.toml --release`) unless the
-row names another run. Timing is extracted, with 5% derates and the
-specification's uncertainty.
+Timing is extracted, with 5% derates and the specification's uncertainty.
+The release 1.0 column is the release run of commit e33b247 (record "Release
+1.0"), and the release 1.1 column the release run of commit bbb6c47 (record
+"Release 1.1"), unless the row names another run.
 
-| target | specification | measured | run |
+| target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | release e33b247 |
-| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | release e33b247 |
-| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | release e33b247 |
-| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | release e33b247 |
-| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | release e33b247 |
-| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.8 mW workload power | release e33b247 |
-| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal 1,814,000 to 1,815,500 passes), 52.7% at floorplan, 59.8% routed | release e33b247 |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | release e33b247 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | release e33b247 |
-| throughput | 128 band pixels per line | 128 | bench, release e33b247 |
-| tracker update | <= 26 cycles | 24 (worst row) | bench, release e33b247 |
-| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | bench, release e33b247 |
-| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | release e33b247 |
-| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | check_slices, release e33b247 |
-| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | scan shift, release e33b247 |
-| reset | no unknown control output | pass, routed netlist | reset check, release e33b247 |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | equivalence, release e33b247 |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | release e33b247 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | release e33b247 |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | view checks, release e33b247 |
+| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 |
+| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
+| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) |
+| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns |
+| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) |
+| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power |
+| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 |
+| throughput | 128 band pixels per line | 128 | 128 |
+| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) |
+| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 |
+| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB |
+| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) |
+| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted |
+| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um |
+| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift |
+| reset | no unknown control output | pass, routed netlist | pass, routed netlist |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist |
+
+## Release 1.1
+
+Release 1.1 is commit bbb6c47. The contrast's middle box is centred at
+window index j - 11.5, but release 1.0 weights it at j - 12, so on a
+straight seam the filtered centre settles 32 LSB (half a pixel) west of the
+seam. Release 1.1 adds the half pixel where the tracker forms the
+measured centre, in the same cycle, and reads 0x57444602 in `ID`. The
+specification's Seam tracker section and the interface document give the
+rule of each release.
+
+The sources of release 1.0 are frozen, so the change is a patch,
+`eco/wdf_1_1.patch`, which make applies to a copy in `build/eco/src` with
+its cases generated again from the patched model. The ECO (`eco/`,
+`eco/layout.mk`) runs on the routed release 1.0 database: the patched RTL is
+synthesized again, the equivalence checker names the 16 registers whose next
+state changed, their fan-in cones are copied into the database and the gates
+left without a load are removed, the new cells are placed in gaps with every
+other cell locked, the changed nets are routed again, and the GDS and views
+are written. `signoff/wdf_eco.toml` holds the same limits as release 1.0 and
+a `[frozen]` table that keeps ports, pins, pin order, outline, clock trees
+and the place of every start cell but the 117 that the ECO removes.
+
+`make eco` builds release 1.1 and its views in `build/eco/views/` (the same
+files as those of release 1.0) and runs its sign-off and view checks. Its
+pin order file equals that of release 1.0.
 
 ## Release 1.0
 
@@ -61,7 +96,8 @@ folder. `make views` builds the hand-off views in `build/views/`:
 - `wdf.gds`, the merged layout with the SRAM and cell layouts
 - `wdf.lef`, the abstract
 - `wdf_slow.lib` and `wdf_fast.lib`, timing models of the routed block
-- `wdf.v`, the routed netlist, and `wdf.spef`, its parasitics
+- `wdf.v`, the routed netlist with its connected antenna diode, and
+  `wdf.spef`, its parasitics
 - `wdf.sdc`, the final constraints without the driving cell
 - `pin_order.txt`, the placed order of each edge's pins, and
   `scan_chains.txt`
@@ -69,7 +105,9 @@ folder. `make views` builds the hand-off views in `build/views/`:
 `make view-checks` builds the views and checks each of them as a chip's tools
 would read it (record "Hand-off view checks"). The integration notes give the
 pins of each edge, the supplies, clocks, resets, test hookup and what no run
-has checked.
+has checked. Since release 1.0 the views recipe writes the netlist with the
+antenna diode that the SPEF names, so that a timer reads both without a
+warning.
 
 ## Open items
 
@@ -78,19 +116,27 @@ has checked.
 - The timing models were written with the cell Liberty of the flow's
   platform (revision 0.1.3), which sign-off also reads. The kit's revision
   0.1.4 times the same netlist up to 0.11 ns worse at the slow corner.
-- Four drawn mutants survive, which the bar allows (26 of 30): their changes
-  are not visible at the ports under the interface's rules. The record
-  "Testbench, coverage and mutants of the whole RTL" gives each one.
-- The queue pointer assertion of the scheduler fires from an all-ones start
-  before the first reset. Sign-off runs the RTL from zeros, so it is not met
-  there.
+- Four drawn mutants survive in both releases, which the bar allows (26 of
+  30): their changes are not visible at the ports under the interface's
+  rules. The record "Testbench, coverage and mutants of the whole RTL" gives
+  each one.
+- The ECO copies the whole fan-in cone of each changed register, 260 cells
+  with the fanout buffers, where a hand-made patch of the same logic would
+  need fewer. 644 nets were routed again, among them neighbours and clock
+  leaf nets that the router moved.
+- The sign-off figures of release 1.1 in `runs/signoff.csv` were recorded
+  by a trial run of commit cec7837, whose layout lacked the six fanout
+  buffers. The release run's figures lie within the record check's 2%.
+- The queue pointer assertion of the release 1.0 sources fires from an
+  all-ones start before the first reset. Release 1.1's patch mends it; the
+  release 1.0 sources keep it, since they are frozen.
 - No chip-level timing run has used the views, and crosstalk was not
   analysed.
 
 RTL freeze was declared at commit f82a7d6, and the outline is frozen in
-`flow/config.mk` from that RTL's measured area. Since then the RTL gained
-assertions only (commit 5665235), which leave the synthesized netlist
-unchanged.
+`flow/config.mk` from that RTL's measured area. Since then the release 1.0
+RTL gained assertions only (commit 5665235), which leave the synthesized
+netlist unchanged.
 
 ## Building and testing
 
@@ -102,16 +148,23 @@ It synthesizes the RTL, places it on the project's floorplan, proves the
 placed netlist equal to the RTL, holds the placed layout to the floorplan and
 scan targets, and runs `signoff run signoff/wdf.toml --only
 lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
---early` on the placed layout. `make signoff` rebuilds everything from a clean
-checkout to GDS and runs the whole sign-off and the project's own checks
-(slices, targets, scan shift, four-state reset check, equivalence of the
-routed netlist, feed points). `make views` and `make view-checks` build and
-check the hand-off views, and `make picture` draws the layout picture.
+--early` on the placed layout. It then applies the release 1.1 patch to a
+copy, generates its cases and runs the patched bench (`make
+eco-bench-short`). CI takes about 9 minutes.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, applies the
+ECO, and runs the whole sign-off of both releases (`make signoff-1.0` and
+`make eco-signoff`) with the project's own checks (slices, targets, scan
+shift, four-state reset check, equivalence of the hand-off netlist, feed
+points, and for release 1.1 the frozen exception list). `make views` and
+`make view-checks` build and check the hand-off views of release 1.0, `make
+eco-views` and `make eco-view-checks` those of release 1.1, and `make
+picture` and `make eco-picture` draw the layout pictures.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
 OpenROAD, OpenSTA, Yosys, Verilator, KLayout, ImageMagick (for the picture
-only), Python 3 and the team's synthesis, place-and-route, simulation and
+only), GNU patch, Python 3 and the team's synthesis, place-and-route, simulation and
 equivalence tools. Which tool runs each step, and their versions, are in
 `tools/README.rst`.
 
