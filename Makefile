@@ -129,6 +129,7 @@ $(FINAL_DEF): $(FINAL_ODB)
 	FINAL_ODB=$(FINAL_ODB) FINAL_DEF=$@ $(PNR) -exit flow/final_def.tcl
 
 include eco.mk
+include tapeout.mk
 
 # HAND-OFF VIEWS
 # One recipe makes the views of either release from its results folder,
