@@ -1,0 +1,34 @@
+include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml"]
+design = "build/eco/design.json"
+patience = 2
+
+# Release 1.2 runs the IHP deck's extra rules as well, so its whole run takes
+# over an hour. A release run leaves them out, as the deck's size rule says.
+
+[vars]
+layout = "build/tapeout/final/wdf.def"
+netlist = "build/eco/syn/wdf.v"
+stream = "build/flow/results/ihp-sg13g2/wdf/tapeout/6_final.gds"
+
+[files]
+synth = "$netlist"
+def = "$layout"
+gds = "$stream"
+
+# Release 1.2 adds spare cells, their tie cells and metal fill to the routed
+# layout of release 1.1, and nothing of that layout may move or go.
+[frozen]
+start = "build/eco/final/wdf.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "bench_centre_error_max_lsb"
+max = 1
