@@ -20,6 +20,8 @@ TAPEOUT_FINAL_NETLIST := $(TAPEOUT_FLOW_RESULTS)/6_final.v
 TAPEOUT_FINAL_DEF := $(TAPEOUT_DIR)/final/wdf.def
 TAPEOUT_VIEWS_DIR := $(TAPEOUT_DIR)/views
 TAPEOUT_CONFIG := signoff/wdf_tapeout.toml
+TAPEOUT_DENSITY_CONFIG := signoff/wdf_tapeout_density.toml
+TAPEOUT_SPARE_LIST := $(TAPEOUT_DIR)/spares.txt
 TAPEOUT_TIME = /usr/bin/time -f %e -o $(TAPEOUT_TIMES)
 
 TAPEOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,3 +48,65 @@ $(TAPEOUT_FINAL_ODB) $(TAPEOUT_FINAL_GDS) $(TAPEOUT_FINAL_NETLIST) $(TAPEOUT_FLO
 $(TAPEOUT_FINAL_DEF): $(TAPEOUT_FINAL_ODB)
 	@mkdir -p $(@D)
 	FINAL_ODB=$(TAPEOUT_FINAL_ODB) FINAL_DEF=$@ $(PNR) -exit flow/final_def.tcl
+
+# HAND-OFF VIEWS
+# The views of release 1.2 are those of release 1.1 plus the list of spare
+# cells with their places.
+.PHONY: tapeout-views tapeout-view-checks
+
+tapeout-views: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_SPARE_LIST)
+	$(call hand_off_views,$(TAPEOUT_FLOW_RESULTS),$(TAPEOUT_FINAL_DEF),$(TAPEOUT_VIEWS_DIR))
+	cp $(TAPEOUT_SPARE_LIST) $(TAPEOUT_VIEWS_DIR)/spares.txt
+
+tapeout-view-checks: tapeout-views
+	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(TAPEOUT_VIEWS_DIR) VIEW_DEF=$(TAPEOUT_FINAL_DEF) \
+	  VIEW_CHECKS_DIR=$(TAPEOUT_DIR)/view-checks
+
+# OWN CHECKS ON THE RELEASE 1.2 LAYOUT
+# The scan chains and the slice plan are those of release 1.0, which neither
+# the ECO nor the spares change.
+.PHONY: tapeout-scan tapeout-xcheck tapeout-equiv tapeout-feed-check tapeout-targets
+
+tapeout-scan: $(TAPEOUT_FINAL_DEF)
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --netlist $(TAPEOUT_FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(TAPEOUT_DIR)/scan
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SIM)" --self-test --netlist $(TAPEOUT_FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt --work $(TAPEOUT_DIR)/scan-self-test
+
+tapeout-xcheck: $(TAPEOUT_FINAL_DEF) $(ECO_DESIGN)
+	$(XCHECK) --netlist $(TAPEOUT_FINAL_NETLIST) --sources $(ECO_SRC) --work $(TAPEOUT_DIR)/xcheck
+	$(XCHECK) --self-test --netlist $(TAPEOUT_FINAL_NETLIST) --work $(TAPEOUT_DIR)/xcheck-self-test
+
+tapeout-feed-check: $(TAPEOUT_FINAL_DEF)
+	python3 scripts/feed_points.py --def $(TAPEOUT_FINAL_DEF) --check
+
+tapeout-targets: $(TAPEOUT_FINAL_DEF)
+	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(TAPEOUT_FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
+
+# The hand-off netlist, spares included, is proved equal to the patched RTL
+# of release 1.1.
+TAPEOUT_EQUIV_DIR := $(TAPEOUT_DIR)/equiv
+
+tapeout-equiv: $(TAPEOUT_EQUIV_DIR)/passed
+
+$(STAMPS)/tapeout-equiv: tapeout-views FORCE
+	$(call record_inputs,$(TAPEOUT_VIEWS_DIR)/wdf.v $(ECO_RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+$(TAPEOUT_EQUIV_DIR)/passed: $(STAMPS)/tapeout-equiv
+	rm -f $@
+	SYNTH_STAGES=$(CURDIR)/$(ECO_SYNTH_DIR)/stages $(EQUIV) $(TAPEOUT_VIEWS_DIR)/wdf.v $(TAPEOUT_EQUIV_DIR) \
+	  $(ECO_RTL_FILES) 2>&1 | tee $(TAPEOUT_DIR)/equiv.log
+	touch $@
+
+# SIGN-OFF OF RELEASE 1.2
+# The whole run includes the IHP deck's extra rules. The density rules run
+# in a configuration of their own, because the deck's global TopMetal2 rule
+# cannot pass on a block that leaves TopMetal2 to the chip.
+.PHONY: tapeout tapeout-signoff tapeout-density
+
+tapeout: eco tapeout-signoff tapeout-view-checks tapeout-density
+
+tapeout-signoff: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_FINAL_GDS) $(ECO_DESIGN) tapeout-scan tapeout-xcheck tapeout-equiv \
+  tapeout-feed-check tapeout-targets tapeout-spare-check
+	signoff run $(TAPEOUT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-tapeout
+
+tapeout-density: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_FINAL_GDS) $(ECO_DESIGN)
+	signoff run $(TAPEOUT_DENSITY_CONFIG) -j $(NUM_CORES) --only drc --out $(BUILD)/signoff-tapeout-density
