@@ -438,3 +438,69 @@ Clock tree and scan
   synchronizer's first stage. Clock gates take ``scan_en`` on their test
   enable, ``test_mode`` bypasses the reset synchronizers, and SRAM enables are
   held off while ``scan_en`` is 1.
+
+Clock path depth
+~~~~~~~~~~~~~~~~
+
+The tree step of release 1.0 warns that the clock paths of two registers
+differ in 17 cells. No two registers of one clock differ that much in depth.
+In the release 1.0 layout (record "Release 1.0") every pix_clk register is
+17 to 20 cells from its port, counting buffers, inverters and clock gates,
+and every apb_clk register is 7 cells from its port. All pix_clk paths share
+their first three cells (``clkbuf_0_pix_clk`` to ``clkbuf_2_0_0_pix_clk``) and
+then part into two branches. A register 20 cells deep therefore has 17 cells
+of its own against any register on the other branch. We take these to be the
+17 cells of the warning, since no other count in the tree comes to 17. All 840 registers at 20 cells are on one branch and
+1,152 registers are on the other, so many pairs reach 17. The clock depth
+script (``scripts/clock_depth.tcl``) names the pair with the worst setup path
+between them. Its latencies are those of the slow corner with the SPEF and
+propagated clocks, early and late with the 5% derate.
+
+========= ======================================= ===== ========= ==================
+role      register                                cells own cells latency, slow
+========= ======================================= ===== ========= ==================
+launch    ``u_config_cdc.matrix_q[4]``            17    14        1.692 to 1.871 ns
+capture   ``u_fit.u_solve.matrix_change_q[0][4]`` 20    17        1.527 to 1.688 ns
+========= ======================================= ===== ========= ==================
+
+The capture register is one of the 840 registers behind the clock gate of the
+coefficient solve (``u_fit.u_solve_gate``), the largest gated group. Its path
+reaches the gate after 11 cells, and the gate drives a tree of eight
+inverters of its own. The launch register holds the pixel-domain copy of the
+coefficient matrix and has no gate on its path, which ends in six buffers of
+0.12 to 0.20 ns each at the slow corner. The inverters behind the gate take
+0.05 to 0.12 ns each. The tree builder balances delay and not cell count, so
+the deeper register is clocked about 0.18 ns before the shallower one. The
+two registers are about 120 um apart, but the gate hangs on one branch and
+the launch register on the other, so their paths part right after the three
+shared cells. The SRAM clock pins (8 to 11 cells) were held off the tree when
+the warning was printed, and apb_clk has a tree of its own, so neither is
+part of it.
+
+The only timing path between the two runs from the launch to the capture
+register through two cells, the load of the applied matrix into the solve.
+
+================================= ========== ========== ========= =========
+worst slack (ns)                  setup slow setup fast hold slow hold fast
+================================= ========== ========== ========= =========
+launch to capture                 5.780      6.618      0.873     0.323
+into the launch register          3.884      5.825      0.542     0.193
+out of the launch register        5.780      6.618      0.666     0.234
+into the capture register         3.730      5.742      0.727     0.257
+out of the capture register       5.284      6.437      0.363     0.116
+================================= ========== ========== ========= =========
+
+The 5% derate on the 31 cells that the two paths do not share costs
+0.137 ns of setup slack at the slow corner and 0.059 ns of hold slack at
+the fast corner, against the same path with the clock derate set to 1.
+Common path pessimism removal gives back 0.033 ns for the three shared cells
+at setup. With a 17-cell register next to the capture register on the same
+branch (``u_config_cdc.matrix_q[96]``) in its place the charge would be
+0.139 ns and 0.059 ns, so the three extra cells cost nothing. The derate is a
+share of delay, and the deeper path is the faster one. Our constraints time
+by the library tables with a flat derate and no rule on cell counts, so the
+tree is not changed.
+
+The figures come from the router on the routed database of the release 1.0
+layout. OpenROAD on its DEF gives the same depths and pair, setup slacks at
+the slow corner within 0.001 ns and the other slacks within 0.05 ns.
