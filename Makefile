@@ -178,6 +178,19 @@ picture: $(FINAL_DEF)
 	  openroad -exit scripts/layout_picture.tcl
 	convert $(BUILD)/layout_full.png -resize 1200x -colors 256 PNG8:$(BUILD)/layout.png
 
+# CLOCK PATH DEPTH
+# Cells on each register's clock path, for the tree step's warning on paths
+# that part early (specification, Clock path depth).
+.PHONY: clock-depth
+CLOCK_RESULTS ?= $(FLOW_RESULTS)
+CLOCK_INPUTS = LAYOUT_ODB=$(CLOCK_RESULTS)/6_final.odb LAYOUT_SDC=$(CLOCK_RESULTS)/6_final.sdc \
+	LAYOUT_SPEF=$(CLOCK_RESULTS)/6_final.spef
+
+clock-depth: $(FINAL_ODB)
+	$(CLOCK_INPUTS) $(PNR) -exit scripts/clock_depth.tcl 2>&1 | tee $(BUILD)/clock_depth.log
+	$(CLOCK_INPUTS) CLOCK_SELF_TEST=1 $(PNR) -exit scripts/clock_depth.tcl > $(BUILD)/clock_depth_self_test.log 2>&1
+	tail -1 $(BUILD)/clock_depth_self_test.log
+
 # EQUIVALENCE
 equiv: $(EQUIV_DIR)/passed
 
