@@ -5,8 +5,8 @@ import shutil
 import sys
 from pathlib import Path
 
-from layout_files import (POWER_PINS, LayoutError, edge_of_pin, inside, outline_of_config, read_def,
-                          read_lef, same_rect)
+from layout_files import (POWER_PINS, LayoutError, core_of_config, edge_of_pin, inside, outline_of_config,
+                          read_def, read_lef, same_rect, wiring_layers)
 
 ROOT = Path(__file__).resolve().parents[2]
 OBSTRUCTION_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
@@ -98,6 +98,19 @@ def check(lef_path, def_path, config, macro_name):
     if re.search(rf"\b{FORBIDDEN_LAYER}\b", Path(lef_path).read_text()):
         faults.append(f"the abstract names {FORBIDDEN_LAYER}")
 
+    # A chip router may draw on any layer that the abstract leaves open, so
+    # each layer with routing, straps or fill needs one obstruction over the
+    # whole core.
+    core = core_of_config(config)
+    used = wiring_layers(def_path)
+    for layer in sorted(used):
+        if layer == FORBIDDEN_LAYER:
+            faults.append(f"the DEF draws on {FORBIDDEN_LAYER} ({', '.join(sorted(used[layer]))})")
+            continue
+        if not any(name == layer and inside(core, rect) for name, rect in macro["obs"]):
+            faults.append(f"no obstruction on {layer} covers the core {core}, "
+                          f"though the DEF draws {', '.join(sorted(used[layer]))} there")
+
     # ANTENNA DATA
     inputs = [name for name, pin in lef_pins.items() if pin["direction"] == "INPUT"]
     outputs = [name for name, pin in lef_pins.items() if pin["direction"] == "OUTPUT"]
@@ -107,6 +120,8 @@ def check(lef_path, def_path, config, macro_name):
     for name, (shapes, straps) in power_counts.items():
         print(f"lef: {name} {shapes} TopMetal1 shapes, {straps} TopMetal1 straps in the DEF")
     print(f"lef: obstructions on {', '.join(sorted(obstruction_layers))}")
+    for layer in sorted(used):
+        print(f"lef: {layer} carries {', '.join(sorted(used[layer]))} in the DEF")
     print(f"lef: antenna gate area on {len(gated)} of {len(inputs)} inputs, "
           f"diffusion area on {len(diffused)} of {len(outputs)} outputs")
     bare = sorted(set(inputs) - set(gated))
@@ -127,13 +142,15 @@ def run(lef_path, def_path, config, macro_name):
 
 
 # SELF-TEST
-# One pin of the west edge is moved one Metal3 track north in a copy of the
-# abstract, which must then fail.
+# Two faults are planted, each in a copy of the abstract that must then fail:
+# one pin of the west edge is moved one Metal3 track north, and the Metal5
+# obstruction is cut back to the west half of the outline.
 def self_test(lef_path, def_path, config, macro_name, work):
     work.mkdir(parents=True, exist_ok=True)
+    text = Path(lef_path).read_text()
+    passed = True
+
     copy = work / "moved_pin.lef"
-    shutil.copyfile(lef_path, copy)
-    text = copy.read_text()
     match = re.search(r"(PIN pix_in_tvalid\n(?:.*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)", text)
     if not match:
         print("self-test FAIL: no pix_in_tvalid shape to move")
@@ -143,11 +160,30 @@ def self_test(lef_path, def_path, config, macro_name, work):
     copy.write_text(text[:match.start(2)] + moved + text[match.end(5):])
     print(f"self-test: pix_in_tvalid moved 0.42 um north in {copy}")
     faults = run(copy, def_path, config, macro_name)
-    if not any("pin pix_in_tvalid at" in fault for fault in faults):
+    if any("pin pix_in_tvalid at" in fault for fault in faults):
+        print("self-test PASS: the moved pin failed the check")
+    else:
         print("self-test FAIL: the moved pin did not fail the check as planted")
+        passed = False
+
+    copy = work / "short_obstruction.lef"
+    obstructions = text[text.index("\n  OBS"):]
+    match = re.search(r"LAYER Metal5 ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", obstructions)
+    if not match:
+        print("self-test FAIL: no Metal5 obstruction to cut back")
         return False
-    print("self-test PASS: the moved pin failed the check")
-    return True
+    x0, y0, x1, y1 = (float(value) for value in match.group(1, 2, 3, 4))
+    start = text.index("\n  OBS")
+    cut = f"{x0:g} {y0:g} {(x0 + x1) / 2:g} {y1:g}"
+    copy.write_text(text[:start + match.start(1)] + cut + text[start + match.end(4):])
+    print(f"self-test: Metal5 obstruction cut back to {cut} in {copy}")
+    faults = run(copy, def_path, config, macro_name)
+    if any(fault.startswith("no obstruction on Metal5") for fault in faults):
+        print("self-test PASS: the short obstruction failed the check")
+    else:
+        print("self-test FAIL: the short obstruction did not fail the check as planted")
+        passed = False
+    return passed
 
 
 def main():

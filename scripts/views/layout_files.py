@@ -40,6 +40,13 @@ def outline_of_config(config):
     return x1 - x0, y1 - y0
 
 
+def core_of_config(config):
+    match = re.search(r"^export CORE_AREA\s*=\s*(.+)$", Path(config).read_text(), re.M)
+    if not match:
+        raise LayoutError(f"{config} sets no CORE_AREA")
+    return tuple(float(value) for value in match.group(1).split())
+
+
 # LEF
 def read_lef(path, macro_name):
     text = Path(path).read_text()
@@ -207,6 +214,27 @@ def read_def(path):
         if words[:1] == ["-"]:
             layout["masters"][words[2]] = layout["masters"].get(words[2], 0) + 1
     return layout
+
+
+# Layers that carry routing, special wiring or fill in a DEF, each with the
+# sections that use it
+def wiring_layers(path):
+    sections = def_sections(path, ("NETS", "SPECIALNETS", "FILLS"))
+    for name in ("NETS", "SPECIALNETS"):
+        if name not in sections:
+            raise LayoutError(f"{path} has no {name} section")
+    layers = {}
+    for name in ("NETS", "SPECIALNETS"):
+        text = "".join(sections[name][1:-1])
+        for layer in re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", text):
+            layers.setdefault(layer, set()).add(name)
+    for line in sections.get("FILLS", [])[1:-1]:
+        match = re.match(r"\s*-\s+LAYER\s+(\S+)", line)
+        if match:
+            layers.setdefault(match.group(1), set()).add("FILLS")
+        elif line.strip():
+            raise LayoutError(f"{path}: FILLS entry not read: {line.strip()[:80]}")
+    return layers
 
 
 # CELL VIEWS
