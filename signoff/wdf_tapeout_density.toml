@@ -1,0 +1,20 @@
+include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml"]
+design = "build/eco/design.json"
+patience = 2
+
+# The kit's density rules on the filled layout of release 1.2, run on their
+# own with --only drc. The extra rules stay out, as in the other
+# configurations.
+[decks]
+density = true
+extra_rules = false
+
+[vars]
+layout = "build/tapeout/final/wdf.def"
+netlist = "build/eco/syn/wdf.v"
+stream = "build/flow/results/ihp-sg13g2/wdf/tapeout/6_final.gds"
+
+[files]
+synth = "$netlist"
+def = "$layout"
+gds = "$stream"
