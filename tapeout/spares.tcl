@@ -11,15 +11,15 @@ set start_time [clock seconds]
 # than the median, the full set adds the rest of the mix and a second
 # flip-flop (specification, Spare cells).
 set basic_set {
-  sg13g2_sdfrbpq_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_sdfrbpq_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
 }
 set full_set [concat $basic_set {
-  sg13g2_sdfrbpq_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1
-  sg13g2_buf_2 sg13g2_dlygate4sd1_1
+  sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
+  sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1
 }]
 set tie_master [$db findMaster sg13g2_tielo]
 set tie_loads 8
-set pitch_target 140.0
+set pitch_target 115.0
 
 # START
 # The filler cells go, and every other cell is locked, so that no cell of
@@ -38,7 +38,6 @@ set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set row_index 0
-set row_of_y {}
 foreach row $rows {
   set box [$row getBBox]
   set row_x($row_index) [$box xMin]
@@ -46,7 +45,6 @@ foreach row $rows {
   set row_sites($row_index) [$row getSiteCount]
   set row_orient($row_index) [$row getOrient]
   set taken($row_index) {}
-  dict set row_of_y [$box yMin] $row_index
   incr row_index
 }
 set row_count $row_index
@@ -54,6 +52,9 @@ set row_count $row_index
 proc take_box {x_low y_low x_high y_high} {
   for {set r 0} {$r < $::row_count} {incr r} {
     if {$::row_y($r) >= $y_high || $::row_y($r) + $::row_height <= $y_low} {
+      continue
+    }
+    if {$::row_x($r) + $::row_sites($r) * $::site_width <= $x_low || $::row_x($r) >= $x_high} {
       continue
     }
     set first [expr {int(floor(double($x_low - $::row_x($r)) / $::site_width))}]
@@ -68,13 +69,7 @@ foreach inst [$block getInsts] {
     take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     continue
   }
-  if {[dict exists $row_of_y [$box yMin]] && [$box yMax] - [$box yMin] == $row_height} {
-    set r [dict get $row_of_y [$box yMin]]
-    lappend taken($r) [list [expr {([$box xMin] - $row_x($r)) / $site_width}] \
-      [expr {([$box xMax] - $row_x($r) + $site_width - 1) / $site_width}]]
-  } else {
-    take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
+  take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -109,7 +104,7 @@ for {set r 0} {$r < $row_count} {incr r} {
 }
 
 # GRID
-# Grid points lie on the centres of equal tiles of the core, about 140 um
+# Grid points lie on the centres of equal tiles of the core, about 115 um
 # apart. A tile whose logic cells fill more of its free rows than the median
 # tile's gets the full set.
 set core [$block getCoreArea]
@@ -161,9 +156,10 @@ set median [lindex $fills [expr {[llength $fills] / 2}]]
 
 # PLACEMENT
 # Each cell of a cluster takes the free stretch nearest to the grid point,
-# by the distance of its centre, and the stretch is split. A grid point with
-# no free site within 60 um (over an SRAM) gets no cluster.
-set reach [expr {round(60.0 * $dbu)}]
+# by the distance of its centre, up to 90 um away, and the stretch is split.
+# A grid point with no free site within 55 um (over an SRAM) gets no cluster.
+set reach [expr {round(90.0 * $dbu)}]
+set room [expr {round(55.0 * $dbu)}]
 
 proc place_cell {inst target_x target_y} {
   set width [expr {[[$inst getMaster] getWidth] / $::site_width}]
@@ -211,14 +207,14 @@ proc place_cell {inst target_x target_y} {
 
 proc has_room {target_x target_y} {
   for {set r 0} {$r < $::row_count} {incr r} {
-    if {abs($::row_y($r) + $::row_height / 2 - $target_y) > $::reach} {
+    if {abs($::row_y($r) + $::row_height / 2 - $target_y) > $::room} {
       continue
     }
     foreach stretch $::free($r) {
       lassign $stretch first last
       set middle [expr {$::row_x($r) + ($first + $last) / 2.0 * $::site_width}]
       set half [expr {($last - $first) / 2.0 * $::site_width}]
-      if {abs($middle - $target_x) <= $::reach + $half} {
+      if {abs($middle - $target_x) <= $::room + $half} {
         return 1
       }
     }
@@ -241,7 +237,7 @@ for {set j 0} {$j < $lines} {incr j} {
     set target_x [expr {round([$core xMin] + ($i + 0.5) * $pitch_x)}]
     set target_y [expr {round([$core yMin] + ($j + 0.5) * $pitch_y)}]
     if {![info exists fill($i,$j)] || ![has_room $target_x $target_y]} {
-      puts $report [format "grid %d %d at %.1f %.1f: no cluster, no free rows within 60 um" \
+      puts $report [format "grid %d %d at %.1f %.1f: no cluster, no free site within 55 um" \
         $i $j [expr {double($target_x) / $dbu}] [expr {double($target_y) / $dbu}]]
       continue
     }
@@ -261,7 +257,7 @@ for {set j 0} {$j < $lines} {incr j} {
       lappend members $inst
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
           lappend loads $iterm
         }
       }
