@@ -32,3 +32,16 @@ max = 0
 [[goal]]
 figure = "bench_centre_error_max_lsb"
 max = 1
+
+# Bounds from the spare plan (specification, Spare cells): 61 full clusters
+# of 15 spares and 5 tie cells and 63 basic clusters of 5 spares and 2 tie
+# cells. Decap cells take the place of filler cells and are not counted. The
+# 431 tie nets are new; the rest of the bound leaves room for neighbours that
+# the router moves.
+[[goal]]
+figure = "cells_added"
+max = 1661
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
