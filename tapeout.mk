@@ -100,9 +100,9 @@ $(TAPEOUT_EQUIV_DIR)/passed: $(STAMPS)/tapeout-equiv
 # The whole run includes the IHP deck's extra rules. The density rules run
 # in a configuration of their own, because the deck's global TopMetal2 rule
 # cannot pass on a block that leaves TopMetal2 to the chip.
-.PHONY: tapeout tapeout-signoff tapeout-density
+.PHONY: tapeout tapeout-signoff tapeout-density tapeout-before tapeout-figures tapeout-picture
 
-tapeout: eco tapeout-signoff tapeout-view-checks tapeout-density
+tapeout: eco tapeout-view-checks tapeout-figures
 
 tapeout-signoff: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_FINAL_GDS) $(ECO_DESIGN) tapeout-scan tapeout-xcheck tapeout-equiv \
   tapeout-feed-check tapeout-targets tapeout-spare-check
@@ -110,3 +110,29 @@ tapeout-signoff: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_FINAL_GDS) $(ECO_DESIGN) tapeout
 
 tapeout-density: $(TAPEOUT_FINAL_DEF) $(TAPEOUT_FINAL_GDS) $(ECO_DESIGN)
 	signoff run $(TAPEOUT_DENSITY_CONFIG) -j $(NUM_CORES) --only drc --out $(BUILD)/signoff-tapeout-density
+
+# RELEASE 1.1 FOR COMPARISON
+# The same decks on the release 1.1 stream: the extra rules with the main
+# ones, and the density rules. Release 1.1 has no fill, so its density run
+# fails by design; the figures step reads its report and density table and
+# stops if either is missing.
+TAPEOUT_BEFORE_VARS = -D layout=$(ECO_FINAL_DEF) -D stream=$(patsubst $(CURDIR)/%,%,$(ECO_FINAL_GDS))
+
+tapeout-before: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_DESIGN)
+	signoff run $(TAPEOUT_CONFIG) -j $(NUM_CORES) --only drc $(TAPEOUT_BEFORE_VARS) --out $(BUILD)/signoff-before-decks
+	signoff run $(TAPEOUT_DENSITY_CONFIG) -j $(NUM_CORES) --only drc $(TAPEOUT_BEFORE_VARS) \
+	  --out $(BUILD)/signoff-before-density || true
+
+# FIGURES
+TAPEOUT_FIGURES := $(TAPEOUT_DIR)/figures.txt
+
+tapeout-figures: tapeout-signoff tapeout-density tapeout-before
+	python3 tapeout/figures.py --before $(BUILD)/signoff-eco --after $(BUILD)/signoff-tapeout \
+	  --before-decks $(BUILD)/signoff-before-decks --before-density $(BUILD)/signoff-before-density \
+	  --after-density $(BUILD)/signoff-tapeout-density --times $(TAPEOUT_TIMES) --out $(TAPEOUT_FIGURES)
+
+# LAYOUT PICTURE
+tapeout-picture: $(TAPEOUT_FINAL_DEF)
+	LAYOUT_DEF=$(abspath $(TAPEOUT_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(TAPEOUT_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
+	convert $(TAPEOUT_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(TAPEOUT_DIR)/layout.png

@@ -325,8 +325,15 @@ proc clock_root {net} {
 }
 
 set flops {}
+# Spare flip-flops of release 1.2 are tied and held in reset, and by plan lie
+# on no chain (specification, Spare cells).
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_*df* $master]
+    continue
+  }
   if {[string match sg13g2_*df* $master]} {
     if {![string match sg13g2_sdf* $master]} {
       miss "flop [$inst getName] is a $master, not a scan flop"
@@ -360,7 +367,7 @@ foreach inst $flops {
     miss "shift input of [$inst getName] comes from neither a flop nor a scan_in pin"
   }
 }
-puts "Scan: [llength $flops] scan flops, $looped not yet on a chain"
+puts "Scan: [llength $flops] scan flops, $looped not yet on a chain, $spare_flops spare flip-flops left out"
 if {$looped < [llength $flops]} {
   set on_chain 0
   set pix_lengths {}
