@@ -504,3 +504,62 @@ tree is not changed.
 The figures come from the router on the routed database of the release 1.0
 layout. OpenROAD on its DEF gives the same depths and pair, setup slacks at
 the slow corner within 0.001 ns and the other slacks within 0.05 ns.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a fix after tape-out can be made in
+the metal and via layers alone. We sized the pool from the fixes that this
+block is likely to need: a changed constant (tie cells and inverters), a
+compare (XOR2, XNOR2 and a NAND2 or NOR2 tree), a select (MUX2, AOI21,
+OAI21), a new flag (a scan flip-flop with reset and a gate or two) and a hold
+fix (a buffer or delay cell). The change of release 1.1 is such a patch. Made
+by hand, the added half pixel is a 14-bit incrementer on bits 18 to 5 of the
+tracker's base offset (14 XOR2 and 13 AND2 gates, or about 30 gates of the
+pool), and the new ``ID`` value moves two read data bits from one tie level
+to the other. The ECO of release 1.1 copied whole cones (260 cells), which is
+not the measure here. We aim at a patch of about 30 gates and 4 flip-flops
+that finds what it needs within about 100 um of any unit's region.
+
+The spares stand in clusters at the centres of 17 x 9 equal tiles of the
+core (110.9 x 103.3 um). Every tile with free rows within 55 um of its
+centre gets the basic set. A tile whose logic cells fill more of its rows
+than the median tile's (55%) gets the full set instead. The 29 tiles whose
+centres lie over an SRAM get none.
+
+================ ========== ========= =====
+cell             basic set  full set  total
+================ ========== ========= =====
+sg13g2_sdfrbpq_1 1          2         185
+sg13g2_inv_1     2          2         248
+sg13g2_nand2_1   1          2         185
+sg13g2_nor2_1    1          2         185
+sg13g2_a21oi_1              1         61
+sg13g2_o21ai_1              1         61
+sg13g2_xor2_1               1         61
+sg13g2_xnor2_1              1         61
+sg13g2_mux2_1               1         61
+sg13g2_buf_2                1         61
+sg13g2_dlygate4sd1_1        1         61
+sg13g2_tielo     2          5         431
+clusters         63         61        124
+================ ========== ========= =====
+
+This gives 1,230 spares and 431 tie cells, 5% of the placed cells. Every
+logic cell has a spare inverter, NAND2, NOR2 and flip-flop within 100 um
+(straight line between cell centres), and the region of the smallest unit
+(``wdf_input``) with a 100 um margin holds about seven clusters, some 50
+gates and 10 flip-flops.
+
+- The clusters are placed by ``tapeout/spares.tcl`` into the free sites of
+  the routed release 1.1 layout nearest their grid point, with every other
+  cell locked, so no cell of release 1.1 moves. Their names begin with
+  ``spare_``.
+- Every spare input is tied low by a tie cell of its own cluster, at most
+  eight loads to a tie cell, and outputs stay open. A spare flip-flop has
+  its clock, data, scan and reset pins low, so it is held in reset with a
+  known output and never switches. It is on no scan chain.
+- Spares and their tie nets are marked dont_touch.
+- ``tapeout/check_spares.py`` measures these promises on the final DEF
+  (``make tapeout-spare-check``), and the hand-off carries the list of
+  spares with their places (``spares.txt``).

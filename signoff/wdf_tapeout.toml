@@ -20,6 +20,11 @@ gds = "$stream"
 [frozen]
 start = "build/eco/final/wdf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The clock tree item counts every added flip-flop as a new sink, even one
+# whose clock pin is tied low. The spares are new cells, so the entry frees
+# no cell of release 1.1.
+except = ["spare_*"]
+reason = "the spare flip-flops have their clock pins tied low by tie cells of their cluster and are on no clock net, but the clock tree comparison counts each added flip-flop as a sink"
 
 [[goal]]
 figure = "cells_removed"
