@@ -547,9 +547,13 @@ clusters         63         61        124
 
 This gives 1,230 spares and 431 tie cells, 5% of the placed cells. Every
 logic cell has a spare inverter, NAND2, NOR2 and flip-flop within 100 um
-(straight line between cell centres), and the region of the smallest unit
-(``wdf_input``) with a 100 um margin holds about seven clusters, some 50
-gates and 10 flip-flops.
+(straight line between cell centres). A patch spread over about 100 um, as
+the change of release 1.1 is (its 14 registers lie within 97 x 57 um), finds
+the spares within 100 um of its area, or about 150 um of its centre. There
+are at least 30 spare gates and 4 spare flip-flops within 150 um of 97% of
+the logic cells. The rest lie along the SRAM edges, where the fewest are 8
+gates and 2 flip-flops, so a patch there takes its spares from both sides of
+the channel.
 
 - The clusters are placed by ``tapeout/spares.tcl`` into the free sites of
   the routed release 1.1 layout nearest their grid point, with every other

@@ -12,6 +12,9 @@ STDCELL_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
 PREFIX = "spare_"
 REACH_UM = 100.0
 MAX_TIE_LOADS = 8
+PATCH_REACH_UM = 150.0
+PATCH_GATES = 30
+PATCH_FLOPS = 4
 POOL_TYPES = {
     "inverter": re.compile(r"sg13g2_inv_"),
     "nand2": re.compile(r"sg13g2_nand2_"),
@@ -149,6 +152,33 @@ def check(def_path, lef_path, quiet=False):
             problems.append(f"{misses} logic cells have no spare {kind} within {REACH_UM:.0f} um "
                             f"(worst {worst_distance:.1f} um at {worst_cell})")
 
+    # PATCH REACH
+    # A patch spread over about 100 um finds the spares within 100 um of it,
+    # or within about 150 um of its centre. This is reported, not judged.
+    patch_places = [(x, y, POOL_TYPES["flip-flop"].match(components[name][0]) is not None)
+                    for name in spares if not TIE.match(components[name][0])
+                    for x, y in [centre(name)]]
+    patch_buckets = {}
+    for x, y, flop in patch_places:
+        patch_buckets.setdefault((int(x // 50), int(y // 50)), []).append((x, y, flop))
+    patch_ok = 0
+    patch_cells = 0
+    patch_worst = (math.inf, math.inf)
+    for name, (master, *_rest) in components.items():
+        if name.startswith(PREFIX) or NOT_LOGIC.match(master):
+            continue
+        x, y = centre(name)
+        gates = flops = 0
+        for i in range(int(x // 50) - 3, int(x // 50) + 4):
+            for j in range(int(y // 50) - 3, int(y // 50) + 4):
+                for px, py, flop in patch_buckets.get((i, j), ()):
+                    if math.hypot(px - x, py - y) <= PATCH_REACH_UM:
+                        flops += flop
+                        gates += not flop
+        patch_cells += 1
+        patch_ok += gates >= PATCH_GATES and flops >= PATCH_FLOPS
+        patch_worst = min(patch_worst, (gates, flops))
+
     # TIES AND LOADS
     pins_of = {}
     for net, connections in nets.items():
@@ -196,6 +226,10 @@ def check(def_path, lef_path, quiet=False):
             print(f"  {master} {counts[master]}")
         for kind, (distance, cell) in worst.items():
             print(f"worst distance to a spare {kind}: {distance:.1f} um ({cell})")
+        if patch_cells:
+            print(f"patch reach: {100.0 * patch_ok / patch_cells:.1f}% of logic cells have {PATCH_GATES} spare gates "
+                  f"and {PATCH_FLOPS} spare flip-flops within {PATCH_REACH_UM:.0f} um; fewest {patch_worst[0]} gates "
+                  f"and {patch_worst[1]} flip-flops")
         for problem in problems[:50]:
             print("MISS", problem)
         print(f"spare check: {'FAIL' if problems else 'PASS'}, {len(problems)} misses")
