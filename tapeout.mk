@@ -100,7 +100,7 @@ $(TAPEOUT_EQUIV_DIR)/passed: $(STAMPS)/tapeout-equiv
 # The whole run includes the IHP deck's extra rules. The density rules run
 # in a configuration of their own, because the deck's global TopMetal2 rule
 # cannot pass on a block that leaves TopMetal2 to the chip.
-.PHONY: tapeout tapeout-signoff tapeout-density tapeout-before tapeout-figures tapeout-picture
+.PHONY: tapeout tapeout-signoff tapeout-density tapeout-before tapeout-figures tapeout-figures-only tapeout-picture
 
 tapeout: eco tapeout-view-checks tapeout-figures
 
@@ -127,6 +127,10 @@ tapeout-before: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_DESIGN)
 TAPEOUT_FIGURES := $(TAPEOUT_DIR)/figures.txt
 
 tapeout-figures: tapeout-signoff tapeout-density tapeout-before
+	$(MAKE) --no-print-directory tapeout-figures-only
+
+# The table alone, from the reports of earlier runs
+tapeout-figures-only:
 	python3 tapeout/figures.py --before $(BUILD)/signoff-eco --after $(BUILD)/signoff-tapeout \
 	  --before-decks $(BUILD)/signoff-before-decks --before-density $(BUILD)/signoff-before-density \
 	  --after-density $(BUILD)/signoff-tapeout-density --times $(TAPEOUT_TIMES) --out $(TAPEOUT_FIGURES)

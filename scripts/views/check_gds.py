@@ -39,6 +39,29 @@ def pin_layers():
     return pins, texts
 
 
+FILL_DATATYPE = 22
+
+
+# Fill rectangles of the DEF by layer
+def def_fills(path):
+    fills = collections.Counter()
+    inside = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "FILLS":
+                inside = True
+            elif inside and words[:2] == ["END", "FILLS"]:
+                break
+            elif inside:
+                if words[:2] != ["-", "LAYER"] or "RECT" not in words:
+                    raise LayoutError(f"{path}: FILLS entry not read: {line.strip()[:80]}")
+                fills[words[2]] += words.count("RECT")
+    return fills
+
+
 def to_box(rect, dbu):
     return db.Box(*(int(round(value / dbu)) for value in rect))
 
@@ -93,14 +116,43 @@ def check(layout, def_path, top_name):
         if counts[master] != count:
             faults.append(f"{master} has {counts[master]} instances in the stream and {count} in the DEF")
     vias = sum(count for master, count in counts.items() if master.startswith("VIA_"))
+    fill_cell = f"{top_name}_DEF_FILL"
     for master in sorted(set(counts) - set(placed["masters"])):
-        if not master.startswith("VIA_"):
+        if not master.startswith("VIA_") and master != fill_cell:
             faults.append(f"{master} has {counts[master]} instances in the stream and none in the DEF")
     print(f"gds: {sum(counts.values()) - vias} cell instances of {len(placed['masters'])} masters as in the DEF, "
           f"and {vias} via instances")
 
-    # PINS
+    # METAL FILL
+    # The stream puts the DEF's fill shapes into one cell, placed once at the
+    # origin, on the kit's filler datatype of each metal.
     pins, texts = pin_layers()
+    fills = def_fills(def_path)
+    if fills or counts[fill_cell]:
+        instances = [instance for instance in top.each_inst() if instance.cell.name == fill_cell]
+        if len(instances) != 1 or instances[0].trans != db.Trans():
+            faults.append(f"{fill_cell} is placed {len(instances)} times, not once at the origin")
+        cell = layout.cell(fill_cell)
+        drawn = collections.Counter()
+        if cell is not None:
+            for index in layout.layer_indexes():
+                info = layout.get_info(index)
+                count = cell.shapes(index).size()
+                if count:
+                    drawn[(info.layer, info.datatype)] += count
+        expected = collections.Counter()
+        for metal, count in fills.items():
+            if metal not in pins:
+                faults.append(f"the DEF fills {metal}, which has no layer in the map")
+                continue
+            expected[(pins[metal][0], FILL_DATATYPE)] = count
+        for key in sorted(set(drawn) | set(expected)):
+            if drawn[key] != expected[key]:
+                faults.append(f"{fill_cell} has {drawn[key]} shapes on {key[0]}/{key[1]}, the DEF {expected[key]}")
+        print("gds: fill shapes as in the DEF: "
+              + ", ".join(f"{metal} {count}" for metal, count in sorted(fills.items())))
+
+    # PINS
     dbu = layout.dbu
     labels = collections.defaultdict(list)
     shapes = {}
@@ -168,6 +220,30 @@ def self_test(gds_path, def_path, top_name, work, victim):
         print("self-test FAIL: the cleared cell did not fail the check as planted")
         return False
     print("self-test PASS: the cleared cell failed the check")
+    if not def_fills(def_path):
+        return True
+
+    # One fill shape is taken out of a second copy.
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    cell = layout.cell(f"{top_name}_DEF_FILL")
+    removed = None
+    for index in layout.layer_indexes():
+        shapes = cell.shapes(index) if cell is not None else None
+        if shapes is not None and shapes.size():
+            removed = next(iter(shapes.each()))
+            shapes.erase(removed)
+            break
+    if removed is None:
+        print("self-test FAIL: no fill shape to take out")
+        return False
+    copy = work / "missing_fill.gds"
+    layout.write(str(copy))
+    faults = run(copy, def_path, top_name)
+    if not any("_DEF_FILL has" in fault for fault in faults):
+        print("self-test FAIL: the missing fill shape did not fail the check")
+        return False
+    print("self-test PASS: the missing fill shape failed the check")
     return True
 
 
