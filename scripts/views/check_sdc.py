@@ -98,6 +98,10 @@ def check(views, sdc, limits_path, work, cell_source):
     for header, items in blocks:
         if re.fullmatch(r"Warning: There (?:is|are) \d+ input ports? missing set_input_delay\.", header):
             missing_delay += items
+        elif (re.fullmatch(r"Warning: There (?:is|are) \d+ unclocked register/latch pins?\.", header) and items
+              and all(re.fullmatch(r"spare_\d+_\d+/CLK", item) for item in items)):
+            # Spare flip-flops of release 1.2 have their clock pins tied low.
+            notes.append(f"{len(items)} spare flip-flops with their clock tied low are unclocked")
         else:
             faults.append(f"setup: {header}" + (f" (first {items[0]})" if items else ""))
     for name in missing_delay:

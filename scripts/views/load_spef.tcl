@@ -38,7 +38,8 @@ foreach line [split $report "\n"] {
   }
   set net [get_nets -quiet -of_objects $object]
   set others 0
-  if {$net ne ""} {
+  # An open output (a spare cell's) has no net, which reads as NULL.
+  if {$net ne "" && $net ne "NULL"} {
     set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   }
   puts "$kind $name $others"
