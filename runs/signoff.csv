@@ -34,3 +34,21 @@ wdf_eco,setup_slack_ns,1.22692
 wdf_eco,synth_cells,28006
 wdf_eco,timed_endpoints,29340
 wdf_eco,wire_length_um,1.57481e+06
+wdf_tapeout,bench_band_pixels_per_line,128
+wdf_tapeout,bench_centre_error_max_lsb,1
+wdf_tapeout,bench_output_latency_max_cycles,6600
+wdf_tapeout,bench_output_latency_min_cycles,6600
+wdf_tapeout,bench_tracker_update_cycles,24
+wdf_tapeout,cell_area_um2,593205
+wdf_tapeout,core_area_um2,1.75234e+06
+wdf_tapeout,die_area_um2,1.81474e+06
+wdf_tapeout,excepted_endpoints,10842
+wdf_tapeout,exceptions,10
+wdf_tapeout,hold_slack_ns,0.066389
+wdf_tapeout,max_delays_ns,7
+wdf_tapeout,period_ns,7.407
+wdf_tapeout,power_mw,22.8897
+wdf_tapeout,setup_slack_ns,1.22994
+wdf_tapeout,synth_cells,28006
+wdf_tapeout,timed_endpoints,29340
+wdf_tapeout,wire_length_um,1.59241e+06
