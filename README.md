@@ -8,58 +8,105 @@ centred on the seam at 1/64-pixel steps, fits and removes a cubic bead
 profile, and flags linear and round indications. Band rows leave on the east
 edge exactly 6,600 cycles after their last raw pixel, with a seam record per
 row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains and
-thresholds. The block has 33,419 placed cells and seven two-port SRAMs.
+thresholds. The block has 35,080 placed cells, 1,661 of them spare and tie
+cells, and seven two-port SRAMs.
 
-Release 1.1 is the current release. It is release 1.0 with the seam
-centroid's reference moved half a pixel east, made as an ECO on the routed
-layout of release 1.0.
+Release 1.2 is the current release. It is release 1.1 prepared for
+tape-out: spare cells for metal-only changes, decap cells in place of
+filler cells, and metal fill, with the function of release 1.1. Release 1.1
+is release 1.0 with the seam centroid's reference moved half a pixel east,
+made as an ECO on the routed layout of release 1.0.
 
-![Routed layout of release 1.1](doc/layout.png)
+![Routed layout of release 1.2 (the picture leaves out fill and filler cells)](doc/layout.png)
 
 The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: both releases signed off.** The release run of commit bbb6c47
-(record "Release 1.1" in `runs/`) started from an empty build folder. `make
-eco` rebuilt the release 1.0 layout, applied the ECO, ran the project's own
-checks on the ECO layout and its sign-off configuration, and ended with
-SIGNOFF PASS and its frozen check passing. `signoff run
-signoff/wdf_eco.toml --release` on the same build passed too, and `make
-signoff-1.0` on that build ended SIGNOFF PASS for release 1.0. `make
-signoff` runs both. `signoff/pending` is empty.
+**Status: all three releases signed off.** The release run of release 1.2
+(record "Release 1.2" in `runs/`) started from an empty build folder in a
+clean clone. It rebuilt releases 1.0 and 1.1, added the spares and fill,
+wrote and checked the views of all three releases, and ran the project's own
+checks and the whole sign-off of each release: `signoff/wdf.toml`,
+`signoff/wdf_eco.toml` and `signoff/wdf_tapeout.toml` each ended with
+SIGNOFF PASS, the last two with their frozen checks passing, and `signoff
+run signoff/wdf_tapeout.toml --release` passed on the same build. The kit's
+extra DRC rules found no marker on the release 1.1 and 1.2 streams, and the
+kit's density rules pass on every layer that the block owns in release 1.2.
+The deck's global TopMetal2 rule is left to the chip, the one row in
+`signoff/pending`. The record gives the commits of the run, which was
+restarted twice on the same build after fixes to the view checks and to the
+bound on rerouted nets.
 
 ## Targets and results
 
 Timing is extracted, with 5% derates and the specification's uncertainty.
 The release 1.0 column is the release run of commit e33b247 (record "Release
-1.0"), and the release 1.1 column the release run of commit bbb6c47 (record
-"Release 1.1"), unless the row names another run.
+1.0"), the release 1.1 column the release run of commit bbb6c47 (record
+"Release 1.1"), and the release 1.2 column the release run of commit 9058b85
+(record "Release 1.2"), unless the row names another run.
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 |
-| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
-| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) |
-| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns |
-| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) |
-| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power |
-| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| throughput | 128 band pixels per line | 128 | 128 |
-| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) |
-| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 |
-| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB |
-| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) |
-| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted |
-| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um |
-| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift |
-| reset | no unknown control output | pass, routed netlist | pass, routed netlist |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist |
+| target | specification | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 |
+| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
+| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) |
+| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns |
+| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) |
+| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power |
+| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers |
+| throughput | 128 band pixels per line | 128 | 128 | 128 |
+| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) |
+| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
+| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB |
+| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells |
+| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | |
+| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted |
+| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um |
+| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip |
+| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
+| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain |
+| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within PORTARCS ps of the routed netlist |
+
+## Release 1.2
+
+Release 1.2 is commit 9058b85. It prepares the routed layout of release 1.1
+for tape-out, with the function of release 1.1 (`ID` still reads
+0x57444602), in stages of its own (`tapeout.mk`, `tapeout/`) that start from
+the routed release 1.1 database:
+
+- Spare cells for metal-only changes: 1,230 spares (inverters, NAND2, NOR2,
+  AOI21, OAI21, XOR2, XNOR2, MUX2, buffers, delay cells and scan flip-flops
+  with reset) in 124 clusters on a grid over the standard-cell area, with
+  431 tie cells. Their inputs are tied low within their cluster and their
+  outputs are open. The specification's section on spare cells gives the
+  plan, `tapeout/check_spares.py` checks it on the final DEF, and the
+  hand-off gets the list of spares (`spares.txt`).
+- Decap cells in place of filler cells wherever they stay clear of routed
+  Metal1, which bring Activ and GatPoly to the kit's density.
+- Metal fill on Metal1 to Metal5 and TopMetal1 by the flow's density fill
+  with the kit's fill rules, as the last step before the GDS. Nothing is
+  drawn on TopMetal2.
+
+`signoff/wdf_tapeout.toml` holds the same limits, and a `[frozen]` table
+whose start is the routed release 1.1 layout and which keeps ports, pins,
+pin order, outline, clock trees and the place of every start cell. No cell
+of release 1.1 moves or goes. Its whole run includes the kit's extra DRC
+rules. The density rules run in `signoff/wdf_tapeout_density.toml`.
+
+`make tapeout` rebuilds releases 1.0 and 1.1, builds release 1.2 and its
+views in `build/tapeout/views/`, runs its own checks, view checks and
+sign-off, the density runs and the extra rules on both releases' streams,
+and writes the before-and-after table (`build/tapeout/figures.txt`). The
+specification's section on the clock tree now also explains the tree
+step's warning on clock paths that differ by 17 cells (the tree is not
+changed).
 
 ## Release 1.1
 
@@ -111,12 +158,30 @@ warning.
 
 ## Open items
 
-- Not run: the kit's extra DRC rules and its density rules (`extra_rules =
-  false`). No metal fill is drawn, so the chip's fill must cover the block.
+- The kit's extra DRC rules ran on the streams of releases 1.1 and 1.2 and
+  found nothing, but not on release 1.0. Its density rules pass on every
+  layer that release 1.2 owns. Metal2 passes with the least margin (35.4%
+  against 35%). The deck's global TopMetal2 rule (TM2.c) reads 0.00%,
+  because the block leaves TopMetal2 to the chip, and sign-off has no way
+  to leave one density rule to the chip. It stands in `signoff/pending` for
+  the density configuration, and the integration notes give what the chip
+  owes the block on TopMetal2. Releases 1.0 and 1.1 have no metal fill.
+- Sign-off's extraction leaves the metal fill out, so the timing and power
+  of release 1.2 are signed off without the fill's coupling. The SPEF of
+  the views, from the flow's extraction, counts it (8% more net
+  capacitance). Fill coupling was not analysed in sign-off; the margins
+  that stand are +1.230 ns setup (slow) and +0.066 ns hold (fast).
+- A patch spread over about 100 um finds 30 spare gates and 4 spare
+  flip-flops within 150 um of 97% of the logic cells. Along the SRAM edges
+  the fewest are 8 gates and 2 flip-flops.
+- The frozen check of release 1.2 lists the spare cells as an exception,
+  because its clock tree comparison counts each added flip-flop as a new
+  sink even with its clock pin tied low. No cell of release 1.1 is freed by
+  it.
 - The timing models were written with the cell Liberty of the flow's
   platform (revision 0.1.3), which sign-off also reads. The kit's revision
   0.1.4 times the same netlist up to 0.11 ns worse at the slow corner.
-- Four drawn mutants survive in both releases, which the bar allows (26 of
+- Four drawn mutants survive in every release, which the bar allows (26 of
   30): their changes are not visible at the ports under the interface's
   rules. The record "Testbench, coverage and mutants of the whole RTL" gives
   each one.
@@ -124,9 +189,10 @@ warning.
   with the fanout buffers, where a hand-made patch of the same logic would
   need fewer. 644 nets were routed again, among them neighbours and clock
   leaf nets that the router moved.
-- The sign-off figures of release 1.1 in `runs/signoff.csv` were recorded
-  by a trial run of commit cec7837, whose layout lacked the six fanout
-  buffers. The release run's figures lie within the record check's 2%.
+- The sign-off figures of releases 1.0 and 1.1 in `runs/signoff.csv` were
+  recorded by the release run of release 1.2. Those of release 1.2 were
+  recorded by its trial run and recorded again by the release run, on the
+  same layout.
 - The queue pointer assertion of the release 1.0 sources fires from an
   all-ones start before the first reset. Release 1.1's patch mends it; the
   release 1.0 sources keep it, since they are frozen.
@@ -150,16 +216,23 @@ scan targets, and runs `signoff run signoff/wdf.toml --only
 lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
 --early` on the placed layout. It then applies the release 1.1 patch to a
 copy, generates its cases and runs the patched bench (`make
-eco-bench-short`). CI takes about 9 minutes.
+eco-bench-short`). CI took 14.5 minutes on a loaded machine, about 9 alone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
-ECO, and runs the whole sign-off of both releases (`make signoff-1.0` and
-`make eco-signoff`) with the project's own checks (slices, targets, scan
+ECO and the tape-out stages, and runs the whole sign-off of the three
+releases (`make signoff-1.0`, `make eco-signoff` and `make
+tapeout-signoff`) with the project's own checks (slices, targets, scan
 shift, four-state reset check, equivalence of the hand-off netlist, feed
-points, and for release 1.1 the frozen exception list). `make views` and
-`make view-checks` build and check the hand-off views of release 1.0, `make
-eco-views` and `make eco-view-checks` those of release 1.1, and `make
-picture` and `make eco-picture` draw the layout pictures.
+points, for release 1.1 the frozen exception list and for release 1.2 the
+spare check). `make tapeout` adds the density runs, the extra rules on
+both streams, the views of releases 1.1 and 1.2 with their checks and the
+before-and-after table; it takes about two hours on four cores a run, with
+`make -j4`. `make views` and `make view-checks` build and check the
+hand-off views of release 1.0, `make eco-views` and `make eco-view-checks`
+those of release 1.1, `make tapeout-views` and `make tapeout-view-checks`
+those of release 1.2, and `make picture`, `make eco-picture` and `make
+tapeout-picture` draw the layout pictures. `make clock-depth` counts the
+cells on each register's clock path in the release 1.0 layout.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
