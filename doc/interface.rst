@@ -278,6 +278,10 @@ item         release 1.0                        release 1.1
 settled ``xf`` is exact. The testbench measures this with ``TRACK_GAIN``
 0x60E0, and the reference model gives the same with the reset gains.
 
+Release 1.2 is release 1.1 with spare cells and metal fill. Its ports,
+registers, cycles and fields are those of release 1.1, and ``ID`` reads
+0x57444602 in both.
+
 The difference in ``xf`` also moves the band, whose start follows ``xf``, and
 the next window start ``wsn`` wherever the prediction lies near a rounding
 edge, so band beats and seam records of the two releases differ for every

@@ -450,8 +450,9 @@ and every apb_clk register is 7 cells from its port. All pix_clk paths share
 their first three cells (``clkbuf_0_pix_clk`` to ``clkbuf_2_0_0_pix_clk``) and
 then part into two branches. A register 20 cells deep therefore has 17 cells
 of its own against any register on the other branch. We take these to be the
-17 cells of the warning, since no other count in the tree comes to 17. All 840 registers at 20 cells are on one branch and
-1,152 registers are on the other, so many pairs reach 17. The clock depth
+17 cells of the warning, since no other count in the tree comes to 17. All
+840 registers at 20 cells are on one branch and 1,152 registers are on the
+other, so many pairs reach 17. The clock depth
 script (``scripts/clock_depth.tcl``) names the pair with the worst setup path
 between them. Its latencies are those of the slow corner with the SPEF and
 propagated clocks, early and late with the 5% derate.
