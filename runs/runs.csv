@@ -15,3 +15,7 @@ trial_signoff,7fe887b,whole sign-off from an empty build (open: mutants),1.230,0
 eco_trial_signoff,cec7837,whole sign-off of the ECO layout (fail: electrical fanout on 6 pins),1.227,0.00,0.066,,0,568816,1814741,59.9,runs/release_1_1.rst
 eco_fanout_check,9e12998,sign-off groups frozen electrical slack routing antenna placement drc on the ECO layout (PASS),1.230,0.00,0.066,,0,568871,1814741,59.9,runs/release_1_1.rst
 release_1_1,bbb6c47,ECO from an empty build; whole sign-off of both releases and release run (PASS),1.230,0.00,0.066,,0,568871,1814741,59.9,runs/release_1_1.rst
+extra_rules_1_1,222c73b,drc with the kit's extra rules on the release 1.1 stream (862 rules; 0 markers; 5138 s),,,,,0,,1814741,,runs/release_1_2.rst
+tapeout_fill_trial,f399374,fill stage on the release 1.1 database; drc lvs routing pass; density open only on TM2.c,,,,,0,,1814741,,runs/tapeout_fill.rst
+tapeout_trial,ea09754,whole sign-off of release 1.2 with the extra rules (fail: frozen clock_tree on 185 spare flip-flops; goal nets_rerouted 722 over 600),1.230,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_2.rst
+release_1_2,9058b85,releases 1.0 to 1.2 from an empty build; whole sign-off of each with the extra rules on 1.2 and release run of 1.2 (PASS); density open only on TM2.c,1.230,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_2.rst

@@ -21,19 +21,19 @@ wdf_eco,bench_centre_error_max_lsb,1
 wdf_eco,bench_output_latency_max_cycles,6600
 wdf_eco,bench_output_latency_min_cycles,6600
 wdf_eco,bench_tracker_update_cycles,24
-wdf_eco,cell_area_um2,568816
+wdf_eco,cell_area_um2,568871
 wdf_eco,core_area_um2,1.75234e+06
 wdf_eco,die_area_um2,1.81474e+06
 wdf_eco,excepted_endpoints,10842
 wdf_eco,exceptions,10
-wdf_eco,hold_slack_ns,0.065735
+wdf_eco,hold_slack_ns,0.065702
 wdf_eco,max_delays_ns,7
 wdf_eco,period_ns,7.407
-wdf_eco,power_mw,22.85
-wdf_eco,setup_slack_ns,1.22692
+wdf_eco,power_mw,22.8495
+wdf_eco,setup_slack_ns,1.23019
 wdf_eco,synth_cells,28006
 wdf_eco,timed_endpoints,29340
-wdf_eco,wire_length_um,1.57481e+06
+wdf_eco,wire_length_um,1.57507e+06
 wdf_tapeout,bench_band_pixels_per_line,128
 wdf_tapeout,bench_centre_error_max_lsb,1
 wdf_tapeout,bench_output_latency_max_cycles,6600

@@ -71,8 +71,8 @@ The release 1.0 column is the release run of commit e33b247 (record "Release
 | reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist |
 | routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 |
 | coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within PORTARCS ps of the routed netlist |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist |
 
 ## Release 1.2
 
