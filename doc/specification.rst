@@ -528,23 +528,23 @@ centre gets the basic set. A tile whose logic cells fill more of its rows
 than the median tile's (55%) gets the full set instead. The 29 tiles whose
 centres lie over an SRAM get none.
 
-================ ========== ========= =====
-cell             basic set  full set  total
-================ ========== ========= =====
-sg13g2_sdfrbpq_1 1          2         185
-sg13g2_inv_1     2          2         248
-sg13g2_nand2_1   1          2         185
-sg13g2_nor2_1    1          2         185
-sg13g2_a21oi_1              1         61
-sg13g2_o21ai_1              1         61
-sg13g2_xor2_1               1         61
-sg13g2_xnor2_1              1         61
-sg13g2_mux2_1               1         61
-sg13g2_buf_2                1         61
-sg13g2_dlygate4sd1_1        1         61
-sg13g2_tielo     2          5         431
-clusters         63         61        124
-================ ========== ========= =====
+==================== ========== ========= =====
+cell                 basic set  full set  total
+==================== ========== ========= =====
+sg13g2_sdfrbpq_1     1          2         185
+sg13g2_inv_1         2          2         248
+sg13g2_nand2_1       1          2         185
+sg13g2_nor2_1        1          2         185
+sg13g2_a21oi_1                  1         61
+sg13g2_o21ai_1                  1         61
+sg13g2_xor2_1                   1         61
+sg13g2_xnor2_1                  1         61
+sg13g2_mux2_1                   1         61
+sg13g2_buf_2                    1         61
+sg13g2_dlygate4sd1_1            1         61
+sg13g2_tielo         2          5         431
+clusters             63         61        124
+==================== ========== ========= =====
 
 This gives 1,230 spares and 431 tie cells, 5% of the placed cells. Every
 logic cell has a spare inverter, NAND2, NOR2 and flip-flop within 100 um

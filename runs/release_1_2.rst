@@ -36,13 +36,47 @@ The run did not go straight through. It started at commit b4134a3:
 
 The commits between b4134a3 and 9058b85 change view checks, the sign-off
 configuration of release 1.2 and documents, and no input of a layout stage,
-so make redid no layout step. ``make -j4 tapeout`` then ran again for the
-before-and-after table.
+so make redid no layout step. The clone had no lock folder beside it until
+16:25, so the lock check of the release 1.0 and 1.1 sign-offs reads N/A;
+``signoff run --only lock`` of both configurations passed in the clone
+afterwards. Once every run had ended, ``make tapeout-figures-only`` wrote
+the before-and-after table from their reports, with the script's later fix
+that leaves the release 1.1 cells of the stage times empty.
 
 Results
 -------
 
-RESULTS
+============================================ ============================== ========
+run                                          verdict                        seconds
+============================================ ============================== ========
+``make signoff-1.0`` (b4134a3)               SIGNOFF PASS wdf, 28 passed    2,228
+``make view-checks`` (release 1.0 views)     pass                           213
+``make eco-signoff`` (b763e13)               SIGNOFF PASS wdf_eco, 29       1,921 with
+                                             passed                         own checks
+``make tapeout-signoff`` (9058b85, with the  SIGNOFF PASS wdf_tapeout, 30   3,780
+extra rules)                                 passed
+``signoff run ... --release`` (9058b85)      SIGNOFF PASS wdf_tapeout, 31   2,439
+                                             passed
+``make tapeout-view-checks`` (9058b85)       pass                           in the above
+density run, release 1.2                     OPEN, only rule/TM2.c fails    1,534
+extra rules on the release 1.1 stream        PASS, 0 markers                6,850
+density run, release 1.1                     FAIL, 12 density rules         935
+============================================ ============================== ========
+
+The frozen check of release 1.2 passed with ``clock_tree: frozen.except
+allows 185 changes`` (the spare flip-flops), 1,661 cells added, none
+removed, resized or moved, and 722 nets rerouted (goals 1,661, 0, 0 and
+800). Its own checks passed on the same layout: the scan shift of all 8
+chains, the four-state reset check, the proof of the hand-off netlist with
+the spares against the patched RTL (EQUIVALENT, exit 0, scan_en and
+test_mode at 0), the feed points, ``check_targets`` (185 spare flip-flops
+left out of the chains) and ``check_slices`` (292 registers, 0.00 um), each
+self-test failing on its plant. The views of release 1.2 passed the view
+checks of release 1.1, the Liberty models within 7.5 ps of the routed
+netlist at both corners, and the pin order equals that of release 1.0. The
+mutant score was 26 of 30 and 17 of 20 control in all three sign-offs of
+this run (control mutant 90 survived, as in the release 1.0 run). The
+verdict lines with their notes are in ``runs/release_1_2_report.txt``.
 
 The spare plan
 --------------
@@ -63,7 +97,16 @@ router's first pass left 382 violations, the second none. The antenna check
 found nothing, so no diode was added. Placement took 2.4 s and routing
 4.2 s.
 
-SPARECHECK
+The spare check on the final DEF printed::
+
+    spares: 1661 cells in 124 clusters
+    worst distance to a spare inverter: 77.0 um (output1481)
+    worst distance to a spare nand2: 77.0 um (_37440_)
+    worst distance to a spare nor2: 79.8 um (output1481)
+    worst distance to a spare flip-flop: 90.4 um (clkbuf_leaf_12__00640_)
+    patch reach: 97.2% of logic cells have 30 spare gates and 4 spare flip-flops within 150 um; fewest 8 gates and 2 flip-flops
+    spare check: PASS, 0 misses
+    spare check self-test: PASS, 3 of 3 plants caught
 
 The decap and fill stage (``tapeout/fill.tcl``) then replaced filler cells
 by ``sg13g2_decap_8`` and ``sg13g2_decap_4`` wherever their Metal1 stays
@@ -86,7 +129,47 @@ run on the release 1.1 stream and the two density runs. Timing and power
 are sign-off's, extracted without the fill. The density is the kit's
 density table, in percent of the die.
 
-FIGURES
+===============================  ===========  ===========
+figure                           release 1.1  release 1.2
+===============================  ===========  ===========
+placed cells                     33419        35080
+cells added (frozen check)                    1661
+cells removed, moved                          0, 0
+nets rerouted                                 722
+cell area                        568,871 um2  593,205 um2
+leakage power                    7.65 uW      43.04 uW
+workload power                   22.85 mW     22.89 mW
+setup slack, func, slow          +1.230 ns    +1.230 ns
+hold slack, func, slow           +0.289 ns    +0.291 ns
+setup slack, func, fast          +2.985 ns    +2.985 ns
+hold slack, func, fast           +0.066 ns    +0.066 ns
+setup slack, shift, slow         +1.605 ns    +1.605 ns
+hold slack, shift, slow          +0.289 ns    +0.291 ns
+setup slack, shift, fast         +4.867 ns    +4.866 ns
+hold slack, shift, fast          +0.066 ns    +0.066 ns
+IR drop                          0.05%        0.05%
+density Activ                    31.82%       38.53%
+density GatPoly                  18.11%       23.09%
+density Metal1                   27.26%       42.08%
+density Metal2                   15.31%       35.38%
+density Metal3                   17.95%       38.72%
+density Metal4                   15.49%       42.65%
+density Metal5                   7.03%        50.14%
+density TopMetal1                8.46%        29.49%
+density TopMetal2                0.00%        0.00%
+density LBE                      0.00%        0.00%
+markers, main rules              0            0
+markers, extra rules             0            0
+density rules failing            12           1
+drc run, main and extra rules    6,850 s      3,259 s
+drc run, main and density rules  935 s        1,534 s
+stage fill                                    3 s
+stage final                                   24 s
+stage spares_place                            2 s
+stage spares_route                            4 s
+===============================  ===========  ===========
+
+Density rules failing on release 1.2: rule/TM2.c
 
 The spares and their ties add 24,334 um2 of cells. Leakage rose from 7.7 to
 43.0 uW, almost all of it from the 46,901 decap cells, and workload power
@@ -108,7 +191,8 @@ one core each) and found nothing::
 
 So no fix was needed. The release 1.2 configuration runs the extra rules in
 its whole run, and ``make tapeout`` runs them on the release 1.1 stream
-again (``tapeout-before``). Both found no marker in this run.
+again (``tapeout-before``). Both found no marker in this run (3,259 s and
+6,850 s on a loaded machine).
 
 Trial runs
 ----------

@@ -98,7 +98,7 @@ def main():
     rows = []
 
     def add(name, old, new, unit=""):
-        rows.append((name, f"{old}{unit}", f"{new}{unit}"))
+        rows.append((name, f"{old}{unit}" if old != "" else "", f"{new}{unit}"))
 
     add("placed cells", figure(before, "placed_cells"), figure(after, "placed_cells"))
     add("cells added (frozen check)", "", figure(after, "cells_added"))
