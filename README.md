@@ -34,9 +34,9 @@ run signoff/wdf_tapeout.toml --release` passed on the same build. The kit's
 extra DRC rules found no marker on the release 1.1 and 1.2 streams, and the
 kit's density rules pass on every layer that the block owns in release 1.2.
 The deck's global TopMetal2 rule is left to the chip, the one row in
-`signoff/pending`. The record gives the commits of the run, which was
-restarted twice on the same build after fixes to the view checks and to the
-bound on rerouted nets.
+`signoff/pending`. The run was continued three times on the same build, after
+fixes to two view checks and to the bound on rerouted nets, so its steps
+ran at commits b4134a3 to 9058b85; the record gives each step's commit.
 
 ## Targets and results
 
