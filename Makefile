@@ -130,6 +130,7 @@ $(FINAL_DEF): $(FINAL_ODB)
 
 include eco.mk
 include tapeout.mk
+include metal_eco.mk
 
 # HAND-OFF VIEWS
 # One recipe makes the views of either release from its results folder,
