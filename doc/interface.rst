@@ -121,6 +121,11 @@ tuser[1]     linear flag
 tuser[2]     round flag
 ============ ========================================================
 
+A flag is 1 when its score is at least its threshold in ``DETECT_THRESH``
+and that threshold is not 0. A threshold of 0 holds that flag at 0 on every
+beat, and the score still goes out. The thresholds and the disable come from
+the set that the row's output loaded, so the whole band row uses one set.
+
 When ``band_out_tvalid`` is 0 the other band outputs are 0.
 
 Seam record
@@ -157,7 +162,7 @@ such a read returns 0.
 ====== ============= ====== ============== ===============================================
 offset name          access reset          fields
 ====== ============= ====== ============== ===============================================
-0x000  ID            RO     0x57444602     constant, [7:0] release (see Releases)
+0x000  ID            RO     0x57444603     constant, [7:0] release (see Releases)
 0x004  CTRL          WO     0              [0] APPLY: 1 commits the staged set; reads 0
 0x008  STATUS        RO     0x4            [0] PENDING, [1] LOADING, [2] DEFAULTS,
                                            [3] CLEARING
@@ -261,30 +266,39 @@ Releases
 --------
 
 Release 1.1 is release 1.0 with the half-pixel correction of the measured
-centre that the specification's Seam tracker section gives. Every port,
-register, cycle and field is the same in both releases except these:
+centre that the specification's Seam tracker section gives. Release 1.2 is
+release 1.1 with spare cells and metal fill, and behaves as release 1.1.
+Release 1.3 is release 1.2 with a threshold of 0 that turns a detector's flag
+off. Every port, register, cycle and field is the same in all releases except
+these:
 
-============ ================================== ==================================
-item         release 1.0                        release 1.1
-============ ================================== ==================================
-``ID``       0x57444601                         0x57444602
-``xf``       settles within 1 LSB of            settles within 1 LSB of ``64 c``
-             ``64 c - 32`` on a straight seam   on a straight seam whose bead is
-             whose bead is symmetric about      symmetric about column ``c``
-             column ``c``
-============ ================================== ==================================
+======= ============ ============================== =====================
+release ``ID``       settled ``xf`` of a straight   flags at a threshold
+                     seam symmetric about ``c``     of 0
+======= ============ ============================== =====================
+1.0     0x57444601   within 1 LSB of ``64 c - 32``  1 on every beat
+1.1     0x57444602   within 1 LSB of ``64 c``       1 on every beat
+1.2     0x57444602   within 1 LSB of ``64 c``       1 on every beat
+1.3     0x57444603   within 1 LSB of ``64 c``       0 on every beat
+======= ============ ============================== =====================
 
 ``c`` is a whole, half or quarter column, and at whole and half columns the
 settled ``xf`` is exact. The testbench measures this with ``TRACK_GAIN``
 0x60E0, and the reference model gives the same with the reset gains.
 
-Release 1.2 is release 1.1 with spare cells and metal fill. Its ports,
-registers, cycles and fields are those of release 1.1, and ``ID`` reads
-0x57444602 in both.
-
 The difference in ``xf`` also moves the band, whose start follows ``xf``, and
 the next window start ``wsn`` wherever the prediction lies near a rounding
-edge, so band beats and seam records of the two releases differ for every
-row that has a seam. A host that reads ``ID[7:0]`` can tell which rule the
-seam records follow.
+edge, so band beats and seam records of releases 1.0 and 1.1 differ for every
+row that has a seam.
 
+In release 1.3 a threshold of 0 holds that detector's flag
+(``band_out_tuser[1]`` linear, ``band_out_tuser[2]`` round) at 0, and its
+score in ``band_out_tdata`` is unchanged. Every threshold from 1 to 255 flags
+as in release 1.1. In releases 1.0 to 1.2 every score is at least 0, so a
+threshold of 0 flags every beat and no threshold turns a flag off. The
+reset value of ``DETECT_THRESH`` (0x4020) is the same in every release, so
+releases 1.2 and 1.3 give the same band beats and seam records until a
+threshold of 0 is applied.
+
+A host that reads ``ID[7:0]`` can tell which rules the seam records and the
+flags follow.

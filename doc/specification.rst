@@ -176,7 +176,8 @@ Round detector, a 7x7 box::
 
     B_k       = sum over i = -3..3, c = k-3..k+3 of R(i, c)
     round_k   = min(255, |B_k| >> 7)
-    round_flag = round_k >= ROUND_THRESHOLD
+    round_flag = round_k >= ROUND_THRESHOLD and ROUND_THRESHOLD != 0      release 1.3
+    round_flag = round_k >= ROUND_THRESHOLD                               releases 1.0 to 1.2
 
 Linear detector, two leaky column averages ``S_k`` and ``L_k`` (16-bit
 signed) with decay shifts ``ss`` and ``ls`` (0 to 7). With ``r = R(0, k)``::
@@ -188,7 +189,17 @@ signed) with decay shifts ``ss`` and ``ls`` (0 to 7). With ``r = R(0, k)``::
         S_k = S_k + ((r - S_k + h(ss)) >> ss)      h(s) = 2^(s-1) for s > 0, else 0
         L_k = L_k + ((r - L_k + h(ls)) >> ls)
     linear_k    = min(255, |S_k - L_k| >> 3)
-    linear_flag = linear_k >= LINEAR_THRESHOLD
+    linear_flag = linear_k >= LINEAR_THRESHOLD and LINEAR_THRESHOLD != 0   release 1.3
+    linear_flag = linear_k >= LINEAR_THRESHOLD                             releases 1.0 to 1.2
+
+Release 1.3 turns a detector's flag off when its threshold is 0, and the
+score still goes out. Every score is at least 0, so in releases 1.0 to 1.2 a
+threshold of 0 flags every pixel and no threshold turns a flag off. Every
+threshold from 1 to 255 gives the same flags in all releases. The flag
+register of each detector takes the active threshold that the row's output
+loaded with the set, so the disable changes at the same row as the
+thresholds. No field, width or cycle of the schedule differs between
+releases 1.2 and 1.3.
 
 The averages are written back before the next row of the frame uses them. On
 a frame's first row the stored averages are ignored, so neither an earlier
