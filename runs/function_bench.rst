@@ -237,3 +237,81 @@ three cycles the sweep assertion fired (59,275 ns). Synthesis of the patched
 RTL with and without the assertion hunks gave the same netlist. The six flag
 bits are removed as unread, and synthesis warns four times (FLOW-061) that
 their start values are not held by cells.
+
+Release 1.3
+-----------
+
+The patch of release 1.3 (``eco/wdf_1_3.patch``) is applied after that of
+release 1.1. In the RTL it adds ``active_lin_thr != 0`` to the next state of
+``u_linear.linear_flag_q`` and ``active_round_thr != 0`` to that of
+``u_round.round_flag_q``, and ``ID`` reads 0x57444603. The model takes the
+same rule, and its tests cover thresholds of 0 and 1 and each detector's own
+disable. The extreme set of the cases had a linear threshold of 0 to flag
+every pixel, and now uses 1. ``make metal-eco-src`` builds the copy in
+``build/metal_eco/src`` and generates every case again from the patched
+model.
+
+Two new cases, ``threshold_0`` and ``threshold_1``, play the same rows with
+pores and cracks. Their first frame runs with one detector at 0 and the other
+at 1, and the set of the second frame (both thresholds at 0, or both at 1) is
+applied while six rows of the first frame are in flight. The ``config`` run
+plays both after its own case, compares every beat with the model, and
+counts the flags of the second frame at the east port. It fails on a flag at
+thresholds of 0 or on no flag at thresholds of 1.
+
+We synthesized both copies and compared the netlists register by register
+(the comparison of ``eco-diff``, run by hand from ``build/eco/syn`` to
+``build/metal_eco/syn``). Exactly three registers differ::
+
+    eco_diff: 3 registers differ, listed in /var/cache/wdf-h-func/metal_eco/register_check.txt
+    u_linear.linear_flag_q$_DFF_PP0_
+    u_apb.prdata_q[0]$_DFF_PP0_
+    u_round.round_flag_q$_DFF_PP0_
+
+The new checks were seen to fail on two wrong copies, each made from the
+release 1.3 copy and run with ``--only design,bench``. With the two RTL flag
+lines of release 1.1 put back, the ``config`` run failed at the first beat of
+the lead-in frame of ``threshold_0``, whose linear threshold is 0::
+
+    BENCH FAIL wrong band beat at cycle 8311: tdata 3d00fdbd tuser 111 tlast 0,
+    expected cycle 8311 tdata 3d00fdbd tuser 101 tlast 0
+
+With the model's rule of release 1.1 put back as well and the cases generated
+again, ``test_threshold_zero_turns_flags_off`` failed, every beat matched the
+model, and the bench failed on its own count::
+
+    FIGURE zero_threshold_flags 2048
+    BENCH FAIL 2048 detector flags at thresholds of 0
+
+The other eleven runs passed on both wrong copies. Sign-off took no figure
+from the failing run, so the goals of ``signoff/wdf_metal_eco.toml`` reported
+the figures as not measured.
+
+=============================== ============== ==============
+item                            release 1.1    release 1.3
+=============================== ============== ==============
+bench items                     16 of 16       16 of 16
+settled centre error (LSB)      1              1
+zero threshold flags            not measured   0
+threshold one flags             not measured   1,856
+lines covered                   99.2%          99.2%
+branches covered                98.1%          98.1%
+mutants, all                    26 of 30       26 of 30
+mutants, control                18 of 20       18 of 20
+cells after synthesis           28,013         27,976
+registers after synthesis       4,857          4,857
+=============================== ============== ==============
+
+Both columns come from runs on the sources of commit 058bacf, which the
+commits after it leave as they are: ``make eco-mutants`` and
+``make eco-synth`` for release 1.1, and ``make metal-eco-bench``,
+``metal-eco-mutants`` and ``metal-eco-synth`` for release 1.3. The release 1.1
+bench rows are those of the section above. The twelve runs took 4.9 s
+together on the RTL. The mutant draw is the same 55 mutants with the same
+verdicts in both releases. Only the line numbers of mutants 90 and 103 in
+``wdf_linear`` moved by one, and no mutant lands on a changed line. The
+survivors are 11, 14, 22 and 30, and 92 and 97 in control, with 90 and 107
+set aside. Synthesis is free to restructure the whole netlist, so the 37
+fewer cells say nothing of the size of the layout change.
+``make eco-bench-short`` and ``make bench`` still pass on the release 1.1 and
+1.0 sources. Gate-level runs of the patched netlist were not made.
