@@ -267,10 +267,11 @@ xcheck: $(FINAL_DEF)
 
 # The whole sign-off of each release. Release 1.0 is the routed layout of the
 # sources, after the project's own layout, scan, reset and equivalence checks
-# on the same layout; release 1.1 is the ECO on that layout (eco.mk), and
-# release 1.2 adds spares and fill to the ECO layout (tapeout.mk).
+# on the same layout; release 1.1 is the ECO on that layout (eco.mk),
+# release 1.2 adds spares and fill to the ECO layout (tapeout.mk), and
+# release 1.3 connects spares in the metal layers alone (metal_eco.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: signoff-1.0 eco-signoff tapeout-signoff
+signoff: signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff
 
 signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done

@@ -34,3 +34,59 @@ include metal_eco/function.mk
 include metal_eco/layout.mk
 include metal_eco/checks.mk
 include metal_eco/fill_timing.mk
+
+# HAND-OFF VIEWS
+# The views of release 1.3 are those of release 1.2, with the used spares
+# marked in the spare list. Only metal and via shapes inside the block
+# change, so its abstract must equal that of release 1.2.
+.PHONY: metal-eco-views metal-eco-view-checks metal-eco-lef-check
+
+metal-eco-views: $(METAL_ECO_FINAL_DEF) $(METAL_ECO_SPARE_LIST)
+	$(call hand_off_views,$(METAL_ECO_FLOW_RESULTS),$(METAL_ECO_FINAL_DEF),$(METAL_ECO_VIEWS_DIR))
+	cp $(METAL_ECO_SPARE_LIST) $(METAL_ECO_VIEWS_DIR)/spares.txt
+
+metal-eco-lef-check: metal-eco-views
+	cmp $(TAPEOUT_VIEWS_DIR)/wdf.lef $(METAL_ECO_VIEWS_DIR)/wdf.lef
+	@echo "LEF of release 1.3 equals that of release 1.2"
+
+metal-eco-view-checks: metal-eco-views metal-eco-lef-check
+	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(METAL_ECO_VIEWS_DIR) VIEW_DEF=$(METAL_ECO_FINAL_DEF) \
+	  VIEW_CHECKS_DIR=$(METAL_ECO_DIR)/view-checks
+
+# EQUIVALENCE
+# The hand-off netlist, spares included, is proved equal to the patched RTL
+# of release 1.3.
+METAL_ECO_EQUIV_DIR := $(METAL_ECO_DIR)/equiv
+
+.PHONY: metal-eco-equiv
+
+metal-eco-equiv: $(METAL_ECO_EQUIV_DIR)/passed
+
+$(STAMPS)/metal-eco-equiv: metal-eco-views FORCE
+	$(call record_inputs,$(METAL_ECO_VIEWS_DIR)/wdf.v $(METAL_ECO_RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+$(METAL_ECO_EQUIV_DIR)/passed: $(STAMPS)/metal-eco-equiv $(METAL_ECO_SYNTH_NETLIST)
+	rm -f $@
+	SYNTH_STAGES=$(CURDIR)/$(METAL_ECO_SYNTH_DIR)/stages $(EQUIV) $(METAL_ECO_VIEWS_DIR)/wdf.v $(METAL_ECO_EQUIV_DIR) \
+	  $(METAL_ECO_RTL_FILES) 2>&1 | tee $(METAL_ECO_DIR)/equiv.log
+	touch $@
+
+# SIGN-OFF OF RELEASE 1.3
+# The whole run includes the IHP deck's extra rules, and the density rules
+# run in a configuration of their own, as for release 1.2.
+.PHONY: metal-eco metal-eco-signoff metal-eco-density metal-eco-figures metal-eco-figures-only metal-eco-picture
+
+metal-eco: tapeout-view-checks metal-eco-view-checks metal-eco-figures
+
+metal-eco-signoff: $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_GDS) $(METAL_ECO_DESIGN) $(METAL_ECO_MASKS) metal-eco-scan \
+  metal-eco-xcheck metal-eco-equiv metal-eco-feed-check metal-eco-targets metal-eco-spare-check
+	signoff run $(METAL_ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-metal-eco
+
+metal-eco-density: $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_GDS) $(METAL_ECO_DESIGN)
+	signoff run $(METAL_ECO_DENSITY_CONFIG) -j $(NUM_CORES) --only drc --out $(BUILD)/signoff-metal-eco-density
+
+# LAYOUT PICTURE
+metal-eco-picture: $(METAL_ECO_FINAL_DEF)
+	LAYOUT_DEF=$(abspath $(METAL_ECO_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(METAL_ECO_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
+	convert $(METAL_ECO_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(METAL_ECO_DIR)/layout.png

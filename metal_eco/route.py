@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import importlib.util
 import os
 import re
 import subprocess
@@ -20,6 +22,52 @@ def markers(path):
     if text.count("violation type:") != len(found):
         raise SystemExit("unparsed markers in %s" % path)
     return found
+
+
+# Half widths and pad sizes in database units, and the spacing kept to a
+# tapped net's shapes that this session left out on a tapped pin.
+HALF_WIDTH = 100
+VIA_PAD = 145
+SPACING = 210
+
+
+def routed_shapes(path):
+    spec = importlib.util.spec_from_file_location("masks", os.path.join(os.path.dirname(__file__), "masks.py"))
+    masks = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(masks)
+    _, _, by_net = masks.shapes(path)
+    found = []
+    for net, keys in by_net.items():
+        for key in keys:
+            if key[1] == "wire":
+                (x1, y1), (x2, y2) = key[2], key[3]
+                found.append((net, key[0], min(x1, x2) - HALF_WIDTH, min(y1, y2) - HALF_WIDTH,
+                              max(x1, x2) + HALF_WIDTH, max(y1, y2) + HALF_WIDTH))
+            elif key[1] == "patch":
+                found.append((net, key[0]) + tuple(key[2:6]))
+            else:
+                level = int(re.sub(r"\D", "", key[0]) or 0)
+                top = "TopMetal1" if key[0] == "TopVia1" else "Metal%d" % (level + 1)
+                bottom = "Metal5" if key[0] == "TopVia1" else "Metal%d" % level
+                x, y = key[3], key[4]
+                for layer in (bottom, top):
+                    found.append((net, layer, x - VIA_PAD, y - VIA_PAD, x + VIA_PAD, y + VIA_PAD))
+    return found
+
+
+# A tapped net's shapes on its tapped pin were left out of the held wiring,
+# so another routed net may have come too close to them.
+def crowded(left_out_path, routed_path):
+    left_out = collections.defaultdict(list)
+    for line in open(left_out_path):
+        tap, layer, x1, y1, x2, y2 = line.split()
+        left_out[layer].append((tap, int(x1), int(y1), int(x2), int(y2)))
+    found = set()
+    for net, layer, x1, y1, x2, y2 in routed_shapes(routed_path):
+        for tap, a1, b1, a2, b2 in left_out.get(layer, []):
+            if tap != net and x1 < a2 + SPACING and a1 < x2 + SPACING and y1 < b2 + SPACING and b1 < y2 + SPACING:
+                found.add((tap, net, layer))
+    return sorted(found)
 
 
 def main():
@@ -67,6 +115,11 @@ def main():
                 retry.add(pin)
             else:
                 stuck = True
+        if not real:
+            for tap, net, layer in crowded(os.path.join(args.reports, "left_out.txt"), os.environ["METAL_ECO_ROUTED_DEF"]):
+                real.append("%s comes too close to the shapes of %s (%s) left out on %s" %
+                            (net, taps[tap][0], layer, taps[tap][1]))
+                retry.add(taps[tap][1])
         print("attempt %d: %d markers that the splice does not remove" % (attempt, len(real)))
         for line in real:
             print("  " + line)

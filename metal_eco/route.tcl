@@ -74,7 +74,7 @@ foreach tap $metal_eco_taps {
   set tap_net [odb::dbNet_create $block metal_eco_tap$count]
   incr count
   set box [$old_pin getBBox]
-  dict lappend tap_boxes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict lappend tap_boxes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $tap_net]
   $old_pin disconnect
   $old_pin connect $tap_net
   $new_pin disconnect
@@ -150,23 +150,25 @@ puts "Fill: $removed_count shapes taken out in [llength $areas] areas."
 # Every other net becomes a special net for this session, with its wiring
 # as special wires, so the router sees it and cannot move it. A tapped net's
 # own shapes on the tapped pin are left out, so that the tap can reach the
-# pin; the net keeps them in the spliced layout.
-proc on_tapped_pin {net shape} {
+# pin; the net keeps them in the spliced layout. They are listed, so that
+# route.py can find any other routed net that came too close to them.
+proc tap_on_pin {net shape} {
   if {![dict exists $::tap_boxes [$net getName]]} {
-    return 0
+    return ""
   }
-  foreach box [dict get $::tap_boxes [$net getName]] {
-    lassign $box x_low y_low x_high y_high
+  foreach entry [dict get $::tap_boxes [$net getName]] {
+    lassign $entry x_low y_low x_high y_high tap_net
     if {[$shape xMin] < $x_high && [$shape xMax] > $x_low && [$shape yMin] < $y_high && [$shape yMax] > $y_low} {
-      return 1
+      return $tap_net
     }
   }
-  return 0
+  return ""
 }
 
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set held {}
+set left_out [open $reports/left_out.txt w]
 foreach net [$block getNets] {
   if {$net in $changed || [$net isSpecial]} {
     continue
@@ -178,15 +180,22 @@ foreach net [$block getNets] {
   set swire [odb::dbSWire_create $net ROUTED]
   $iterator begin $wire
   while {[$iterator next $shape]} {
-    if {[on_tapped_pin $net $shape]} {
-      continue
-    }
+    set tap_net [tap_on_pin $net $shape]
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
         set via [$shape getVia]
       }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {$tap_net ne ""} {
+      foreach layer $layers {
+        puts $left_out "[$tap_net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    } elseif {[$shape isVia]} {
       odb::dbSBox_create $swire $via $x $y NONE
     } else {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
@@ -196,6 +205,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
+close $left_out
 puts "Held: [llength $held] nets; routed: [llength $changed] nets."
 
 # ROUTE
@@ -242,6 +252,7 @@ foreach net $held {
   }
   $net clearSpecial
 }
+
 set file [open $reports/routed_nets.txt w]
 foreach name $metal_eco_new {
   puts $file "new $name"

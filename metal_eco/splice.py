@@ -48,6 +48,33 @@ def segments(wiring):
     return found
 
 
+# A tap's Metal2 segment that ended on its own cut is drawn to the tapped
+# net's cut instead, along the same track where it can, or with a jog.
+def moved_end(element, moved, drawn):
+    match = SEGMENT.fullmatch(element)
+    if not match or match.group(1) != "Metal2":
+        return element
+    layer, x1, y1, x2, y2 = match.groups()
+    start = (int(x1), int(y1))
+    end = (start[0] if x2 == "*" else int(x2), start[1] if y2 == "*" else int(y2))
+    for old, new in moved.items():
+        if end == old:
+            start, end = end, start
+        if start != old:
+            continue
+        drawn.add(old)
+        if new[0] == end[0] or new[1] == end[1]:
+            return "Metal2 ( %d %d ) ( %d %d )" % (new + end)
+        return jog(new, end, vertical=end[0] == old[0])
+    return element
+
+
+def jog(start, end, vertical):
+    corner = (end[0], start[1]) if vertical else (start[0], end[1])
+    return "\n      NEW ".join("Metal2 ( %d %d ) ( %d %d )" % (a + b)
+                                for a, b in ((start, corner), (corner, end)) if a != b)
+
+
 # The part of a tap's segment that runs along a segment of the tapped net on
 # the same layer and track is dropped, so that the two do not overlap.
 def trimmed(element, parent_segments):
@@ -131,27 +158,34 @@ def main():
             _, tap_wiring = split_routing(routed_entries[name])
             if not tap_wiring:
                 raise SystemExit("tap %s has no wiring after routing" % name)
-            lines = []
+            elements = []
             for line in tap_wiring[len("+ ROUTED "):].split("\n"):
                 element = line.strip()
-                if element.startswith("NEW "):
-                    element = element[4:]
+                elements.append(element[4:] if element.startswith("NEW ") else element)
+            moved = {}
+            for element in elements:
                 via = re.fullmatch(r"Metal1 \( (\d+) (\d+) \) Via1_\w+", element)
-                near = [] if not via else [
-                    (x, y) for x, y in parent_vias
-                    if max(abs(x - int(via.group(1))), abs(y - int(via.group(2)))) < VIA1_PITCH]
-                if near:
-                    tap_x, tap_y = int(via.group(1)), int(via.group(2))
-                    x, y = near[0]
-                    if tap_y != y:
-                        lines.append("Metal2 ( %d %d ) ( * %d )" % (tap_x, tap_y, y))
-                    if tap_x != x:
-                        lines.append("Metal2 ( %d %d ) ( %d * )" % (tap_x, y, x))
+                if via:
+                    point = (int(via.group(1)), int(via.group(2)))
+                    near = [(x, y) for x, y in parent_vias
+                            if max(abs(x - point[0]), abs(y - point[1])) < VIA1_PITCH]
+                    if near:
+                        moved[point] = near[0]
+            lines = []
+            drawn = set()
+            for element in elements:
+                via = re.fullmatch(r"Metal1 \( (\d+) (\d+) \) Via1_\w+", element)
+                if via and (int(via.group(1)), int(via.group(2))) in moved:
                     merged += 1
                     continue
+                element = moved_end(element, moved, drawn)
                 element = trimmed(element, parent_segments)
                 if element:
                     lines.append(element)
+            # A cut that no Metal2 segment of the tap left is joined by one.
+            for point, target in moved.items():
+                if point not in drawn:
+                    lines.append(jog(target, point, vertical=False))
             wiring += "".join("\n      NEW " + element for element in lines)
         entries[parent] = pins + "\n      " + wiring + " ;"
 

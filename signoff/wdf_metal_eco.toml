@@ -25,3 +25,36 @@ min = 1
 [[goal]]
 figure = "bench_centre_error_max_lsb"
 max = 1
+
+# Release 1.3 changes the metal and via masks of the routed, filled layout of
+# release 1.2 and nothing else: no cell, filler, decap or fill of the base
+# layers moves, and the grid layers keep every shape.
+[frozen]
+start = "build/tapeout/final/wdf.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Bound from the patch plan (specification, Metal-only change of release
+# 1.3): 26 new nets, 27 nets that gain one pin each, the 3 nets that lose a
+# register's data pin, and the tie nets of the 26 spares, at most 32. That is
+# 88 nets; 12 more leave room for a tie net more per cluster when a spare
+# choice changes.
+[[goal]]
+figure = "nets_rerouted"
+max = 100
