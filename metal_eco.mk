@@ -90,3 +90,25 @@ metal-eco-picture: $(METAL_ECO_FINAL_DEF)
 	LAYOUT_DEF=$(abspath $(METAL_ECO_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(METAL_ECO_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl
 	convert $(METAL_ECO_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(METAL_ECO_DIR)/layout.png
+
+# FIGURES
+# The fill timing rule reads a sign-off report but builds none, so it is
+# started only once the release 1.3 sign-off has ended. The release 1.2
+# sign-off folder comes from that release's own run.
+METAL_ECO_FIGURES := $(METAL_ECO_DIR)/figures.txt
+METAL_ECO_FIGURES_ARGS = --before $(BUILD)/signoff-tapeout --after $(BUILD)/signoff-metal-eco \
+  --before-density $(BUILD)/signoff-tapeout-density --after-density $(BUILD)/signoff-metal-eco-density \
+  --before-fill-timing $(TAPEOUT_DIR)/fill-timing/fill_timing.tsv \
+  --after-fill-timing $(METAL_ECO_DIR)/fill-timing/fill_timing.tsv \
+  --masks $(METAL_ECO_MASKS) --patch $(METAL_ECO_REPORTS)/patch.txt --spares $(METAL_ECO_SPARE_LIST) \
+  --times $(METAL_ECO_TIMES)
+
+metal-eco-figures: metal-eco-signoff metal-eco-density
+	$(MAKE) --no-print-directory fill-timing-1.2 fill-timing-1.3
+	$(MAKE) --no-print-directory metal-eco-figures-only
+
+# The table alone, from the reports of earlier runs
+metal-eco-figures-only:
+	python3 metal_eco/figures.py $(METAL_ECO_FIGURES_ARGS) --out $(METAL_ECO_FIGURES)
+	python3 metal_eco/figures.py $(METAL_ECO_FIGURES_ARGS) --out $(METAL_ECO_FIGURES) --self-test \
+	  --work $(METAL_ECO_DIR)/figures-self-test
