@@ -579,3 +579,111 @@ the channel.
 - ``tapeout/check_spares.py`` measures these promises on the final DEF
   (``make tapeout-spare-check``), and the hand-off carries the list of
   spares with their places (``spares.txt``).
+
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 turns a detector's flag off when its threshold is 0 and reads
+0x57444603 in ``ID`` (interface, Releases). It is made on the routed, filled
+layout of release 1.2 with spare gates alone, so only metal and via masks
+change. The new next state touches three registers.
+
+- Each flag register takes (score >= threshold) and (threshold != 0). Four
+  NOR2 gates find the zero pairs of the active threshold, two NAND2 gates
+  the non-zero halves, an O21AI gives the inverted flag from the halves and
+  the old compare net, and an inverter drives the register's data pin. That
+  is 8 gates a detector.
+- ``ID`` is the only word at address 0, and there bit 0 now reads 1 like bit
+  1. So bit 0 of the read data register takes bit 1's next state when
+  address bits 11 to 2 are zero, and its old next state otherwise. Five NOR2
+  gates take the address pairs behind their port buffers, two NAND2 gates
+  and a NOR2 combine bits 9 to 2, a NAND2 adds bits 11 and 10, and a MUX2
+  selects. That is 10 gates. An unaligned access at word 0 is an error, which
+  bit 1's next state already carries.
+
+================= ===== ===== ===== ===== ===== =====
+gates             NOR2  NAND2 O21AI INV   MUX2  total
+================= ===== ===== ===== ===== ===== =====
+linear detector   4     2     1     1           8
+round detector    4     2     1     1           8
+``ID`` bit 0      6     3                 1     10
+total             14    7     2     2     1     26
+================= ===== ===== ===== ===== ===== =====
+
+No spare flip-flop and no buffer is needed. The threshold inputs change only
+between rows, and the paths through the new gates are short next to the
+6.5 ns that the score compare leaves. Two threshold bits (linear bit 5 and
+round bit 6) reset to 1, so their flip-flops store the complement, and the
+patch takes their value behind the inverter on their output.
+
+The patch joins 27 existing nets, each of which gains one pin: the 16
+threshold bits, the 10 address bits and bit 1's data net. These keep their
+wiring, Metal5 included, and each new pin is tapped in at the nearest old
+pin of its net. The compare nets of the two flag registers and bit 0's old
+data net lose a register pin and are routed again, as are the tie nets that
+the used spares leave. The plan therefore changes 26 new nets, 27 tapped
+nets, 3 nets that lose a pin and at most 32 tie nets, 88 in all.
+
+Only Metal1 to Metal4 and Via1 to Via3 change, wires and fill. Metal5,
+TopMetal1, Via4 and TopVia1, which hold the grid and the slice crossings,
+keep every shape, and no cell, filler or decap cell moves.
+
+The steps are scripts on the release 1.2 database (``make
+metal-eco-layout``):
+
+- ``metal_eco/patch.tcl`` finds the registers and port nets by name, draws
+  each gate to the pins that it joins, and gives it the nearest free spare of
+  its type. A spare is free while its inputs are tied, its output is open,
+  its tie nets have no wiring on Metal5 or TopMetal1, and a Metal2 track over
+  its output pin is clear of the neighbours' wiring. The used spares leave
+  their tie nets.
+- ``metal_eco/route.tcl`` reads the patched DEF in a scratch session, turns
+  every other net into a special net with its wiring as special wires, takes
+  the fill out within 2 um of each changed net, routes the changed nets on
+  Metal2 to Metal4, and fills Metal1 to Metal4 again there with the rules of
+  release 1.2. ``metal_eco/route.py`` repeats the session with the next
+  nearest pin for a tap that leaves a marker against held wiring.
+- ``metal_eco/splice.py`` adds the taps' wiring to the kept wiring of their
+  nets and puts the routed nets and the new fill into the patched DEF.
+  ``metal_eco/finish.tcl`` checks antennas and wiring, and the flow variant's
+  final report and stream follow. ``metal_eco/masks.py`` counts the shapes
+  that each mask gained and lost and fails on any change to a held layer.
+
+The spares that the script chose in the release 1.3 run, with the farthest
+pin that each joins:
+
+================ ============== ================ ================= ==========
+gate             cell           spare            place (um)        reach (um)
+================ ============== ================ ================= ==========
+linear_pair0     nor2_1         spare_98_4       1505, 686         7.8
+linear_pair1     nor2_1         spare_97_4       1394, 686         113.1
+linear_pair2     nor2_1         spare_84_7       1511, 584         9.2
+linear_pair3     nor2_1         spare_83_7       1402, 584         103.5
+linear_half0     nand2_1        spare_98_3       1507, 679         115.9
+linear_half1     nand2_1        spare_84_3       1505, 576         155.5
+linear_flag_n    o21ai_1        spare_99_9       1623, 679         155.5
+linear_flag      inv_1          spare_100_1      1731, 682         108.1
+round_pair0      nor2_1         spare_83_4       1400, 584         148.8
+round_pair1      nor2_1         spare_67_4       1510, 478         4.8
+round_pair2      nor2_1         spare_65_7       1291, 516         1.9
+round_pair3      nor2_1         spare_82_7       1283, 584         68.4
+round_half0      nand2_1        spare_67_3       1505, 478         157.5
+round_half1      nand2_1        spare_65_3       1289, 516         125.1
+round_flag_n     o21ai_1        spare_83_9       1392, 588         158.7
+round_flag       inv_1          spare_67_1       1506, 478         158.7
+id_pair0         nor2_1         spare_121_4      946, 890          1.9
+id_pair1         nor2_1         spare_121_7      944, 890          3.8
+id_pair2         nor2_1         spare_110_7      954, 792          1.9
+id_pair3         nor2_1         spare_110_4      957, 784          9.0
+id_pair4         nor2_1         spare_120_7      843, 898          15.2
+id_low_set0      nand2_1        spare_121_3      948, 890          106.3
+id_low_set1      nand2_1        spare_110_3      952, 792          153.3
+id_low_zero      nor2_1         spare_120_4      841, 898          153.3
+id_word_set      nand2_1        spare_120_3      841, 883          113.1
+id_read0         mux2_1         spare_121_12     954, 875          137.9
+================ ============== ================ ================= ==========
+
+The reach is the straight-line distance from the spare to the farthest
+pin of the nets that it joins. The longest, up to 159 um, are the nets from
+the threshold gates to the flag gates, where the free spares lie one cluster
+apart.

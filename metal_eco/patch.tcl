@@ -38,8 +38,46 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# A register that resets to 1 is built from a flip-flop that resets to 0
+# and stores the complement (synthesis marks it _PP1), so its value is taken
+# behind the inverter on its output.
+proc register_value {inst} {
+  set net [pin_net $inst Q]
+  if {![regexp {\$_DFFE?_PP1} [$inst getName]]} {
+    return [with_room $net]
+  }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return [with_room [pin_net $cell Y]]
+    }
+  }
+  error "Patch: no inverter gives the value of [$inst getName]."
+}
+
+# The cell library allows eight loads to a driver.
+set max_fanout 8
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc with_room {net} {
+  if {[loads $net] >= $::max_fanout} {
+    error "Patch: [$net getName] drives $::max_fanout loads already."
+  }
+  return $net
+}
+
 # An input port is taken behind its port buffer, so that the load on the
-# port stays as it was.
+# port stays as it was, unless that buffer drives eight loads already. The
+# port then gets the new gate as its second load.
 proc port_net {name} {
   set net [[$::block findBTerm $name] getNet]
   set loads [$net getITerms]
@@ -50,7 +88,12 @@ proc port_net {name} {
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     error "Patch: port $name is not buffered."
   }
-  return [pin_net $buffer X]
+  set buffered [pin_net $buffer X]
+  if {[loads $buffered] >= $::max_fanout} {
+    puts "Patch: $name is taken before its port buffer, which drives $::max_fanout loads."
+    return $net
+  }
+  return $buffered
 }
 
 proc centre {box} {
@@ -80,7 +123,7 @@ foreach {detector flag_pattern threshold_pattern} {
   set compare [pin_net $flag D]
   set bits {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    lappend bits [pin_net [find_register [format $threshold_pattern $bit]] Q]
+    lappend bits [register_value [find_register [format $threshold_pattern $bit]]]
   }
   for {set pair 0} {$pair < 4} {incr pair} {
     lappend gates [list ${detector}_pair$pair sg13g2_nor2_1 \
@@ -116,7 +159,7 @@ lappend gates [list id_low_set1 sg13g2_nand2_1 [list A new:id_pair_zero2 B new:i
 lappend gates [list id_low_zero sg13g2_nor2_1 [list A new:id_low_set0 B new:id_low_set1] new:id_low_zero]
 lappend gates [list id_word_set sg13g2_nand2_1 [list A new:id_low_zero B new:id_pair_zero4] new:id_word_set]
 lappend gates [list id_read0 sg13g2_mux2_1 \
-  [list A0 [pin_net $read1 D] A1 [pin_net $read0 D] S new:id_word_set] new:id_read0]
+  [list A0 [with_room [pin_net $read1 D]] A1 [pin_net $read0 D] S new:id_word_set] new:id_read0]
 lappend moves [list $read0 D new:id_read0]
 
 puts "Patch: [llength $gates] gates, [llength $moves] registers with a new data net."
@@ -500,6 +543,9 @@ foreach gate $gates {
 }
 foreach move $moves {
   lassign $move inst pin source
+  if {[regexp {\$_DFFE?_PP1} [$inst getName]]} {
+    error "Patch: [$inst getName] stores its complement, so its new data would need an inverter."
+  }
   join_net [$inst findITerm $pin] $source
 }
 
