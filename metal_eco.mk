@@ -76,6 +76,9 @@ $(METAL_ECO_EQUIV_DIR)/passed: $(STAMPS)/metal-eco-equiv $(METAL_ECO_SYNTH_NETLI
 # run in a configuration of their own, as for release 1.2.
 .PHONY: metal-eco metal-eco-signoff metal-eco-density metal-eco-figures metal-eco-figures-only metal-eco-picture
 
+# From an empty build folder this rebuilds releases 1.0 to 1.2, signs off
+# release 1.2 as the table's reference, and builds, checks and signs off
+# release 1.3.
 metal-eco: tapeout-view-checks metal-eco-view-checks metal-eco-figures
 
 metal-eco-signoff: $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL_GDS) $(METAL_ECO_DESIGN) $(METAL_ECO_MASKS) metal-eco-scan \
@@ -93,8 +96,7 @@ metal-eco-picture: $(METAL_ECO_FINAL_DEF)
 
 # FIGURES
 # The fill timing rule reads a sign-off report but builds none, so it is
-# started only once the release 1.3 sign-off has ended. The release 1.2
-# sign-off folder comes from that release's own run.
+# started only once the sign-off runs of releases 1.2 and 1.3 have ended.
 METAL_ECO_FIGURES := $(METAL_ECO_DIR)/figures.txt
 METAL_ECO_FIGURES_ARGS = --before $(BUILD)/signoff-tapeout --after $(BUILD)/signoff-metal-eco \
   --before-density $(BUILD)/signoff-tapeout-density --after-density $(BUILD)/signoff-metal-eco-density \
@@ -103,7 +105,7 @@ METAL_ECO_FIGURES_ARGS = --before $(BUILD)/signoff-tapeout --after $(BUILD)/sign
   --masks $(METAL_ECO_MASKS) --patch $(METAL_ECO_REPORTS)/patch.txt --spares $(METAL_ECO_SPARE_LIST) \
   --times $(METAL_ECO_TIMES)
 
-metal-eco-figures: metal-eco-signoff metal-eco-density
+metal-eco-figures: metal-eco-signoff metal-eco-density tapeout-signoff tapeout-density tapeout-views
 	$(MAKE) --no-print-directory fill-timing-1.2 fill-timing-1.3
 	$(MAKE) --no-print-directory metal-eco-figures-only
 

@@ -593,36 +593,41 @@ change. The new next state touches three registers.
   the non-zero halves, an O21AI gives the inverted flag from the halves and
   the old compare net, and an inverter drives the register's data pin. That
   is 8 gates a detector.
-- ``ID`` is the only word at address 0, and there bit 0 now reads 1 like bit
-  1. So bit 0 of the read data register takes bit 1's next state when
-  address bits 11 to 2 are zero, and its old next state otherwise. Five NOR2
-  gates take the address pairs behind their port buffers, two NAND2 gates
-  and a NOR2 combine bits 9 to 2, a NAND2 adds bits 11 and 10, and a MUX2
-  selects. That is 10 gates. An unaligned access at word 0 is an error, which
-  bit 1's next state already carries.
+- ``ID`` bit 0 now reads 1 like bit 1. Bit 1's next state is 0 at every
+  other word whose address bits 6 to 3 are zero: ``CTRL`` at word 1 reads
+  0, and the rest of those words are unmapped and answer with an error and
+  data 0. So bit 0 of the read data register takes bit 1's next state when
+  address bits 6 to 3 are zero, and its old next state otherwise. Two NOR2
+  gates take the address pairs behind their port buffers, a NAND2 combines
+  them and a MUX2 selects. That is 4 gates. The equivalence proof of the
+  hand-off netlist against the patched RTL covers this reading of the
+  register map.
 
 ================= ===== ===== ===== ===== ===== =====
 gates             NOR2  NAND2 O21AI INV   MUX2  total
 ================= ===== ===== ===== ===== ===== =====
 linear detector   4     2     1     1           8
 round detector    4     2     1     1           8
-``ID`` bit 0      6     3                 1     10
-total             14    7     2     2     1     26
+``ID`` bit 0      2     1                 1     4
+total             10    5     2     2     1     20
 ================= ===== ===== ===== ===== ===== =====
 
 No spare flip-flop and no buffer is needed. The threshold inputs change only
-between rows, and the paths through the new gates are short next to the
-6.5 ns that the score compare leaves. Two threshold bits (linear bit 5 and
+between rows, while the compare net now passes an O21AI and an inverter on
+its way to the flag register; sign-off times both paths like any other.
+Two threshold bits (linear bit 5 and
 round bit 6) reset to 1, so their flip-flops store the complement, and the
 patch takes their value behind the inverter on their output.
 
-The patch joins 27 existing nets, each of which gains one pin: the 16
-threshold bits, the 10 address bits and bit 1's data net. These keep their
+The patch joins 21 existing nets, each of which gains one pin: the 16
+threshold bits, 4 address bits and bit 1's data net. No driver on them has
+more than seven loads, so none reaches the library's fanout limit of
+eight. These keep their
 wiring, Metal5 included, and each new pin is tapped in at the nearest old
 pin of its net. The compare nets of the two flag registers and bit 0's old
 data net lose a register pin and are routed again, as are the tie nets that
-the used spares leave. The plan therefore changes 26 new nets, 27 tapped
-nets, 3 nets that lose a pin and at most 32 tie nets, 88 in all.
+the used spares leave. The plan therefore changes 20 new nets, 21 tapped
+nets, 3 nets that lose a pin and at most 26 tie nets, 70 in all.
 
 Only Metal1 to Metal4 and Via1 to Via3 change, wires and fill. Metal5,
 TopMetal1, Via4 and TopVia1, which hold the grid and the slice crossings,
@@ -673,13 +678,7 @@ round_flag_n     o21ai_1        spare_83_9       1392, 588         158.7
 round_flag       inv_1          spare_67_1       1506, 478         158.7
 id_pair0         nor2_1         spare_121_4      946, 890          1.9
 id_pair1         nor2_1         spare_121_7      944, 890          3.8
-id_pair2         nor2_1         spare_110_7      954, 792          1.9
-id_pair3         nor2_1         spare_110_4      957, 784          9.0
-id_pair4         nor2_1         spare_120_7      843, 898          15.2
-id_low_set0      nand2_1        spare_121_3      948, 890          106.3
-id_low_set1      nand2_1        spare_110_3      952, 792          153.3
-id_low_zero      nor2_1         spare_120_4      841, 898          153.3
-id_word_set      nand2_1        spare_120_3      841, 883          113.1
+id_word_set      nand2_1        spare_121_3      948, 890          16.5
 id_read0         mux2_1         spare_121_12     954, 875          137.9
 ================ ============== ================ ================= ==========
 

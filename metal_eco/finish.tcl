@@ -5,6 +5,41 @@ read_def $::env(METAL_ECO_SPLICED_DEF)
 set block [ord::get_db_block]
 set reports $::env(METAL_ECO_REPORTS)
 
+# A DEF lists the supply pins first, so they come first once it is read.
+# They are made again at the end of the pin list, where release 1.2 has
+# them, so that the abstract written from this database lists its pins in
+# the same order.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set type [$bterm getSigType]
+  set special [$bterm isSpecial]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $type
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 # The DEF keeps no dont_touch marks, so the spares and their tie nets get
 # them again, as release 1.2 set them.
 set marked 0

@@ -76,8 +76,7 @@ proc with_room {net} {
 }
 
 # An input port is taken behind its port buffer, so that the load on the
-# port stays as it was, unless that buffer drives eight loads already. The
-# port then gets the new gate as its second load.
+# port, and the abstract's antenna figures, stay as they were.
 proc port_net {name} {
   set net [[$::block findBTerm $name] getNet]
   set loads [$net getITerms]
@@ -88,12 +87,7 @@ proc port_net {name} {
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     error "Patch: port $name is not buffered."
   }
-  set buffered [pin_net $buffer X]
-  if {[loads $buffered] >= $::max_fanout} {
-    puts "Patch: $name is taken before its port buffer, which drives $::max_fanout loads."
-    return $net
-  }
-  return $buffered
+  return [with_room [pin_net $buffer X]]
 }
 
 proc centre {box} {
@@ -140,24 +134,20 @@ foreach {detector flag_pattern threshold_pattern} {
   lappend moves [list $flag D new:${detector}_flag]
 }
 
-# ID bit 0: ID is the only word at address 0, and there it reads 1 like bit
-# 1, so bit 0 takes bit 1's next state when address bits 11 to 2 are all
-# zero. An unaligned address at word 0 is an error, which bit 1's next state
-# already carries.
+# ID bit 0 now reads 1 like bit 1. Bit 1's next state is 0 at every word
+# whose address bits 6 to 3 are zero other than ID: CTRL at word 1 reads 0,
+# and the other such words are unmapped and answer with an error and data
+# 0. So bit 0 takes bit 1's next state when address bits 6 to 3 are zero,
+# and its old next state otherwise.
 set read0 [find_register {^u_apb\.prdata_q\[0\]\$}]
 set read1 [find_register {^u_apb\.prdata_q\[1\]\$}]
 set address {}
-for {set bit 2} {$bit < 12} {incr bit} {
+for {set bit 3} {$bit < 7} {incr bit} {
   lappend address [port_net "apb_paddr\[$bit\]"]
 }
-for {set pair 0} {$pair < 5} {incr pair} {
-  lappend gates [list id_pair$pair sg13g2_nor2_1 \
-    [list A [lindex $address [expr {2 * $pair}]] B [lindex $address [expr {2 * $pair + 1}]]] new:id_pair_zero$pair]
-}
-lappend gates [list id_low_set0 sg13g2_nand2_1 [list A new:id_pair_zero0 B new:id_pair_zero1] new:id_low_set0]
-lappend gates [list id_low_set1 sg13g2_nand2_1 [list A new:id_pair_zero2 B new:id_pair_zero3] new:id_low_set1]
-lappend gates [list id_low_zero sg13g2_nor2_1 [list A new:id_low_set0 B new:id_low_set1] new:id_low_zero]
-lappend gates [list id_word_set sg13g2_nand2_1 [list A new:id_low_zero B new:id_pair_zero4] new:id_word_set]
+lappend gates [list id_pair0 sg13g2_nor2_1 [list A [lindex $address 0] B [lindex $address 1]] new:id_pair_zero0]
+lappend gates [list id_pair1 sg13g2_nor2_1 [list A [lindex $address 2] B [lindex $address 3]] new:id_pair_zero1]
+lappend gates [list id_word_set sg13g2_nand2_1 [list A new:id_pair_zero0 B new:id_pair_zero1] new:id_word_set]
 lappend gates [list id_read0 sg13g2_mux2_1 \
   [list A0 [with_room [pin_net $read1 D]] A1 [pin_net $read0 D] S new:id_word_set] new:id_read0]
 lappend moves [list $read0 D new:id_read0]

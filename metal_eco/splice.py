@@ -63,6 +63,8 @@ def moved_end(element, moved, drawn):
         if start != old:
             continue
         drawn.add(old)
+        if new == end:
+            return None
         if new[0] == end[0] or new[1] == end[1]:
             return "Metal2 ( %d %d ) ( %d %d )" % (new + end)
         return jog(new, end, vertical=end[0] == old[0])
@@ -179,12 +181,12 @@ def main():
                     merged += 1
                     continue
                 element = moved_end(element, moved, drawn)
-                element = trimmed(element, parent_segments)
+                element = element and trimmed(element, parent_segments)
                 if element:
                     lines.append(element)
             # A cut that no Metal2 segment of the tap left is joined by one.
             for point, target in moved.items():
-                if point not in drawn:
+                if point not in drawn and point != target:
                     lines.append(jog(target, point, vertical=False))
             wiring += "".join("\n      NEW " + element for element in lines)
         entries[parent] = pins + "\n      " + wiring + " ;"

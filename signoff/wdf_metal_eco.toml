@@ -51,10 +51,10 @@ figure = "cells_moved"
 max = 0
 
 # Bound from the patch plan (specification, Metal-only change of release
-# 1.3): 26 new nets, 27 nets that gain one pin each, the 3 nets that lose a
-# register's data pin, and the tie nets of the 26 spares, at most 32. That is
-# 88 nets; 12 more leave room for a tie net more per cluster when a spare
+# 1.3): 20 new nets, 21 nets that gain one pin each, the 3 nets that lose a
+# register's data pin, and the tie nets of the 20 spares, at most 26. That is
+# 70 nets; 10 more leave room for a tie net more per cluster when a spare
 # choice changes.
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 80
