@@ -4,12 +4,15 @@
 # read from the DEF, in which every other net is held as special wiring, on
 # Metal2 to Metal4 only, and their wiring is spliced into the patched DEF.
 # Fill on Metal1 to Metal4 is taken out around the changed nets and drawn
-# again there. Each step keeps its own result, so a change to one step's
+# again there. The tapped nets are then mended where a tap came too close to
+# its own net. Each step keeps its own result, so a change to one step's
 # script redoes only that step and the ones after it.
 METAL_ECO_PATCHED_DEF := $(METAL_ECO_WORK)/1_patched.def
 METAL_ECO_NETS := $(METAL_ECO_REPORTS)/nets.tcl
 METAL_ECO_ROUTED_DEF := $(METAL_ECO_WORK)/2_routed.def
 METAL_ECO_SPLICED_DEF := $(METAL_ECO_WORK)/3_spliced.def
+METAL_ECO_REPAIRED_DEF := $(METAL_ECO_WORK)/4_repaired.def
+METAL_ECO_MENDED_DEF := $(METAL_ECO_WORK)/5_mended.def
 METAL_ECO_FILL_RULES := $(METAL_ECO_DIR)/fill.json
 METAL_ECO_MASKS := $(METAL_ECO_DIR)/masks.txt
 METAL_ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -63,13 +66,29 @@ $(METAL_ECO_SPLICED_DEF): $(METAL_ECO_ROUTED_DEF) metal_eco/splice.py
 	  --nets $(METAL_ECO_REPORTS)/routed_nets.txt --fill-removed $(METAL_ECO_REPORTS)/fill_removed.txt \
 	  --fill-added $(METAL_ECO_REPORTS)/fill_added.txt --out $@ | tee $(METAL_ECO_LOGS)/3_splice.log
 
-$(STAMPS)/metal-eco-finish: $(METAL_ECO_SPLICED_DEF) FORCE
-	$(call record_inputs,$(METAL_ECO_SPLICED_DEF) $(TAPEOUT_FILL_SDC) metal_eco/finish.tcl metal_eco/wiring.py tools/tools.mk,$(PNR_VERSION))
+# The tapped nets, joined with their taps, are checked and mended by the
+# router with every other net held, and spliced in again.
+$(STAMPS)/metal-eco-repair: $(METAL_ECO_SPLICED_DEF) FORCE
+	$(call record_inputs,$(METAL_ECO_SPLICED_DEF) metal_eco/repair.tcl tools/tools.mk,$(PNR_VERSION) $(NUM_CORES))
+
+$(METAL_ECO_REPAIRED_DEF): $(STAMPS)/metal-eco-repair
+	rm -f $@
+	$(METAL_ECO_ENV) METAL_ECO_SPLICED_DEF=$(METAL_ECO_SPLICED_DEF) METAL_ECO_REPAIRED_DEF=$@ \
+	  $(METAL_ECO_TIME)/3_repair $(PNR) -exit metal_eco/repair.tcl 2>&1 | tee $(METAL_ECO_LOGS)/3_repair.log
+
+$(METAL_ECO_MENDED_DEF): $(METAL_ECO_REPAIRED_DEF) metal_eco/splice.py
+	: > $(METAL_ECO_REPORTS)/no_fill.txt
+	python3 metal_eco/splice.py --patched $(METAL_ECO_SPLICED_DEF) --routed $(METAL_ECO_REPAIRED_DEF) \
+	  --nets $(METAL_ECO_REPORTS)/repaired_nets.txt --fill-removed $(METAL_ECO_REPORTS)/no_fill.txt \
+	  --fill-added $(METAL_ECO_REPORTS)/no_fill.txt --out $@ | tee $(METAL_ECO_LOGS)/3_mend.log
+
+$(STAMPS)/metal-eco-finish: $(METAL_ECO_MENDED_DEF) FORCE
+	$(call record_inputs,$(METAL_ECO_MENDED_DEF) $(TAPEOUT_FILL_SDC) metal_eco/finish.tcl metal_eco/wiring.py tools/tools.mk,$(PNR_VERSION))
 
 $(METAL_ECO_FILL_ODB) $(METAL_ECO_FILL_SDC) &: $(STAMPS)/metal-eco-finish
 	@mkdir -p $(METAL_ECO_FLOW_RESULTS)
 	rm -f $(METAL_ECO_FILL_ODB) $(METAL_ECO_FILL_SDC)
-	$(METAL_ECO_ENV) METAL_ECO_SPLICED_DEF=$(METAL_ECO_SPLICED_DEF) METAL_ECO_FILL_ODB=$(METAL_ECO_FILL_ODB) \
+	$(METAL_ECO_ENV) METAL_ECO_SPLICED_DEF=$(METAL_ECO_MENDED_DEF) METAL_ECO_FILL_ODB=$(METAL_ECO_FILL_ODB) \
 	  $(METAL_ECO_TIME)/4_finish $(PNR) -exit metal_eco/finish.tcl 2>&1 | tee $(METAL_ECO_LOGS)/4_finish.log
 	python3 metal_eco/wiring.py --log $(METAL_ECO_LOGS)/4_finish.log --nets $(METAL_ECO_REPORTS)/routed_nets.txt
 	python3 metal_eco/wiring.py --log $(METAL_ECO_LOGS)/4_finish.log --nets $(METAL_ECO_REPORTS)/routed_nets.txt \

@@ -169,6 +169,7 @@ set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set held {}
 set left_out [open $reports/left_out.txt w]
+set left_out_shapes {}
 foreach net [$block getNets] {
   if {$net in $changed || [$net isSpecial]} {
     continue
@@ -194,6 +195,7 @@ foreach net [$block getNets] {
     if {$tap_net ne ""} {
       foreach layer $layers {
         puts $left_out "[$tap_net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        lappend left_out_shapes [list $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     } elseif {[$shape isVia]} {
       odb::dbSBox_create $swire $via $x $y NONE
@@ -219,7 +221,12 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 -droute_en
 
 # FILL AGAIN
 # The same rules as release 1.2, for Metal1 to Metal4 only, in the areas
-# that were cleared.
+# that were cleared. The tapped nets' shapes on their tapped pins are held
+# again first, so that the fill keeps clear of them.
+foreach entry $left_out_shapes {
+  lassign $entry swire layer x_low y_low x_high y_high
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x_low $y_low $x_high $y_high NONE
+}
 set before [dict create]
 foreach fill [$block getFills] {
   dict set before $fill 1

@@ -2,8 +2,9 @@
 import argparse
 import re
 
-# Via1 cut width and spacing, 0.19 + 0.22 um, in database units
-VIA1_PITCH = 410
+# Cut width and spacing of Via1 to Via3, 0.19 + 0.22 um, in database units
+CUT_PITCH = 410
+VIA = re.compile(r"(Metal\d) \( (\d+) (\d+) \) Via(\d)_\w+")
 
 
 def sections(text, name):
@@ -48,32 +49,31 @@ def segments(wiring):
     return found
 
 
-# A tap's Metal2 segment that ended on its own cut is drawn to the tapped
-# net's cut instead, along the same track where it can, or with a jog.
-def moved_end(element, moved, drawn):
+# A tap's segment that ended on a cut that was left out is drawn to the
+# tapped net's cut instead, along the same track where it can, or with a jog.
+def moved_end(element, moves, drawn):
     match = SEGMENT.fullmatch(element)
-    if not match or match.group(1) != "Metal2":
+    if not match:
         return element
     layer, x1, y1, x2, y2 = match.groups()
     start = (int(x1), int(y1))
     end = (start[0] if x2 == "*" else int(x2), start[1] if y2 == "*" else int(y2))
-    for old, new in moved.items():
-        if end == old:
-            start, end = end, start
-        if start != old:
-            continue
-        drawn.add(old)
-        if new == end:
-            return None
-        if new[0] == end[0] or new[1] == end[1]:
-            return "Metal2 ( %d %d ) ( %d %d )" % (new + end)
-        return jog(new, end, vertical=end[0] == old[0])
-    return element
+    if (layer, start) not in moves and (layer, end) in moves:
+        start, end = end, start
+    if (layer, start) not in moves:
+        return element
+    old, new = start, moves[(layer, start)]
+    drawn.add((layer, old))
+    if new == end:
+        return None
+    if new[0] == end[0] or new[1] == end[1]:
+        return "%s ( %d %d ) ( %d %d )" % ((layer,) + new + end)
+    return jog(layer, new, end, vertical=end[0] == old[0])
 
 
-def jog(start, end, vertical):
+def jog(layer, start, end, vertical):
     corner = (end[0], start[1]) if vertical else (start[0], end[1])
-    return "\n      NEW ".join("Metal2 ( %d %d ) ( %d %d )" % (a + b)
+    return "\n      NEW ".join("%s ( %d %d ) ( %d %d )" % ((layer,) + a + b)
                                 for a, b in ((start, corner), (corner, end)) if a != b)
 
 
@@ -146,16 +146,17 @@ def main():
             raise SystemExit("unknown net kind %r" % kind[0])
 
     # A tap's wiring is added to the kept wiring of the net that it taps. A
-    # tap lands on the tapped pin, often next to the net's own via there.
-    # Where the two cuts would come closer than the Via1 pitch, the tap's cut
-    # is left out and its Metal2 is drawn on to the net's via.
+    # tap lands on the tapped pin, often next to the net's own via stack
+    # there. Where a tap's cut would come closer than the cut pitch to the
+    # net's cut of the same layer, the tap's cut is left out and its wiring
+    # on the two metal layers of that cut is drawn on to the net's cut.
     merged = 0
     for parent, names in taps.items():
         pins, wiring = split_routing(entries[parent])
         if not wiring:
             raise SystemExit("tapped net %s has no wiring" % parent)
         parent_segments = segments(wiring)
-        parent_vias = [(int(x), int(y)) for x, y in re.findall(r"Metal1 \( (\d+) (\d+) \) Via1_\w+", wiring)]
+        parent_cuts = [(int(level), int(x), int(y)) for _, x, y, level in VIA.findall(wiring)]
         for name in names:
             _, tap_wiring = split_routing(routed_entries[name])
             if not tap_wiring:
@@ -164,30 +165,41 @@ def main():
             for line in tap_wiring[len("+ ROUTED "):].split("\n"):
                 element = line.strip()
                 elements.append(element[4:] if element.startswith("NEW ") else element)
-            moved = {}
-            for element in elements:
-                via = re.fullmatch(r"Metal1 \( (\d+) (\d+) \) Via1_\w+", element)
-                if via:
-                    point = (int(via.group(1)), int(via.group(2)))
-                    near = [(x, y) for x, y in parent_vias
-                            if max(abs(x - point[0]), abs(y - point[1])) < VIA1_PITCH]
-                    if near:
-                        moved[point] = near[0]
-            lines = []
+            moves = {}
+            dropped = set()
+            for index, element in enumerate(elements):
+                via = VIA.fullmatch(element)
+                if not via:
+                    continue
+                level, point = int(via.group(4)), (int(via.group(2)), int(via.group(3)))
+                near = [(x, y) for cut, x, y in parent_cuts if cut == level
+                        and max(abs(x - point[0]), abs(y - point[1])) < CUT_PITCH]
+                if near:
+                    dropped.add(index)
+                    for layer in ("Metal%d" % level, "Metal%d" % (level + 1)):
+                        moves.setdefault((layer, point), near[0])
             drawn = set()
-            for element in elements:
-                via = re.fullmatch(r"Metal1 \( (\d+) (\d+) \) Via1_\w+", element)
-                if via and (int(via.group(1)), int(via.group(2))) in moved:
+            lines = []
+            for index, element in enumerate(elements):
+                if index in dropped:
                     merged += 1
                     continue
-                element = moved_end(element, moved, drawn)
+                element = moved_end(element, moves, drawn)
                 element = element and trimmed(element, parent_segments)
                 if element:
                     lines.append(element)
-            # A cut that no Metal2 segment of the tap left is joined by one.
-            for point, target in moved.items():
-                if point not in drawn and point != target:
-                    lines.append(jog(target, point, vertical=False))
+            # A cut of the tap that stays on a moved point is joined to the
+            # net's cut on that layer.
+            for index, element in enumerate(elements):
+                via = VIA.fullmatch(element)
+                if index in dropped or not via:
+                    continue
+                level, point = int(via.group(4)), (int(via.group(2)), int(via.group(3)))
+                for layer in ("Metal%d" % level, "Metal%d" % (level + 1)):
+                    target = moves.get((layer, point))
+                    if target and (layer, point) not in drawn and target != point:
+                        lines.append(jog(layer, target, point, vertical=False))
+                        drawn.add((layer, point))
             wiring += "".join("\n      NEW " + element for element in lines)
         entries[parent] = pins + "\n      " + wiring + " ;"
 
