@@ -34,6 +34,26 @@ wdf_eco,setup_slack_ns,1.23019
 wdf_eco,synth_cells,28006
 wdf_eco,timed_endpoints,29340
 wdf_eco,wire_length_um,1.57507e+06
+wdf_metal_eco,bench_band_pixels_per_line,128
+wdf_metal_eco,bench_centre_error_max_lsb,1
+wdf_metal_eco,bench_output_latency_max_cycles,6600
+wdf_metal_eco,bench_output_latency_min_cycles,6600
+wdf_metal_eco,bench_threshold_one_flags,1856
+wdf_metal_eco,bench_tracker_update_cycles,24
+wdf_metal_eco,bench_zero_threshold_flags,0
+wdf_metal_eco,cell_area_um2,593205
+wdf_metal_eco,core_area_um2,1.75234e+06
+wdf_metal_eco,die_area_um2,1.81474e+06
+wdf_metal_eco,excepted_endpoints,10842
+wdf_metal_eco,exceptions,10
+wdf_metal_eco,hold_slack_ns,0.06645
+wdf_metal_eco,max_delays_ns,7
+wdf_metal_eco,period_ns,7.407
+wdf_metal_eco,power_mw,22.8917
+wdf_metal_eco,setup_slack_ns,1.22915
+wdf_metal_eco,synth_cells,27969
+wdf_metal_eco,timed_endpoints,29340
+wdf_metal_eco,wire_length_um,1.5972e+06
 wdf_tapeout,bench_band_pixels_per_line,128
 wdf_tapeout,bench_centre_error_max_lsb,1
 wdf_tapeout,bench_output_latency_max_cycles,6600

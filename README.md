@@ -11,68 +11,110 @@ row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains and
 thresholds. The block has 35,080 placed cells, 1,661 of them spare and tie
 cells, and seven two-port SRAMs.
 
-Release 1.2 is the current release. It is release 1.1 prepared for
-tape-out: spare cells for metal-only changes, decap cells in place of
-filler cells, and metal fill, with the function of release 1.1. Release 1.1
-is release 1.0 with the seam centroid's reference moved half a pixel east,
-made as an ECO on the routed layout of release 1.0.
+Release 1.3 is the current release. A threshold of 0 now turns a
+detector's flag off, and `ID` reads 0x57444603. It is made on the routed,
+filled layout of release 1.2 with 20 of its spare gates, in the metal and
+via layers alone: Metal1 to Metal4 and Via1 to Via3 change, and every cell,
+the grid layers and their fill stay as release 1.2 drew them. Release 1.2 is
+release 1.1 prepared for tape-out: spare cells for metal-only changes,
+decap cells in place of filler cells, and metal fill, with the function of
+release 1.1. Release 1.1 is release 1.0 with the seam centroid's reference
+moved half a pixel east, made as an ECO on the routed layout of release 1.0.
 
-![Routed layout of release 1.2 (the picture leaves out fill and filler cells)](doc/layout.png)
+![Routed layout of release 1.2, whose cells and grid release 1.3 keeps (the picture leaves out fill and filler cells)](doc/layout.png)
 
 The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: all three releases signed off.** The release run of release 1.2
-(record "Release 1.2" in `runs/`) started from an empty build folder in a
-clean clone. It rebuilt releases 1.0 and 1.1, added the spares and fill,
-wrote and checked the views of all three releases, and ran the project's own
-checks and the whole sign-off of each release: `signoff/wdf.toml`,
-`signoff/wdf_eco.toml` and `signoff/wdf_tapeout.toml` each ended with
-SIGNOFF PASS, the last two with their frozen checks passing, and `signoff
-run signoff/wdf_tapeout.toml --release` passed on the same build. The kit's
-extra DRC rules found no marker on the release 1.1 and 1.2 streams, and the
-kit's density rules pass on every layer that the block owns in release 1.2.
-The deck's global TopMetal2 rule is left to the chip, the one row in
-`signoff/pending`. The run was continued three times on the same build, after
-fixes to two view checks and to the bound on rerouted nets, so its steps
-ran at commits b4134a3 to 9058b85; the record gives each step's commit.
+**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 not signed
+off.** The release run of release 1.3 (record "Release 1.3" in `runs/`)
+started from an empty build folder in a clean clone. `signoff/wdf.toml`,
+`signoff/wdf_eco.toml` and `signoff/wdf_tapeout.toml` (with the kit's extra
+rules) ended with SIGNOFF PASS. The whole run of
+`signoff/wdf_metal_eco.toml` passed every check but one, with its frozen
+check (Metal5, TopMetal1, Via4 and TopVia1 held, base layers kept) and the
+extra rules (0 markers) passing, and so did its `--release` run: sign-off's
+rtl check fails to pair the coefficient solve's registers with the patched
+RTL, while the project's own full proof and sign-off's equiv check find the
+hand-off netlist equal to it. That miss stands in `signoff/pending`. The
+density rules pass on every layer that the block owns in releases 1.2 and
+1.3; the deck's global TopMetal2 rule is left to the chip.
 
 ## Targets and results
 
 Timing is extracted, with 5% derates and the specification's uncertainty.
 The release 1.0 column is the release run of commit e33b247 (record "Release
 1.0"), the release 1.1 column the release run of commit bbb6c47 (record
-"Release 1.1"), and the release 1.2 column the release run of commit 9058b85
-(record "Release 1.2"), unless the row names another run.
+"Release 1.1"), the release 1.2 column the release run of commit 9058b85
+(record "Release 1.2"), and the release 1.3 column the release run of commit
+ccb570a (record "Release 1.3"), unless the row names another run.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|---|
-| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 |
-| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
-| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) |
-| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns |
-| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) |
-| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power |
-| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers |
-| throughput | 128 band pixels per line | 128 | 128 | 128 |
-| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) |
-| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
-| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB |
-| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells |
-| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | |
-| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted |
-| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um |
-| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip |
-| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
-| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain |
-| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|---|---|
+| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.229 ns, TNS 0; +1.209 ns with fill (own timing on the views) |
+| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
+| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner); +0.077 ns with fill |
+| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns | sdc and slack checks pass; port register skew 0.075 ns |
+| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 61 ps (typical) |
+| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power |
+| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed | same outline, 61.3% routed |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | same; only Metal1 to Metal4 and Via1 to Via3 changed against 1.2 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers |
+| throughput | 128 band pixels per line | 128 | 128 | 128 | 128 |
+| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) |
+| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
+| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB | 1 LSB |
+| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells | 35,080 placed, the same cells as 1.2 (20 spares now used) |
+| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | ||
+| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted ||
+| release 1.3 against the 1.2 layout | goals: added, removed, resized, moved 0; rerouted <= 80; zero-threshold flags 0 | | | | 0 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted; 0 flags at threshold 0, 1,856 at 1 |
+| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um | 20 used; unused worst 77.0, 99.2, 119.2, 90.4 um (NOR2 promise lost at 148 cells) |
+| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.3%); TopMetal2 0.00%, left to the chip |
+| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
+| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift |
+| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist proved equal to the 1.3 patched RTL; sign-off's rtl check fails (pending) |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 |
+
+## Release 1.3
+
+Release 1.3 is commit ccb570a. A threshold of 0 turns a detector's flag
+(`band_out_tuser[1]` linear, `band_out_tuser[2]` round) off on every beat,
+while its score still goes out; every threshold from 1 to 255 flags as
+before, the whole band row uses one set, and `ID` reads 0x57444603. The
+interface document and the specification's detector sections give the rule
+of each release. The RTL, model, case and testbench change is a patch,
+`eco/wdf_1_3.patch`, which make applies to a copy after the release 1.1
+patch; the bench gained a run with both thresholds at 0 on a seam with
+indications and the same rows at 1.
+
+The change is made in the metal and via layers of the routed, filled
+release 1.2 database (`metal_eco.mk`, `metal_eco/`). The specification's
+section "Metal-only change of release 1.3" gives the plan: 20 spare gates
+(10 NOR2, 5 NAND2, 2 O21AI, 2 inverters, a MUX2), found by query as the
+nearest free spares to the pins that they join, with no flip-flop and no
+buffer. The changed nets are routed in a scratch session in which every
+other net is held as special wiring, on Metal2 to Metal4 only; a net that
+only gains a pin keeps its wiring and gets a tap, and the taps are mended
+in a second held session. Fill on Metal1 to Metal4 is taken out around the
+changed nets and drawn again there. `metal_eco/masks.py` counts the shapes
+that each mask gained and lost and fails on any change to Metal5,
+TopMetal1, their vias, a cell or a pin.
+
+`signoff/wdf_metal_eco.toml` holds the same limits and a `[frozen]` table
+whose start is the routed release 1.2 layout, keeping ports, pins, pin
+order, outline, clock trees, placement and base layers, and by `layers`
+Metal5, TopMetal1, Via4 and TopVia1, with no exception. Its goals hold
+cells added, removed, resized and moved at 0 and rerouted nets at 80 or
+fewer. The density rules run in `signoff/wdf_metal_eco_density.toml`.
+`make metal-eco` rebuilds releases 1.0 to 1.2 from an empty build folder,
+makes the ECO, writes and checks the views of 1.2 and 1.3 (the 1.3 LEF must
+equal that of 1.2), runs the project's own checks and the sign-off of both
+releases with the density runs and the timing with fill, and writes the
+before-and-after table (`build/metal_eco/figures.txt`).
 
 ## Release 1.2
 
@@ -158,6 +200,18 @@ warning.
 
 ## Open items
 
+- Release 1.3 is not signed off: sign-off's rtl check left 1,367 registers
+  of the coefficient solve without a partner after reading the patched RTL
+  a second time, and 282 registers behind them differ (record "Release
+  1.3"). The check passes on releases 1.1 and 1.2 with the same solve RTL,
+  and the hand-off netlist of release 1.3 is proved equal to the patched
+  RTL by the project's own full proof and by sign-off's equiv check. The
+  cause is not found; the row stands in `signoff/pending`.
+- `make metal-eco` did not run through in one piece in the release run: a
+  fix of the tap routing came after the first layout, and the 1.3 parts
+  then ran as separate targets on the same build.
+- After release 1.3 the unused spares no longer keep a NOR2 within 100 um
+  of 148 logic cells (worst 119.2 um).
 - The kit's extra DRC rules ran on the streams of releases 1.1 and 1.2 and
   found nothing, but not on release 1.0. Its density rules pass on every
   layer that release 1.2 owns. Metal2 passes with the least margin (35.4%
@@ -167,10 +221,11 @@ warning.
   the density configuration, and the integration notes give what the chip
   owes the block on TopMetal2. Releases 1.0 and 1.1 have no metal fill.
 - Sign-off's extraction leaves the metal fill out, so the timing and power
-  of release 1.2 are signed off without the fill's coupling. The SPEF of
-  the views, from the flow's extraction, counts it (8% more net
-  capacitance). Fill coupling was not analysed in sign-off; the margins
-  that stand are +1.230 ns setup (slow) and +0.066 ns hold (fast).
+  of releases 1.2 and 1.3 are signed off without the fill's coupling. The
+  project's own timing on the views' SPEF, which counts the fill, finds no
+  negative slack in either release (worst +1.209 ns setup, +0.077 ns hold
+  at the fast corner for release 1.3; record "Timing with fill"). It is a
+  figure, not a sign-off check, and has no crosstalk.
 - A patch spread over about 100 um finds 30 spare gates and 4 spare
   flip-flops within 150 um of 97% of the logic cells. Along the SRAM edges
   the fewest are 8 gates and 2 flip-flops.
