@@ -150,11 +150,31 @@ violated path from ``u_tracker.moment_sum_q[1]`` to
 file``), and so did a copy without that net (``1 loaded drivers have no
 parasitics``, driver ``_43467_/Y``). The self-test passed.
 
+Release 1.3
+-----------
+
+The release run of release 1.3 (commit ccb570a, record "Release 1.3") ran
+``make fill-timing-1.2`` and ``make fill-timing-1.3`` on its build. No slack
+is negative in any session (TNS 0 everywhere), so no path of the 1.3 patch
+needs a spare buffer or delay cell for the fill. The release 1.2 table of
+that run equals the one above.
+
+======= ===== ====== ===== ======== ========================== ================== ================ =============================
+release mode  corner check sign-off own, sign-off SPEF and SDC own, sign-off SPEF own, views' SPEF own, views' SPEF at corner RC
+======= ===== ====== ===== ======== ========================== ================== ================ =============================
+1.3     func  slow   setup +1.229   +1.228                     +1.228             +1.209           +1.138
+1.3     func  slow   hold  +0.291   +0.288                     +0.259             +0.268           +0.256
+1.3     func  fast   setup +2.986   +2.927                     +2.917             +2.863           +2.897
+1.3     func  fast   hold  +0.066   +0.065                     +0.055             +0.077           +0.074
+1.3     shift slow   setup +1.605   +1.606                     +1.606             +1.629           +1.488
+1.3     shift slow   hold  +0.291   +0.288                     +0.288             +0.268           +0.256
+1.3     shift fast   setup +4.866   +4.866                     +4.866             +4.792           +4.846
+1.3     shift fast   hold  +0.066   +0.065                     +0.065             +0.088           +0.084
+======= ===== ====== ===== ======== ========================== ================== ================ =============================
+
 Not checked
 -----------
 
-- Release 1.3 has no views yet. ``make fill-timing-1.3`` times it on its
-  views against ``build/signoff-metal-eco``, and its table belongs here.
 - The typical corner was not timed, though sign-off times it.
 - Coupling capacitance is counted to ground in full. No crosstalk delay was
   computed.

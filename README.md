@@ -274,20 +274,24 @@ copy, generates its cases and runs the patched bench (`make
 eco-bench-short`). CI took 14.5 minutes on a loaded machine, about 9 alone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
-ECO and the tape-out stages, and runs the whole sign-off of the three
-releases (`make signoff-1.0`, `make eco-signoff` and `make
-tapeout-signoff`) with the project's own checks (slices, targets, scan
-shift, four-state reset check, equivalence of the hand-off netlist, feed
-points, for release 1.1 the frozen exception list and for release 1.2 the
-spare check). `make tapeout` adds the density runs, the extra rules on
-both streams, the views of releases 1.1 and 1.2 with their checks and the
-before-and-after table; it takes about two hours on four cores a run, with
-`make -j4`. `make views` and `make view-checks` build and check the
-hand-off views of release 1.0, `make eco-views` and `make eco-view-checks`
-those of release 1.1, `make tapeout-views` and `make tapeout-view-checks`
-those of release 1.2, and `make picture`, `make eco-picture` and `make
-tapeout-picture` draw the layout pictures. `make clock-depth` counts the
-cells on each register's clock path in the release 1.0 layout.
+ECO, the tape-out stages and the metal-only ECO, and runs the whole
+sign-off of the four releases (`make signoff-1.0`, `make eco-signoff`,
+`make tapeout-signoff` and `make metal-eco-signoff`) with the project's own
+checks (slices, targets, scan shift, four-state reset check, equivalence of
+the hand-off netlist, feed points, for release 1.1 the frozen exception list,
+for releases 1.2 and 1.3 the spare checks and for release 1.3 the mask
+count). `make metal-eco` builds releases 1.0 to 1.3, signs off 1.2 and 1.3
+with the density runs and the extra rules, checks the views of both and
+writes the before-and-after table; `make tapeout` does the same for release
+1.2 against 1.1. `make views`, `make eco-views`, `make tapeout-views` and
+`make metal-eco-views` build the hand-off views of each release, and the
+`*-view-checks` targets check them. `make fill-timing-1.2` and `make
+fill-timing-1.3` time the views with the fill. `make picture`, `make
+eco-picture`, `make tapeout-picture` and `make metal-eco-picture` draw the
+layout pictures. `make clock-depth` counts the cells on each register's
+clock path in the release 1.0 layout. CI also runs the patched bench of
+release 1.3 (`make metal-eco-bench-short`); it took 13.6 minutes on a loaded
+machine.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
