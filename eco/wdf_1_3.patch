@@ -265,7 +265,7 @@
  
 +  // DETECTOR THRESHOLDS
 +  // Each threshold case plays the same rows, and its second frame runs on the thresholds under test.
-+  // Only the flags of that frame are counted, so the lead-in frame on other thresholds is left out.
++  // Only the flags of that frame are counted, so the first frame, on other thresholds, is left out.
 +  task automatic test_thresholds();
 +    run_case("threshold_0", 1'b0);
 +    $display("FIGURE zero_threshold_flags %0d", frame_flags);

@@ -271,7 +271,7 @@ We synthesized both copies and compared the netlists register by register
 The new checks were seen to fail on two wrong copies, each made from the
 release 1.3 copy and run with ``--only design,bench``. With the two RTL flag
 lines of release 1.1 put back, the ``config`` run failed at the first beat of
-the lead-in frame of ``threshold_0``, whose linear threshold is 0::
+the first frame of ``threshold_0``, whose linear threshold is 0::
 
     BENCH FAIL wrong band beat at cycle 8311: tdata 3d00fdbd tuser 111 tlast 0,
     expected cycle 8311 tdata 3d00fdbd tuser 101 tlast 0
