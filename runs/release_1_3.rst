@@ -76,6 +76,9 @@ three registers elsewhere. The cause is not found; the miss stands in
 ``signoff/pending``. A run of the check alone was started at the end and
 had not ended when this record was written.
 
+``runs/release_1_3_report.txt`` holds an excerpt of each sign-off report of
+this run.
+
 Spares and masks
 ----------------
 
