@@ -1,6 +1,10 @@
 include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml"]
 design = "build/metal_eco/design.json"
-patience = 2
+# The rtl check took 617 s on an otherwise idle machine, and 2,498 to 3,587 s
+# in runs that shared the machine with other sign-off runs, where it read the
+# RTL a second way and failed to pair the solve's registers. Which time-out
+# decides that is not known, so every time-out of the run gets twice the room.
+patience = 4
 
 [vars]
 layout = "build/metal_eco/final/wdf.def"
