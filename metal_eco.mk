@@ -94,6 +94,11 @@ metal-eco-picture: $(METAL_ECO_FINAL_DEF)
 	  openroad -exit scripts/layout_picture.tcl
 	convert $(METAL_ECO_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(METAL_ECO_DIR)/layout.png
 
+# The frozen check of release 1.2 starts from the routed release 1.1 DEF,
+# which its own rules do not build, so a run from an empty build folder
+# needs it made first.
+tapeout-signoff: $(ECO_FINAL_DEF)
+
 # FIGURES
 # The fill timing rule reads a sign-off report but builds none, so it is
 # started only once the sign-off runs of releases 1.2 and 1.3 have ended.
