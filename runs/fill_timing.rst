@@ -157,7 +157,9 @@ The release run of release 1.3 (commit ccb570a, record "Release 1.3") ran
 ``make fill-timing-1.2`` and ``make fill-timing-1.3`` on its build. No slack
 is negative in any session (TNS 0 everywhere), so no path of the 1.3 patch
 needs a spare buffer or delay cell for the fill. The release 1.2 table of
-that run equals the one above.
+that run equals the one above. The sign-off run of release 1.3 (commit
+c79edb7, record "Release 1.3 sign-off") ran both targets again inside
+``make metal-eco`` and gave the same two tables.
 
 ======= ===== ====== ===== ======== ========================== ================== ================ =============================
 release mode  corner check sign-off own, sign-off SPEF and SDC own, sign-off SPEF own, views' SPEF own, views' SPEF at corner RC

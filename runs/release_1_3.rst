@@ -182,3 +182,11 @@ Not checked or open
 - The timing with fill is the project's own figure on the views' SPEF
   (``runs/fill_timing.rst``); no slack is negative at either corner.
 - The frozen check's nets_rerouted counts 68 nets; the mask count 67.
+
+Later
+-----
+
+In the record "Release 1.3 sign-off" the rtl check passed on this layout
+alone on the machine (617 s) and, with a doubled patience, in every later
+run, and release 1.3 is signed off from an empty build folder with ``make
+metal-eco`` in one piece.
