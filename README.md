@@ -27,19 +27,17 @@ The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 not signed
-off.** The release run of release 1.3 (record "Release 1.3" in `runs/`)
-started from an empty build folder in a clean clone. `signoff/wdf.toml`,
-`signoff/wdf_eco.toml` and `signoff/wdf_tapeout.toml` (with the kit's extra
-rules) ended with SIGNOFF PASS. The whole run of
-`signoff/wdf_metal_eco.toml` passed every check but one, with its frozen
-check (Metal5, TopMetal1, Via4 and TopVia1 held, base layers kept) and the
-extra rules (0 markers) passing, and so did its `--release` run: sign-off's
-rtl check fails to pair the coefficient solve's registers with the patched
-RTL, while the project's own full proof and sign-off's equiv check find the
-hand-off netlist equal to it. That miss stands in `signoff/pending`. The
-density rules pass on every layer that the block owns in releases 1.2 and
-1.3; the deck's global TopMetal2 rule is left to the chip.
+**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off.** The sign-off run of
+release 1.3 (record "Release 1.3 sign-off" in `runs/`) started from an empty
+build folder in a clean clone, where `make metal-eco` rebuilt releases 1.0
+to 1.2, made the metal-only change and ended `signoff/wdf_metal_eco.toml`
+with SIGNOFF PASS, its frozen check (Metal5, TopMetal1, Via4 and TopVia1
+held, base layers kept) and the kit's extra rules (0 markers) passing. Its
+`--release` run on the same build passed too, and so did
+`signoff/wdf.toml`, `signoff/wdf_eco.toml` and `signoff/wdf_tapeout.toml`
+(with the extra rules). The density rules pass on every layer that the
+block owns in releases 1.2 and 1.3; the deck's global TopMetal2 rule is left
+to the chip.
 
 ## Targets and results
 
@@ -47,8 +45,8 @@ Timing is extracted, with 5% derates and the specification's uncertainty.
 The release 1.0 column is the release run of commit e33b247 (record "Release
 1.0"), the release 1.1 column the release run of commit bbb6c47 (record
 "Release 1.1"), the release 1.2 column the release run of commit 9058b85
-(record "Release 1.2"), and the release 1.3 column the release run of commit
-ccb570a (record "Release 1.3"), unless the row names another run.
+(record "Release 1.2"), and the release 1.3 column the sign-off run of commit
+c79edb7 (record "Release 1.3 sign-off"), unless the row names another run.
 
 | target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
 |---|---|---|---|---|---|
@@ -74,14 +72,15 @@ ccb570a (record "Release 1.3"), unless the row names another run.
 | band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
 | scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift |
 | reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist proved equal to the 1.3 patched RTL; sign-off's rtl check fails (pending) |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 |
 | coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control |
 | hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 |
 
 ## Release 1.3
 
-Release 1.3 is commit ccb570a. A threshold of 0 turns a detector's flag
+Release 1.3 is commit c79edb7, whose layout inputs are those of commit
+ccb570a. A threshold of 0 turns a detector's flag
 (`band_out_tuser[1]` linear, `band_out_tuser[2]` round) off on every beat,
 while its score still goes out; every threshold from 1 to 255 flags as
 before, the whole band row uses one set, and `ID` reads 0x57444603. The
@@ -200,26 +199,17 @@ warning.
 
 ## Open items
 
-- Release 1.3 is not signed off: sign-off's rtl check left 1,367 registers
-  of the coefficient solve without a partner after reading the patched RTL
-  a second time, and 282 registers behind them differ (record "Release
-  1.3"). The check passes on releases 1.1 and 1.2 with the same solve RTL,
-  and the hand-off netlist of release 1.3 is proved equal to the patched
-  RTL by the project's own full proof and by sign-off's equiv check. The
-  cause is not found; the row stands in `signoff/pending`.
-- `make metal-eco` did not run through in one piece in the release run: a
-  fix of the tap routing came after the first layout, and the 1.3 parts
-  then ran as separate targets on the same build.
 - After release 1.3 the unused spares no longer keep a NOR2 within 100 um
   of 148 logic cells (worst 119.2 um).
-- The kit's extra DRC rules ran on the streams of releases 1.1 and 1.2 and
-  found nothing, but not on release 1.0. Its density rules pass on every
-  layer that release 1.2 owns. Metal2 passes with the least margin (35.4%
-  against 35%). The deck's global TopMetal2 rule (TM2.c) reads 0.00%,
-  because the block leaves TopMetal2 to the chip, and sign-off has no way
-  to leave one density rule to the chip. It stands in `signoff/pending` for
-  the density configuration, and the integration notes give what the chip
-  owes the block on TopMetal2. Releases 1.0 and 1.1 have no metal fill.
+- The kit's extra DRC rules ran on the streams of releases 1.1, 1.2 and
+  1.3 and found nothing, but not on release 1.0. Its density rules pass on
+  every layer that releases 1.2 and 1.3 own. Metal2 passes with the least
+  margin (35.3% in release 1.3 against 35%). The deck's global TopMetal2
+  rule (TM2.c) reads 0.00%, because the block leaves TopMetal2 to the
+  chip, and sign-off has no way to leave one density rule to the chip. It
+  stands in `signoff/pending` for the density configurations of both
+  releases, and the integration notes give what the chip owes the block on
+  TopMetal2. Releases 1.0 and 1.1 have no metal fill.
 - Sign-off's extraction leaves the metal fill out, so the timing and power
   of releases 1.2 and 1.3 are signed off without the fill's coupling. The
   project's own timing on the views' SPEF, which counts the fill, finds no
@@ -271,7 +261,9 @@ scan targets, and runs `signoff run signoff/wdf.toml --only
 lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
 --early` on the placed layout. It then applies the release 1.1 patch to a
 copy, generates its cases and runs the patched bench (`make
-eco-bench-short`). CI took 14.5 minutes on a loaded machine, about 9 alone.
+eco-bench-short`) and the patched bench of release 1.3 (`make
+metal-eco-bench-short`). In a clean clone with an empty HOME, `.ci/run`
+took 431 s at commit ef02ec5, beside a layout run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
 ECO, the tape-out stages and the metal-only ECO, and runs the whole
@@ -289,9 +281,8 @@ writes the before-and-after table; `make tapeout` does the same for release
 fill-timing-1.3` time the views with the fill. `make picture`, `make
 eco-picture`, `make tapeout-picture` and `make metal-eco-picture` draw the
 layout pictures. `make clock-depth` counts the cells on each register's
-clock path in the release 1.0 layout. CI also runs the patched bench of
-release 1.3 (`make metal-eco-bench-short`); it took 13.6 minutes on a loaded
-machine.
+clock path in the release 1.0 layout. `make metal-eco` took 4,419 s from
+an empty build folder at 8 threads (record "Release 1.3 sign-off").
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
