@@ -20,4 +20,6 @@ tapeout_fill_trial,f399374,fill stage on the release 1.1 database; drc lvs routi
 tapeout_trial,ea09754,whole sign-off of release 1.2 with the extra rules (fail: frozen clock_tree on 185 spare flip-flops; goal nets_rerouted 722 over 600),1.230,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_2.rst
 release_1_2,9058b85,releases 1.0 to 1.2 from an empty build; whole sign-off of each with the extra rules on 1.2 and release run of 1.2 (PASS); density open only on TM2.c,1.230,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_2.rst
 release_1_3,ccb570a,releases 1.0 to 1.3 from an empty build; 1.0 1.1 1.2 PASS; 1.3 whole run with extra rules and release run FAIL only on rtl; 1.3 density open only on TM2.c,1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_3.rst
+rtl_alone_1_3,fe5ad92,rtl check of releases 1.2 and 1.3 alone on the machine (both pass their items; 1.3 fails only on its stale pending row),,,,,,,,,runs/release_1_3_signoff.rst
+release_1_3_first_clone,ef02ec5,make metal-eco from an empty build: 1.3 whole sign-off and release run PASS; stopped at the 1.2 sign-off whose frozen check had no start file,1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_3_signoff.rst
 release_1_3_signoff,c79edb7,releases 1.0 to 1.3 from an empty build by make metal-eco; whole sign-off of 1.2 and 1.3 with the extra rules and release run of 1.3 (PASS); 1.0 and 1.1 PASS on the same build; density open only on TM2.c,1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_3_signoff.rst
