@@ -149,7 +149,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the supply feed points of the sign-off configuration from the layout's straps.")
     parser.add_argument("--def", dest="layout", type=Path, default=ROOT / "build/final/wdf.def")
-    parser.add_argument("--config", type=Path, default=ROOT / "signoff/wdf_layout.toml")
+    parser.add_argument("--config", type=Path, default=ROOT / "signoff/wdf_block.toml")
     parser.add_argument("--layer", default="TopMetal1", help="layer of the block's straps")
     parser.add_argument("--pitch", default="100.8", help="chip strap pitch of each net, um")
     parser.add_argument("--vdd-offset", default="50.4", help="y of a chip VDD strap, um")

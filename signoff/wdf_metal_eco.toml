@@ -1,4 +1,4 @@
-include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml"]
+include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml", "signoff/wdf_block.toml"]
 design = "build/metal_eco/design.json"
 # The rtl check took 617 s on an otherwise idle machine, and 2,498 to 3,587 s
 # in runs that shared the machine with other sign-off runs, where it read the

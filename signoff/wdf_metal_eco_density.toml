@@ -1,4 +1,4 @@
-include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml"]
+include = ["signoff/wdf.limits.toml", "signoff/wdf_layout.toml", "signoff/wdf_block.toml"]
 design = "build/metal_eco/design.json"
 patience = 2
 
