@@ -25,7 +25,8 @@ $(error design.json is missing, so the RTL file list is unknown)
 endif
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# The 165 MHz grade's own constraints are inputs of that grade alone.
+SDC_FILES := $(filter-out constraints/wdf_165_%,$(sort $(wildcard constraints/*.sdc)))
 # flow/views.tcl only writes the timing models, so it is left out of the
 # layout's inputs.
 FLOW_FILES := $(shell find flow -type f ! -path '*/__pycache__/*' ! -name views.tcl | sort)
@@ -40,16 +41,7 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 FINAL_DEF := $(BUILD)/final/wdf.def
 VIEWS_DIR := $(BUILD)/views
 
-# A stage is redone when the content of its inputs changes. Each stamp holds a
-# hash of its inputs and is rewritten only when that hash changes, so file
-# dates from a checkout or a copy never trigger a rebuild. The temporary file
-# carries the shell's process number, so that two make runs that share the
-# build folder do not race on it.
-define record_inputs
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum | cut -d ' ' -f 1 > $@.new.$$$$ && \
-	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
-endef
+include stages.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -131,14 +123,16 @@ $(FINAL_DEF): $(FINAL_ODB)
 include eco.mk
 include tapeout.mk
 include metal_eco.mk
+include grade_165.mk
 
 # HAND-OFF VIEWS
-# One recipe makes the views of either release from its results folder,
-# final DEF and views folder. Each corner's Liberty view is written in a
-# session of its own, from the final constraints without the driving cell,
-# which the model would count into every input arc. The ECO moves no pin and
-# no scan flop, so the chain file is that of release 1.0, and the pin order
-# written from each DEF must equal the pin plan of release 1.0.
+# One recipe makes the views of any release from its results folder, final
+# DEF and views folder. Each corner's Liberty view is written in a session of
+# its own, from the final constraints without the driving cell, which the
+# model would count into every input arc. The ECOs move no pin and no scan
+# flop, so their chain file is that of release 1.0; a new layout passes its
+# own as the fourth argument. The pin order written from each DEF must equal
+# the pin plan of release 1.0.
 PIN_PLAN := $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt
 
 define hand_off_views
@@ -148,7 +142,7 @@ define hand_off_views
 	RESULTS_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(3)) $(PNR) -exit scripts/views/write_netlist.tcl \
 	  > $(3)/netlist.log 2>&1
 	cp $(1)/6_final.spef $(3)/wdf.spef
-	cp $(FLOW_RESULTS)/scan_chains.txt $(3)/scan_chains.txt
+	cp $(or $(4),$(FLOW_RESULTS)/scan_chains.txt) $(3)/scan_chains.txt
 	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(3)/wdf.sdc
 	for corner in slow fast; do \
 	  RESULTS_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(3)) VIEW_CORNER=$$corner \

@@ -70,9 +70,12 @@ foreach inst [$block getInsts] {
 if {$unconnected > 0} { fail "$unconnected supply pins in all are unconnected" }
 
 # CONSTRAINTS
+# A speed grade names its constraint files by CONSTRAINT_PREFIX.
+set prefix wdf
+if {[info exists env(CONSTRAINT_PREFIX)]} { set prefix $env(CONSTRAINT_PREFIX) }
 foreach mode {func shift} {
   puts "CONSTRAINTS $mode"
-  read_sdc constraints/wdf_$mode.sdc
+  read_sdc constraints/${prefix}_$mode.sdc
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 

@@ -26,9 +26,8 @@ ECO_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach cell,$(ECO_SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
 ECO_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# The router settings are read from the flow's configuration, so that the
-# ECO routes and fills as the 1.0 flow did.
-flow_setting = $(strip $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk))
+# The router settings are read from the flow's configuration (flow_setting),
+# so that the ECO routes and fills as the 1.0 flow did.
 ECO_PNR_ENV = NUM_CORES=$(NUM_CORES) ECO_CORNERS="slow fast" ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
   ECO_REPORTS=$(ECO_REPORTS) ECO_FLOW_DIR=flow FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)

@@ -241,9 +241,9 @@ def write_table(release, rows, capacitance, out):
     return text
 
 
-def summarize(release, views, signoff, out, timer, threads, jobs, reuse):
+def summarize(release, views, signoff, out, timer, threads, jobs, reuse, modes_config):
     out.mkdir(parents=True, exist_ok=True)
-    modes = mode_constraints(MODES_CONFIG)
+    modes = mode_constraints(modes_config)
     for name in ("wdf.v", "wdf.spef", "wdf.sdc"):
         need(views / name, "hand-off view")
     for name in CORNERS.values():
@@ -313,7 +313,7 @@ def summarize(release, views, signoff, out, timer, threads, jobs, reuse):
 def run(args):
     try:
         summarize(args.release, args.views.resolve(), args.signoff.resolve(), args.out.resolve(), args.timer,
-                  args.threads, args.jobs, args.reuse)
+                  args.threads, args.jobs, args.reuse, args.modes)
     except (TimingError, OSError, ValueError, KeyError) as error:
         print(f"fill timing FAIL: {error}")
         return False
@@ -438,6 +438,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--reuse", action="store_true", help="read the session logs of an earlier run")
+    parser.add_argument("--modes", type=Path, default=MODES_CONFIG, help="sign-off file with the [[mode]] tables")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:

@@ -1,10 +1,15 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
-# A setting of flow/config.mk as the stock flow sees it
+# A setting of flow/config.mk as the stock flow sees it. A speed grade
+# passes its own flow configuration in LAYOUT_CONFIG.
 proc flow_setting {name} {
   global project_dir
+  set config $project_dir/flow/config.mk
+  if {[info exists ::env(LAYOUT_CONFIG)]} {
+    set config $::env(LAYOUT_CONFIG)
+  }
   set output [exec make -s --no-print-directory -f $::env(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$project_dir/flow/config.mk print-$name]
+    DESIGN_CONFIG=$config print-$name]
   foreach line [split $output \n] {
     if {[string match "$name:*" $line]} {
       return [string trim [string range $line [string length "$name:"] end]]
