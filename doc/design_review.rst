@@ -2,11 +2,14 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had no part in it, from the
-requirements and the plan alone. Every finding below was worked through on a
-concrete case and the plan was changed as stated. The last column names the
-testbench run (``+test=NAME``) or the flow run that covers the case. Rows
-whose id starts with T come from warnings of the tools on the RTL, and rows
-whose id starts with E from defects found after a release.
+requirements and the plan alone. The plan of the 165 MHz grade was reviewed
+once more, on its budgets, by a reader with no part in it (one round), and
+its findings are the rows whose id starts with G. Every finding below was
+worked through on a concrete case and the plan was changed as stated. The
+last column names the testbench run (``+test=NAME``) or the flow run that
+covers the case. Rows whose id starts with T come from warnings of the tools
+on the RTL, and rows whose id starts with E from defects found after a
+release.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +158,36 @@ whose id starts with E from defects found after a release.
      - seam_edges with the straight-seam case of release 1.1 (settled centre
        error in the bench figure ``centre_error_max_lsb``), and the release
        1.1 sign-off
+   * - G1
+     - The 165 MHz port budgets were first given without the setup
+       uncertainty, as 2.76 ns for a west input and 2.36 ns for an east
+       output. The capture loses 0.22 ns of that, which leaves 2.54 and
+       2.14 ns. The base grade's worst arcs (2.578 ns clock to output on
+       ``seam_out``, -0.44 ns pixel input setup) leave about 1.2 ns of each.
+     - low
+     - The specification gives 2.54 and 2.14 ns, and the same for the scan
+       ports in function.
+     - sign-off's port budget and slack checks on the release 2.0 layout
+       (``signoff/wdf_165.toml``)
+   * - G2
+     - The 5.7 ns bound binds in shift too, since the shift constraints read
+       the same crossing constraints. The base grade's worst shift path,
+       ``apb_rst_n`` to the clear pin of ``u_apb.lin_thr_q[1]`` under
+       ``test_mode``, takes 5.395 ns (5.512 ns with fill), so its slack falls
+       from +1.605 ns to about +0.31 ns (+0.19 ns with fill).
+     - low
+     - The ``test_mode`` net of ``apb_rst_n`` gets a shallow fanout tree, and
+       its slack is read at the first placement.
+     - shift timing of the sign-off run, and timing with fill on the views'
+       SPEF
+   * - G3
+     - The first SRAM read margin of 0.9 ns derated ``DOUT`` but not the
+       clock paths and took the nominal 0.8 ns lead. With the measured
+       0.72 ns lead, both clock paths derated and the capture flip-flop's
+       0.32 ns setup at the slow corner, a 256x32 read keeps about 0.5 ns
+       (0.7 ns on a 256x16).
+     - low
+     - The specification gives the read budget with the lead spread and the
+       clock derates at both corners.
+     - setup at the slow corner in the sign-off run on the release 2.0
+       layout

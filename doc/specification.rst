@@ -686,3 +686,121 @@ The reach is the straight-line distance from the spare to the farthest
 pin of the nets that it joins. The longest, up to 159 um, are the nets from
 the threshold gates to the flag gates, where the free spares lie one cluster
 apart.
+
+Speed grade of 165 MHz (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs ``pix_clk`` at 165 MHz for a detector of 120 frames per
+second. Its RTL, testbench and cycle counts are those of release 1.3, and
+``ID`` reads 0x57444603 in both grades. The outline, the pins, the eight scan
+chains and the tape-out preparation of release 1.2 are kept, so the grade is
+a drop-in.
+
+The detector streams 1,312 x 1,024 x 120 = 161.2 M pixel cycles per second
+(lines of 1,312 cycles with 32 of blanking, 1,024 rows), and 165 MHz
+(6.061 ns) is 2.3% above that. A row then takes about 1,343 cycles, inside
+the accepted 1,312 to 1,948. ``apb_clk`` stays at 20 ns and both clocks run
+at 40 ns in ``shift``. As in the base grade, setup uncertainty is 0.22 ns on
+``pix_clk`` and 0.6 ns on ``apb_clk``, hold uncertainty 0.05 ns, and cell
+and net delays are derated by 0.95 and 1.05.
+
+The base grade's worst path, the tracker's 32-bit moment sum, has +1.23 ns
+of slack at 7.407 ns (record "Release 1.3 sign-off"), so it needs about
+6.18 ns with the uncertainty, 0.12 ns over the new period. Synthesis and
+repair at 6.061 ns come first, from the base grade's macro places, grid and
+band path columns. The RTL changes only for a path that a timing report shows
+the layout cannot close, as a further patch that keeps every cycle count.
+
+SRAM read data is captured within 30 um of ``DOUT`` with no logic between.
+The SRAM clock leads the mean register arrival (1.77 ns at the slow corner)
+by 0.8 ns nominally, and by 0.72 to 0.88 ns as measured in the record "Clock
+trees, routing and the whole sign-off". A read is budgeted with the smallest
+lead, both clock paths derated and clock to ``DOUT`` of the kit's SRAM timing
+models at a 0.1 ns clock slew and 5 to 10 fF. The fast corner's lead is an
+estimate, scaled by 0.43, the ratio of the block's clock tree paths at the
+two corners (record "Hand-off view checks").
+
+=================================== ========== ========== ==============
+read capture (ns)                   256x32     256x16     256x32, fast
+                                    slow       slow       (estimate)
+=================================== ========== ========== ==============
+period                              6.061      6.061      6.061
+SRAM clock lead                     0.72       0.72       0.31
+derates on both clock paths         -0.14      -0.14      -0.06
+clock to ``DOUT``, 1.05 derate      -5.57      -5.38      -2.02
+wire of 30 um                       -0.01      -0.01      -0.01
+capture flip-flop setup             -0.32      -0.32      -0.13
+setup uncertainty                   -0.22      -0.22      -0.22
+margin                              0.52       0.71       3.93
+=================================== ========== ========== ==============
+
+A read of the window buffer or the column averages keeps about 0.5 ns at the
+slow corner, without the common path credit. A capture register clocked
+before the mean (1.668 to 1.873 ns) loses the difference.
+
+An SRAM input loses the lead instead, 1.01 ns at the slow corner with the
+largest lead and the derates. The table leaves the rest of the period to
+clock to Q, logic and wire at the largest setup of the kit's SRAM timing
+models. At the fast corner at least 4.9 ns are left (estimate).
+
+============================= ============ ============= ==========
+SRAM input, slow corner       largest      setup at 0.1  left (ns)
+                              setup (ns)   ns clock (ns)
+============================= ============ ============= ==========
+``MEN``, ``WEN``              0.97         0.53          3.85
+``REN``                       0.65         0.20          4.18
+``ADDR``                      -0.07        -0.52         4.90
+``DIN``, ``BM`` of 256x16     -0.12        -0.50         4.95
+``DIN``, ``BM`` of 256x32     -0.34        -0.72         5.17
+============================= ============ ============= ==========
+
+The third column is at 0.19 ns of data slew. Input hold at the slow corner
+(0.1 ns clock, data up to 0.1 ns) is 0.98 to 1.07 ns on ``DIN`` and ``BM``
+of the 256x32 and 0.85 to 0.94 ns on ``ADDR``. It does not depend on the
+period, so the lead stays at 0.8 ns and hold at the fast corner is unchanged.
+
+Port budgets keep their nanoseconds from the mean clock arrival, and the
+block keeps the period less the budget and the setup uncertainty.
+
+====== ======================================= ======== =========== ==========
+mode   ports                                   clock    budget (ns) block (ns)
+====== ======================================= ======== =========== ==========
+func   ``pix_in_*``                            pix_clk  3.3         2.54
+func   ``band_out_*``, ``seam_out_*``          pix_clk  3.7         2.14
+func   ``scan_in[6:0]``, ``scan_out[6:0]``     pix_clk  3.7         2.14
+func   ``scan_in[7]``, ``scan_out[7]``         apb_clk  3.7         15.7
+shift  ``scan_in[6:0]``, ``scan_out[6:0]``     pix_clk  10.0        29.78
+shift  ``scan_in[7]``, ``scan_out[7]``         apb_clk  10.0        29.4
+====== ======================================= ======== =========== ==========
+
+In the base grade the worst pixel input (``pix_in_tlast``) has a setup arc of
+-0.44 ns from the clock pin, 1.33 ns after the mean arrival. The worst output
+(``seam_out_tdata[31]``) takes 2.578 ns, about 0.94 ns after the mean arrival
+with the 1.05 derate (record "Hand-off view checks", unchanged in the record
+"Release 1.0"). Both leave about 1.2 ns.
+
+Every crossing between the clocks and the path from each reset pin is bounded
+to 5.7 ns without clock latency, where the base grade has 7.0 ns. The shift
+constraints read the same crossing constraints, so the bounds hold at 40 ns
+too, and there the reset path through the ``test_mode`` bypass binds.
+
+===== =========================================== ====== ============ ========
+mode  paths (ns)                                  bound  base grade   slack
+===== =========================================== ====== ============ ========
+func  pix_clk to apb_clk, apb_clk to pix_clk      5.7
+func  reset pins to their synchronizers           5.7
+shift both crossings                              5.7
+shift ``apb_rst_n`` to ``u_apb.lin_thr_q[1]``     5.7    5.395        +0.31
+shift the same, with metal fill                   5.7    5.512        +0.19
+===== =========================================== ====== ============ ========
+
+The shift path ends on the clear pin. Its slack against 7.0 ns was
++1.605 ns in the release 1.3 sign-off and +1.488 ns with fill (record
+"Timing with fill"). The ``test_mode`` net of ``apb_rst_n`` gets a
+shallow fanout tree like the pixel reset's, and its slack is read at the
+first placement, as are the crossings in function.
+
+The release 1.3 sign-off gave 22.89 mW for the workload at 135 MHz, 43 uW
+of it leakage. The dynamic part scales with the clock, which gives about
+28 mW at 165 MHz (estimate). The static IR drop of 0.05% on each rail scales
+to about 0.06% (estimate), far under the 3% limit.
