@@ -31,7 +31,7 @@ GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(GRADE_SYNTH_NETLIST) NUM_CORES=$(NUM_CORES)
 
 .PHONY: grade-165 grade-165-src grade-165-synth grade-165-floorplan grade-165-place grade-165-route \
-  grade-165-eco grade-165-layout grade-165-check grade-165-early
+  grade-165-eco grade-165-layout grade-165-check grade-165-early grade-165-early-netlist
 
 # SYNTHESIS
 grade-165-src: $(GRADE_DESIGN)
@@ -80,6 +80,10 @@ grade-165-check: $(GRADE_PLACED_DEF)
 	for script in $(CHECK_SCRIPTS); do LAYOUT_CONFIG=$(CURDIR)/$(GRADE_FLOW_CONFIG) PLACED_DEF=$(GRADE_PLACED_DEF) \
 	  RESULTS_DIR=$(GRADE_FLOW_RESULTS) openroad -exit $$script; done
 
+# CI holds the grade's constraints to its limits on the synthesized netlist.
+grade-165-early-netlist: $(GRADE_SYNTH_NETLIST)
+	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) --early $(GRADE_SYNTH_NETLIST) --out $(GRADE_DIR)/signoff-early-netlist
+
 grade-165-early: $(GRADE_PLACED_DEF)
 	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) --early $(GRADE_PLACED_DEF) --out $(GRADE_DIR)/signoff-early
 
@@ -124,3 +128,19 @@ $(GRADE_ECO_ODB): $(STAMPS)/grade-165-eco
 
 include grade_165/tapeout.mk
 include grade_165/checks.mk
+
+# WORST PATHS BY CLASS
+# SRAM read and input, tracker, band path, other pixel logic, APB, ports,
+# crossings and resets, at placement and after routing, in both modes.
+.PHONY: grade-165-paths
+
+grade-165-paths: $(GRADE_PLACED_DEF) $(GRADE_ROUTED_ODB)
+	for mode in func shift; do \
+	  PATH_ODB=$(GRADE_FLOW_RESULTS)/3_place.odb PATH_SDC=constraints/wdf_165_$$mode.sdc PATH_STAGE=placed \
+	    PATH_MODE=$$mode PATH_REPORT=$(GRADE_DIR)/paths_placed_$$mode.txt \
+	    $(PNR) -exit scripts/path_classes.tcl > $(GRADE_DIR)/paths_placed_$$mode.log 2>&1; \
+	  PATH_ODB=$(GRADE_ROUTED_ODB) PATH_SDC=constraints/wdf_165_$$mode.sdc PATH_STAGE=routed \
+	    PATH_MODE=$$mode PATH_REPORT=$(GRADE_DIR)/paths_routed_$$mode.txt \
+	    $(PNR) -exit scripts/path_classes.tcl > $(GRADE_DIR)/paths_routed_$$mode.log 2>&1; \
+	done
+	cat $(GRADE_DIR)/paths_placed_*.txt $(GRADE_DIR)/paths_routed_*.txt

@@ -92,3 +92,20 @@ grade-165-picture: $(GRADE_FINAL_DEF)
 	LAYOUT_DEF=$(abspath $(GRADE_FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(GRADE_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl
 	convert $(GRADE_DIR)/layout_full.png -resize 1200x -colors 256 PNG8:$(GRADE_DIR)/layout.png
+
+# FIGURES
+# The table sets the grade's sign-off against that of release 1.3 in the same
+# build folder; it builds neither, and stops when a report is missing.
+GRADE_BEFORE_BUILD ?= $(BUILD)
+GRADE_FIGURES := $(GRADE_DIR)/figures.txt
+GRADE_FIGURES_ARGS = --before $(GRADE_BEFORE_BUILD)/signoff-metal-eco --after $(GRADE_SIGNOFF) \
+  --before-density $(GRADE_BEFORE_BUILD)/signoff-metal-eco-density --after-density $(BUILD)/signoff-grade-165-density \
+  --before-fill-timing $(GRADE_BEFORE_BUILD)/metal_eco/fill-timing/fill_timing.tsv \
+  --after-fill-timing $(GRADE_DIR)/fill-timing/fill_timing.tsv \
+  --before-spares $(GRADE_BEFORE_BUILD)/metal_eco/spares.txt --after-spares $(GRADE_SPARE_LIST) --times $(GRADE_TIMES)
+
+.PHONY: grade-165-figures
+
+grade-165-figures:
+	python3 grade_165/figures.py $(GRADE_FIGURES_ARGS) --out $(GRADE_FIGURES)
+	python3 grade_165/figures.py $(GRADE_FIGURES_ARGS) --out $(GRADE_FIGURES) --self-test --work $(GRADE_DIR)/figures-self-test
