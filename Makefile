@@ -160,6 +160,10 @@ endef
 views: $(FINAL_DEF)
 	$(call hand_off_views,$(FLOW_RESULTS),$(FINAL_DEF),$(VIEWS_DIR))
 
+# The abstract of release 1.0, which a speed grade's is compared with
+$(VIEWS_DIR)/wdf.lef: $(FINAL_DEF)
+	$(call hand_off_views,$(FLOW_RESULTS),$(FINAL_DEF),$(VIEWS_DIR))
+
 eco-views: $(ECO_FINAL_DEF)
 	$(call hand_off_views,$(ECO_FLOW_RESULTS),$(ECO_FINAL_DEF),$(ECO_VIEWS_DIR))
 

@@ -6,7 +6,8 @@
 # constraints, in a flow folder of its own.
 GRADE_DIR := $(BUILD)/grade_165
 GRADE_SRC := $(METAL_ECO_SRC)
-GRADE_DESIGN := $(METAL_ECO_DESIGN)
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_LIMITS := signoff/wdf_165.limits.toml
 GRADE_RTL_FILES = $(METAL_ECO_RTL_FILES)
 GRADE_SDC := constraints/wdf_165_func.sdc
 GRADE_SDC_FILES := constraints/wdf_clocks.sdc constraints/wdf_ports.sdc $(sort $(wildcard constraints/wdf_165_*.sdc))
@@ -33,8 +34,17 @@ GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: grade-165 grade-165-src grade-165-synth grade-165-floorplan grade-165-place grade-165-route \
   grade-165-eco grade-165-layout grade-165-check grade-165-early grade-165-early-netlist
 
-# SYNTHESIS
+# SOURCES
+# The design description of release 1.3 with the grade's clock period and
+# flow files. The testbench takes the period from it, so the workload run
+# that gives the power runs at 165 MHz.
 grade-165-src: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(METAL_ECO_DESIGN) $(GRADE_LIMITS) grade_165/design_json.py
+	python3 grade_165/design_json.py --base $(METAL_ECO_DESIGN) --limits $(GRADE_LIMITS) \
+	  --config $(GRADE_FLOW_CONFIG) --sdc $(GRADE_SDC) --out $@
+
+# SYNTHESIS
 
 grade-165-synth: $(GRADE_SYNTH_NETLIST)
 

@@ -5,6 +5,7 @@ VIEW_CHECKS_DIR ?= $(BUILD)/view-checks
 VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_LIMITS ?= signoff/wdf.limits.toml
 
 ECO_VIEW_CHECKS_DIR := $(ECO_DIR)/view-checks
 
@@ -23,8 +24,8 @@ eco-view-checks: eco-views
 
 # The timing model against the routed netlist, at both corners
 view-liberty:
-	python3 scripts/views/check_liberty.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty
-	python3 scripts/views/check_liberty.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty-self-test
+	python3 scripts/views/check_liberty.py --limits $(VIEW_LIMITS) --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty
+	python3 scripts/views/check_liberty.py --limits $(VIEW_LIMITS) --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty-self-test
 
 view-lef:
 	python3 scripts/views/check_lef.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
@@ -35,8 +36,8 @@ view-gds:
 	$(KLAYOUT_PYTHON) scripts/views/check_gds.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/gds-self-test
 
 view-sdc:
-	python3 scripts/views/check_sdc.py --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
-	python3 scripts/views/check_sdc.py --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
+	python3 scripts/views/check_sdc.py --limits $(VIEW_LIMITS) --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc
+	python3 scripts/views/check_sdc.py --limits $(VIEW_LIMITS) --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/sdc-self-test
 
 # A timer reads the netlist and the SPEF without a warning
 view-spef:

@@ -19,14 +19,14 @@ grade-165-views: $(GRADE_FINAL_DEF) $(GRADE_SPARE_LIST)
 	$(call hand_off_views,$(GRADE_TAPEOUT_RESULTS),$(GRADE_FINAL_DEF),$(GRADE_VIEWS_DIR),$(GRADE_CHAINS))
 	cp $(GRADE_SPARE_LIST) $(GRADE_VIEWS_DIR)/spares.txt
 
-grade-165-lef-check: grade-165-views views
+grade-165-lef-check: grade-165-views $(VIEWS_DIR)/wdf.lef
 	python3 scripts/views/compare_lef.py --reference $(VIEWS_DIR)/wdf.lef --lef $(GRADE_VIEWS_DIR)/wdf.lef
 	python3 scripts/views/compare_lef.py --reference $(VIEWS_DIR)/wdf.lef --lef $(GRADE_VIEWS_DIR)/wdf.lef \
 	  --self-test --work $(GRADE_DIR)/lef-compare-self-test
 
 grade-165-view-checks: grade-165-views grade-165-lef-check
 	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_DEF=$(GRADE_FINAL_DEF) \
-	  VIEW_CHECKS_DIR=$(GRADE_DIR)/view-checks
+	  VIEW_CHECKS_DIR=$(GRADE_DIR)/view-checks VIEW_LIMITS=signoff/wdf_165.limits.toml
 
 # OWN CHECKS ON THE GRADE'S LAYOUT
 grade-165-scan: $(GRADE_FINAL_DEF)

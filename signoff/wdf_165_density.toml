@@ -1,5 +1,5 @@
 include = ["signoff/wdf_165.limits.toml", "signoff/wdf_165_layout.toml", "signoff/wdf_block.toml"]
-design = "build/metal_eco/design.json"
+design = "build/grade_165/design.json"
 patience = 4
 
 # The kit's density rules on the filled layout of the 165 MHz grade, run on
