@@ -50,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: signoff-1.0 picture feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
-CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short
+CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
