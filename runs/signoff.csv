@@ -16,6 +16,26 @@ wdf,setup_slack_ns,1.23042
 wdf,synth_cells,28029
 wdf,timed_endpoints,29340
 wdf,wire_length_um,1.56318e+06
+wdf_165,bench_band_pixels_per_line,128
+wdf_165,bench_centre_error_max_lsb,1
+wdf_165,bench_output_latency_max_cycles,6600
+wdf_165,bench_output_latency_min_cycles,6600
+wdf_165,bench_threshold_one_flags,1856
+wdf_165,bench_tracker_update_cycles,24
+wdf_165,bench_zero_threshold_flags,0
+wdf_165,cell_area_um2,602263
+wdf_165,core_area_um2,1.75234e+06
+wdf_165,die_area_um2,1.81474e+06
+wdf_165,excepted_endpoints,10842
+wdf_165,exceptions,10
+wdf_165,hold_slack_ns,0.084901
+wdf_165,max_delays_ns,5.7
+wdf_165,period_ns,6.061
+wdf_165,power_mw,28.2616
+wdf_165,setup_slack_ns,0.529039
+wdf_165,synth_cells,28801
+wdf_165,timed_endpoints,29340
+wdf_165,wire_length_um,1.58388e+06
 wdf_eco,bench_band_pixels_per_line,128
 wdf_eco,bench_centre_error_max_lsb,1
 wdf_eco,bench_output_latency_max_cycles,6600
