@@ -280,6 +280,7 @@ release ``ID``       settled ``xf`` of a straight   flags at a threshold
 1.1     0x57444602   within 1 LSB of ``64 c``       1 on every beat
 1.2     0x57444602   within 1 LSB of ``64 c``       1 on every beat
 1.3     0x57444603   within 1 LSB of ``64 c``       0 on every beat
+2.0     0x57444603   within 1 LSB of ``64 c``       0 on every beat
 ======= ============ ============================== =====================
 
 ``c`` is a whole, half or quarter column, and at whole and half columns the
@@ -302,3 +303,14 @@ threshold of 0 is applied.
 
 A host that reads ``ID[7:0]`` can tell which rules the seam records and the
 flags follow.
+
+Release 2.0 is the 165 MHz speed grade of release 1.3. Its ports,
+registers, reset values, cycle counts and outputs are those of release 1.3
+at every clock rate up to its own, and ``ID`` reads 0x57444603 in both
+grades, so software cannot tell them apart and needs none of its own. The
+grade is a property of the chip that instantiates the block, which takes
+the views of one grade or the other (integration notes, Speed grades). A
+detector of 120 frames per second on a 165 MHz ``pix_clk`` sends a line
+about every 1,343 cycles, 1,280 pixels and about 63 cycles of blanking,
+which lies inside the accepted line periods. Every rule of the section
+"Pixel input" counts ``pix_clk`` cycles in both grades.
