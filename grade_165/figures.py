@@ -122,7 +122,7 @@ def collect(args, inputs):
              for release, failing in ((args.before_release, old_failing), (args.after_release, new_failing))]
     notes.append("The sign-off rows come from sign-off's extraction, which leaves the metal fill out. The rows "
                  "with fill come from the fill timing table on the views' SPEF, which counts it.")
-    notes.append("Spares count the spare list of each release's final layout, tie cells not included.")
+    notes.append("Spares count the cells of each release's spare list, tie cells included.")
     return rows, notes
 
 
