@@ -15,7 +15,9 @@ GRADE_SIGNOFF := $(BUILD)/signoff-grade-165
 $(GRADE_SPARE_LIST): $(GRADE_FINAL_DEF) tapeout/check_spares.py
 	python3 tapeout/check_spares.py --def $(GRADE_FINAL_DEF) --write-list $@
 
-grade-165-views: $(GRADE_FINAL_DEF) $(GRADE_SPARE_LIST)
+# The pin order is compared with the pin plan of release 1.0, which its
+# floorplan step writes.
+grade-165-views: $(GRADE_FINAL_DEF) $(GRADE_SPARE_LIST) $(FLOW_RESULTS)/2_floorplan.odb
 	$(call hand_off_views,$(GRADE_TAPEOUT_RESULTS),$(GRADE_FINAL_DEF),$(GRADE_VIEWS_DIR),$(GRADE_CHAINS))
 	cp $(GRADE_SPARE_LIST) $(GRADE_VIEWS_DIR)/spares.txt
 
