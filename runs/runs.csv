@@ -23,3 +23,6 @@ release_1_3,ccb570a,releases 1.0 to 1.3 from an empty build; 1.0 1.1 1.2 PASS; 1
 rtl_alone_1_3,fe5ad92,rtl check of releases 1.2 and 1.3 alone on the machine (both pass their items; 1.3 fails only on its stale pending row),,,,,,,,,runs/release_1_3_signoff.rst
 release_1_3_first_clone,ef02ec5,make metal-eco from an empty build: 1.3 whole sign-off and release run PASS; stopped at the 1.2 sign-off whose frozen check had no start file,1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_3_signoff.rst
 release_1_3_signoff,c79edb7,releases 1.0 to 1.3 from an empty build by make metal-eco; whole sign-off of 1.2 and 1.3 with the extra rules and release run of 1.3 (PASS); 1.0 and 1.1 PASS on the same build; density open only on TM2.c,1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_1_3_signoff.rst
+grade165_placement,511379d,165 MHz grade: synthesis at 6.061 ns and first placement on the base floorplan (slow; SRAM read negative before the tree's clock lead),-0.05,-1.71,,,,,,59,runs/release_2_0.rst
+grade165_routed,511379d,165 MHz grade: clock tree and routing (own timing with extracted parasitics); hold ECO stage found nothing,0.566,0.00,0.091,0,0,,1814741,,runs/release_2_0.rst
+grade165_signoff,b5ef6f8,165 MHz grade: spares and fill and whole sign-off with the extra rules in the work folder (SIGNOFF PASS 29); density open only on TM2.c,0.529,0.00,0.085,0,0,602263,1814741,61.8,runs/release_2_0.rst

@@ -39,12 +39,16 @@ if {$::env(PATH_STAGE) eq "placed"} {
 
 # CLASSES
 # Register classes end on data pins, so that the reset pins' recovery
-# checks fall in the reset class alone.
+# checks fall in the reset class alone. The SRAM read registers belong to
+# the SRAM read class, not to the band path.
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13*"]
-proc data_pins {patterns} {
+proc data_pins {patterns {skip {}}} {
   set pins {}
   foreach pin [all_registers -data_pins] {
     set name [get_full_name $pin]
+    if {$skip ne {} && [string match $skip $name]} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         lappend pins $pin
@@ -58,7 +62,7 @@ set classes [list \
   "SRAM read" [list -from $srams] \
   "SRAM input" [list -to $srams] \
   "tracker" [list -to [data_pins {u_tracker.*}]] \
-  "band path" [list -to [data_pins {u_resampler.* u_fit.* u_history.* u_round.* u_linear.*}]] \
+  "band path" [list -to [data_pins {u_resampler.* u_fit.* u_history.* u_round.* u_linear.*} *_rdata_q*]] \
   "other pix" [list -to [data_pins {u_input.* u_sched.* u_output.* u_config_cdc.*}]] \
   "apb unit" [list -to [data_pins {u_apb.*}]] \
   "input ports" [list -from [all_inputs]] \

@@ -21,7 +21,17 @@ decap cells in place of filler cells, and metal fill, with the function of
 release 1.1. Release 1.1 is release 1.0 with the seam centroid's reference
 moved half a pixel east, made as an ECO on the routed layout of release 1.0.
 
-![Routed layout of release 1.2, whose cells and grid release 1.3 keeps (the picture leaves out fill and filler cells)](doc/layout.png)
+Release 2.0 is a second speed grade of the block, with the function of
+release 1.3 and `pix_clk` at 165 MHz for a detector of 120 frames per
+second. It is a new layout on the same outline and pins, so a chip takes
+either grade in the same place, and it is prepared for tape-out as release
+1.2 was. Both grades read 0x57444603 in `ID`.
+
+| 135 MHz grade (releases 1.2 and 1.3) | 165 MHz grade (release 2.0) |
+|---|---|
+| ![Routed layout of release 1.2, whose cells and grid release 1.3 keeps](doc/layout.png) | ![Routed layout of release 2.0](doc/layout_165.png) |
+
+The pictures leave out fill and filler cells.
 
 The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
@@ -48,34 +58,68 @@ The release 1.0 column is the release run of commit e33b247 (record "Release
 (record "Release 1.2"), and the release 1.3 column the sign-off run of commit
 c79edb7 (record "Release 1.3 sign-off"), unless the row names another run.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|---|---|
-| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.229 ns, TNS 0; +1.209 ns with fill (own timing on the views) |
-| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 |
-| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner); +0.077 ns with fill |
-| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns | sdc and slack checks pass; port register skew 0.075 ns |
-| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 61 ps (typical) |
-| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power |
-| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed | same outline, 61.3% routed |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | same; only Metal1 to Metal4 and Via1 to Via3 changed against 1.2 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers |
-| throughput | 128 band pixels per line | 128 | 128 | 128 | 128 |
-| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) |
-| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
-| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB | 1 LSB |
-| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells | 35,080 placed, the same cells as 1.2 (20 spares now used) |
-| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | ||
-| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted ||
-| release 1.3 against the 1.2 layout | goals: added, removed, resized, moved 0; rerouted <= 80; zero-threshold flags 0 | | | | 0 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted; 0 flags at threshold 0, 1,856 at 1 |
-| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um | 20 used; unused worst 77.0, 99.2, 119.2, 90.4 um (NOR2 promise lost at 148 cells) |
-| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.3%); TopMetal2 0.00%, left to the chip |
-| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
-| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift |
-| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (165 MHz) |
+|---|---|---|---|---|---|---|
+| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.229 ns, TNS 0; +1.209 ns with fill (own timing on the views) | 165 MHz (6.061 ns): +0.529 ns, TNS 0; +0.516 ns with fill |
+| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.123 ns (pix_rst_n recovery against the 5.7 ns bound); all modes and corners >= 0 |
+| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner); +0.077 ns with fill | +0.085 ns (fast corner); +0.095 ns with fill |
+| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns | sdc and slack checks pass; port register skew 0.075 ns | the same ns at 165 MHz (2.54 ns left for a west input, 2.14 ns for an east output); sdc and slack checks pass; port register skew 0.082 ns |
+| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 61 ps (typical) | skew 0.143 ns, latency 1.73 ns (slow), slew 52 ps (typical) |
+| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.06% (0.72 mV) at 28.26 mW workload power at 165 MHz |
+| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed | same outline, 61.3% routed | same outline (goal passes), 61.8% routed |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | same; only Metal1 to Metal4 and Via1 to Via3 changed against 1.2 | same; fill as 1.2; LEF pins and outline equal to those of 1.0 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers |
+| throughput | 128 band pixels per line | 128 | 128 | 128 | 128 | 128 |
+| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) |
+| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
+| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB | 1 LSB | 1 LSB |
+| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells | 35,080 placed, the same cells as 1.2 (20 spares now used) | 35,856 placed (28,801 synthesized), 1,661 of them spare and tie cells |
+| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | |||
+| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted |||
+| release 1.3 against the 1.2 layout | goals: added, removed, resized, moved 0; rerouted <= 80; zero-threshold flags 0 | | | | 0 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted; 0 flags at threshold 0, 1,856 at 1 | |
+| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um | 20 used; unused worst 77.0, 99.2, 119.2, 90.4 um (NOR2 promise lost at 148 cells) | 1,230 spares in 124 clusters; worst 76.0, 81.4, 83.1, 79.1 um |
+| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.3%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.00%, no margin); TopMetal2 0.00%, left to the chip |
+| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
+| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift | 632 to 633 (pix_clk), 428 (apb_clk), chains of its own, all shift |
+| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches (bench at 165 MHz) |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 | the same checks pass against the 165 MHz limits; LEF pins and outline equal to those of 1.0 |
+
+## Release 2.0
+
+Release 2.0 is the 165 MHz speed grade, for a detector of 120 frames per
+second (1,312 x 1,024 x 120 = 161.2 M pixel cycles per second). Its RTL is
+that of release 1.3, synthesized and laid out again at 6.061 ns; no RTL
+change was needed, so it has no patch of its own. Its limits,
+`signoff/wdf_165.limits.toml`, hold `pix_clk` at 6.061 ns, keep the port
+budgets in nanoseconds, bound every crossing and reset path to 5.7 ns and
+keep the outline, layers, IR limit and bench goals of release 1.3. The
+specification's section "Speed grade of 165 MHz (release 2.0)" gives its
+budgets, and the integration notes (section "Speed grades") say how a chip
+takes it.
+
+The grade has its own constraints (`constraints/wdf_165_*.sdc`), flow
+configuration (`grade_165/config.mk`, which runs the base grade's flow
+scripts with those constraints in `build/grade_165/flow`) and make rules
+(`grade_165.mk`, `grade_165/`). After routing, the hold ECO stage of
+release 1.1 runs on the routed database (it found nothing to mend), and
+the spare and fill stages of release 1.2 run on it through their own make
+files with the grade's folders. `signoff/wdf_165.toml` signs it off with
+the kit's extra rules, and `signoff/wdf_165_density.toml` runs the density
+rules. `make grade-165-lef-check` holds the grade's abstract to that of
+release 1.0 (outline, pin names, order, layers and shapes).
+
+`make grade-165` builds, from an empty build folder, the release 1.3
+sources and the release 1.0 abstract, then the grade's layout, views and
+view checks, the project's own checks (scan shift, four-state reset check,
+equivalence of the hand-off netlist with the spares, feed points, targets,
+slices, spares), its sign-off, the density run and the timing with fill.
+`make grade-165-paths` reports the worst path of each class at placement
+and after routing, and `make grade-165-figures` writes the table against
+release 1.3 from both releases' sign-off reports. The record "Release 2.0,
+the 165 MHz grade" in `runs/` gives the runs.
 
 ## Release 1.3
 
@@ -199,6 +243,13 @@ warning.
 
 ## Open items
 
+- Release 2.0 passes the kit's Metal2 density rule at 35.00% against its
+  35% minimum, with no margin. Its fill is the release 1.2 fill stage
+  unchanged; a layout change that takes Metal2 fill away would fail it.
+- The specification budgets the 165 MHz grade's 256x32 SRAM read at about
+  0.5 ns, with the flip-flop's setup at the slow corner, where the review
+  of the grade's plan said 0.7 ns. The layout keeps +0.68 ns on that read,
+  because its SRAM clock leads by more than the budget assumes.
 - After release 1.3 the unused spares no longer keep a NOR2 within 100 um
   of 148 logic cells (worst 119.2 um).
 - The kit's extra DRC rules ran on the streams of releases 1.1, 1.2 and
@@ -262,7 +313,9 @@ lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
 --early` on the placed layout. It then applies the release 1.1 patch to a
 copy, generates its cases and runs the patched bench (`make
 eco-bench-short`) and the patched bench of release 1.3 (`make
-metal-eco-bench-short`). In a clean clone with an empty HOME, `.ci/run`
+metal-eco-bench-short`), and last synthesizes the 165 MHz grade and runs
+`signoff run signoff/wdf_165.toml --early` on its netlist (`make
+grade-165-early-netlist`). In a clean clone with an empty HOME, `.ci/run`
 took 431 s at commit ef02ec5, beside a layout run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
@@ -281,7 +334,10 @@ writes the before-and-after table; `make tapeout` does the same for release
 fill-timing-1.3` time the views with the fill. `make picture`, `make
 eco-picture`, `make tapeout-picture` and `make metal-eco-picture` draw the
 layout pictures. `make clock-depth` counts the cells on each register's
-clock path in the release 1.0 layout. `make metal-eco` took 4,419 s from
+clock path in the release 1.0 layout. `make grade-165` builds and signs off
+the 165 MHz grade (section "Release 2.0"), and `make grade-165-views`,
+`make grade-165-view-checks` and `make grade-165-picture` make and check
+its views and draw its picture; `make signoff` covers releases 1.0 to 1.3. `make metal-eco` took 4,419 s from
 an empty build folder at 8 threads (record "Release 1.3 sign-off").
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
