@@ -26,3 +26,5 @@ release_1_3_signoff,c79edb7,releases 1.0 to 1.3 from an empty build by make meta
 grade165_placement,511379d,165 MHz grade: synthesis at 6.061 ns and first placement on the base floorplan (slow; SRAM read negative before the tree's clock lead),-0.05,-1.71,,,,,,59,runs/release_2_0.rst
 grade165_routed,511379d,165 MHz grade: clock tree and routing (own timing with extracted parasitics); hold ECO stage found nothing,0.566,0.00,0.091,0,0,,1814741,,runs/release_2_0.rst
 grade165_signoff,b5ef6f8,165 MHz grade: spares and fill and whole sign-off with the extra rules in the work folder (SIGNOFF PASS 29); density open only on TM2.c,0.529,0.00,0.085,0,0,602263,1814741,61.8,runs/release_2_0.rst
+grade165_release,84170dd,165 MHz grade: make grade-165 from an empty build in a clean clone (SIGNOFF PASS 30 with the extra rules; density open only on TM2.c; no negative slack with fill) and --release run PASS,0.529,0.00,0.085,0,0,602263,1814741,61.8,runs/release_2_0.rst
+base_signoff_after_165,ec280a6,releases 1.0 to 1.3 sign-off again after the split of the sign-off settings (four parts of make signoff on the existing build; all PASS),1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_2_0.rst

@@ -37,7 +37,14 @@ The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off.** The sign-off run of
+**Status: releases 1.0, 1.1, 1.2 and 1.3 and the 165 MHz grade (release
+2.0) signed off.** `make grade-165` in a clean clone with an empty build
+folder ended `signoff/wdf_165.toml` with SIGNOFF PASS (the kit's extra
+rules included, 0 markers), and its `--release` run on the same build
+passed; the density rules pass on every layer that the grade owns (record
+"Release 2.0, the 165 MHz grade"). After the grade's change to the sign-off
+settings, the four sign-offs of releases 1.0 to 1.3 passed again on an
+existing build. The sign-off run of
 release 1.3 (record "Release 1.3 sign-off" in `runs/`) started from an empty
 build folder in a clean clone, where `make metal-eco` rebuilt releases 1.0
 to 1.2, made the metal-only change and ended `signoff/wdf_metal_eco.toml`
@@ -56,7 +63,11 @@ The release 1.0 column is the release run of commit e33b247 (record "Release
 1.0"), the release 1.1 column the release run of commit bbb6c47 (record
 "Release 1.1"), the release 1.2 column the release run of commit 9058b85
 (record "Release 1.2"), and the release 1.3 column the sign-off run of commit
-c79edb7 (record "Release 1.3 sign-off"), unless the row names another run.
+c79edb7 (record "Release 1.3 sign-off"), and the release 2.0 column the
+release run of commit 84170dd (record "Release 2.0, the 165 MHz grade"),
+unless the row names another run. Release 2.0's targets are those of the
+specification with `pix_clk` at 165 MHz and the crossing and reset bounds
+at 5.7 ns.
 
 | target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (165 MHz) |
 |---|---|---|---|---|---|---|
@@ -316,7 +327,7 @@ eco-bench-short`) and the patched bench of release 1.3 (`make
 metal-eco-bench-short`), and last synthesizes the 165 MHz grade and runs
 `signoff run signoff/wdf_165.toml --early` on its netlist (`make
 grade-165-early-netlist`). In a clean clone with an empty HOME, `.ci/run`
-took 431 s at commit ef02ec5, beside a layout run.
+took 472 s at commit ec280a6, beside two sign-off runs.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
 ECO, the tape-out stages and the metal-only ECO, and runs the whole
