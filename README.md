@@ -11,7 +11,7 @@ row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains and
 thresholds. The block has 35,080 placed cells, 1,661 of them spare and tie
 cells, and seven two-port SRAMs.
 
-Release 1.3 is the current release. A threshold of 0 now turns a
+Release 1.3 is the current release of the 135 MHz grade. A threshold of 0 now turns a
 detector's flag off, and `ID` reads 0x57444603. It is made on the routed,
 filled layout of release 1.2 with 20 of its spare gates, in the metal and
 via layers alone: Metal1 to Metal4 and Via1 to Via3 change, and every cell,
