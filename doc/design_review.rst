@@ -187,7 +187,7 @@ release.
        0.32 ns setup at the slow corner, a 256x32 read keeps about 0.5 ns
        (0.7 ns on a 256x16).
      - low
-     - The specification gives the read budget with the lead spread and the
-       clock derates at both corners.
+     - The specification gives the read budget with the measured spread of
+       the early SRAM clock and the clock derates at both corners.
      - setup at the slow corner in the sign-off run on the release 2.0
        layout

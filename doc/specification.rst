@@ -738,8 +738,8 @@ A read of the window buffer or the column averages keeps about 0.5 ns at the
 slow corner, without the common path credit. A capture register clocked
 before the mean (1.668 to 1.873 ns) loses the difference.
 
-An SRAM input loses the lead instead, 1.01 ns at the slow corner with the
-largest lead and the derates. The table leaves the rest of the period to
+An SRAM input loses the early clock's advance instead, 1.01 ns at the slow
+corner with the largest advance and the derates. The table leaves the rest of the period to
 clock to Q, logic and wire at the largest setup of the kit's SRAM timing
 models. At the fast corner at least 4.9 ns are left (estimate).
 
@@ -757,7 +757,8 @@ SRAM input, slow corner       largest      setup at 0.1  left (ns)
 The third column is at 0.19 ns of data slew. Input hold at the slow corner
 (0.1 ns clock, data up to 0.1 ns) is 0.98 to 1.07 ns on ``DIN`` and ``BM``
 of the 256x32 and 0.85 to 0.94 ns on ``ADDR``. It does not depend on the
-period, so the lead stays at 0.8 ns and hold at the fast corner is unchanged.
+period, so the SRAM clocks stay 0.8 ns early and hold at the fast corner is
+unchanged.
 
 Port budgets keep their nanoseconds from the mean clock arrival, and the
 block keeps the period less the budget and the setup uncertainty.
