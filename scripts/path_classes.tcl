@@ -58,8 +58,13 @@ proc data_pins {patterns {skip {}}} {
   }
   return $pins
 }
+set gate_pins {}
+foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp*"] {
+  lappend gate_pins [get_pins [get_full_name $gate]/GATE]
+}
 set classes [list \
   "SRAM read" [list -from $srams] \
+  "gate enables" [list -to $gate_pins] \
   "SRAM input" [list -to $srams] \
   "tracker" [list -to [data_pins {u_tracker.*}]] \
   "band path" [list -to [data_pins {u_resampler.* u_fit.* u_history.* u_round.* u_linear.*} *_rdata_q*]] \
