@@ -50,7 +50,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: signoff-1.0 picture feed-points feed-check scan xcheck all test ci check-tools synth floorplan place route equiv equiv-final early bench mutants check views signoff clean FORCE
 all: ci
 test: ci
-CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist
+CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist \
+  low-power-bench-short low-power-compare-short
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
@@ -241,8 +242,11 @@ xcheck: $(FINAL_DEF)
 # on the same layout; release 1.1 is the ECO on that layout (eco.mk),
 # release 1.2 adds spares and fill to the ECO layout (tapeout.mk), and
 # release 1.3 connects spares in the metal layers alone (metal_eco.mk).
+# Release 2.0, the 165 MHz grade, and release 1.4, the low-power layout of
+# the 135 MHz grade, are new layouts (grade_165.mk, low_power.mk), each with
+# its views, view checks, density run and timing with fill.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff
+signoff: signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff grade-165 low-power
 
 signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done

@@ -22,7 +22,12 @@ LOW_POWER_PLACED_DEF := $(LOW_POWER_FLOW_RESULTS)/3_place.odb.def
 LOW_POWER_FINAL_DEF := $(LOW_POWER_DIR)/tapeout/final/wdf.def
 LOW_POWER_VIEWS_DIR := $(LOW_POWER_DIR)/views
 
-LOW_POWER_MAKE = $(MAKE) --no-print-directory -f low_power/build.mk NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
+LOW_POWER_FILL_RULES := $(LOW_POWER_DIR)/fill.json
+
+# The fill rules are passed on the command line, so that the fill stage of
+# release 1.2, two makes below, reads them.
+LOW_POWER_MAKE = $(MAKE) --no-print-directory -f low_power/build.mk NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
+  TAPEOUT_FILL_RULES=$(LOW_POWER_FILL_RULES)
 
 .PHONY: low-power low-power-src low-power-bench low-power-bench-short low-power-mutants low-power-synth \
   low-power-place low-power-layout low-power-check low-power-early low-power-paths low-power-views \
@@ -57,6 +62,15 @@ $(LOW_POWER_DESIGN): $(LOW_POWER_SOURCE) $(LOW_POWER_LIMITS) low_power/design_js
 	python3 low_power/design_json.py --base $(LOW_POWER_SOURCE) --limits $(LOW_POWER_LIMITS) \
 	  --config low_power/config.mk --out $@
 
+# FILL RULES
+# The release 1.2 fill rules with wider Metal2 shapes. The release 1.2 rule
+# script's inputs are listed, so that the included fill stage finds this file
+# newer than all of its own.
+$(LOW_POWER_FILL_RULES): $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) tapeout/fill_rules.py low_power/fill_rules.py
+	@mkdir -p $(@D)
+	python3 tapeout/fill_rules.py --platform $(PLATFORM_FILL_RULES) --kit $(KIT_RULE_VALUES) --out $(LOW_POWER_DIR)/fill_base.json
+	python3 low_power/fill_rules.py --rules $(LOW_POWER_DIR)/fill_base.json --kit $(KIT_RULE_VALUES) --out $@
+
 # PATCHED BENCH
 low-power-bench: $(LOW_POWER_DESIGN)
 	signoff run $(LOW_POWER_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage --out $(LOW_POWER_DIR)/signoff-bench
@@ -87,7 +101,7 @@ low-power-synth: $(LOW_POWER_DESIGN)
 low-power-place: $(LOW_POWER_DESIGN)
 	$(LOW_POWER_MAKE) grade-165-place
 
-low-power-layout: $(LOW_POWER_DESIGN)
+low-power-layout: $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES)
 	$(LOW_POWER_MAKE) grade-165-layout
 
 low-power-early: low-power-place
@@ -145,10 +159,12 @@ low-power-fill-timing:
 	  FILL_TIMING_SIGNOFF=$(LOW_POWER_SIGNOFF) FILL_TIMING_OUT=$(LOW_POWER_DIR)/fill-timing
 
 # POWER TABLES
-# The breakdown by group, unit and register class, and the clock gating table
-# with each gate's enable duty on the workload, read from a sign-off report.
-# The rule builds no report.
+# The breakdown by group, unit and register class, the clock gating table
+# with each gate's enable duty on the workload, and the SRAM clock pin power
+# by access, read from a sign-off report. The rule builds no report.
 low-power-tables:
+	python3 low_power/sram_power.py --signoff $(LOW_POWER_SIGNOFF) --out $(LOW_POWER_DIR)/sram_power.txt
+	python3 low_power/sram_power.py --signoff $(LOW_POWER_SIGNOFF) --self-test --work $(LOW_POWER_DIR)/sram-power-self-test
 	python3 low_power/breakdown.py --signoff $(LOW_POWER_SIGNOFF) --out $(LOW_POWER_DIR)/breakdown.txt
 	python3 low_power/breakdown.py --signoff $(LOW_POWER_SIGNOFF) --self-test --work $(LOW_POWER_DIR)/breakdown-self-test
 	python3 low_power/gating.py --signoff $(LOW_POWER_SIGNOFF) --out $(LOW_POWER_DIR)/gating.txt

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice by readers who had no part in it, from the
 requirements and the plan alone. The plan of the 165 MHz grade was reviewed
 once more, on its budgets, by a reader with no part in it (one round), and
-its findings are the rows whose id starts with G. Every finding below was
+its findings are the rows whose id starts with G. The power plan of release
+1.4 was read by two readers with no part in it, each on their own, and
+their merged findings are the rows whose id starts with P. Every finding below was
 worked through on a concrete case and the plan was changed as stated. The
 last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Rows whose id starts with T come from warnings of the tools
@@ -191,3 +193,76 @@ release.
        the early SRAM clock and the clock derates at both corners.
      - setup at the slow corner in the sign-off run on the release 2.0
        layout
+   * - P1
+     - A gate on the tracker enabled by the search window misses the
+       line-start clears at pixel 0 (``weight_first_q`` clears
+       ``weight_sum_q``, ``product_first_q`` clears ``moment_sum_q`` a cycle
+       later), so from the second row of a frame each row's sums start from
+       the last row's totals, and the sums trail the window by 2 to 4 cycles,
+       which a window ending on pixel 1,023 cuts off. With the valid flags
+       behind the same gate, ``win_valid`` holds 1 and window buffer port A
+       rewrites address 255 for about 1,056 cycles a line (about +3.6 mW).
+     - serious
+     - Only data registers may be gated, each with its own load condition
+       widened over pixel 0 and its trailing stages, and the valid and first
+       flags stay on the free-running clock. Release 1.4 leaves the tracker
+       on its release 1.3 clocks, because gating coverage and the SRAM ports
+       saved more than the 2.3 mW target without it.
+     - side-by-side runs of the release 1.3 and 1.4 RTL with the window at
+       0, 500 and 1,024 and with coasting rows, and the unchanged testbench
+   * - P2
+     - The SRAM estimate of 1.5 mW counted the three write-only A ports,
+       whose ``REN`` is already 0 and whose capture flip-flops synthesis
+       removes, and left out the idle ``WEN`` edges of those ports (0.49 pJ).
+       208 capture flip-flops and 11 read ports remain, and a load-enable
+       mux saves nothing.
+     - medium
+     - A clock gate per read port enabled by the registered read, ``REN`` as
+       an access with ``we`` low and ``WEN`` as an access with ``we`` high,
+       estimated at 1.2 to 1.3 mW.
+     - power breakdown by register class before and after (record
+       "Release 1.4, power recovery of the 135 MHz grade")
+   * - P3
+     - The clock tree lever assumed that gating takes leaves off the tree
+       and that the 0.22 ns setup uncertainty leaves room for skew. Gated
+       flip-flops stay leaves, each gate adds a level, and sign-off adds the
+       uncertainty on top of propagated clocks. Fast-corner hold keeps
+       +0.066 ns at 0.205 ns of skew (+0.055 ns with the hand-off SDC), so
+       about 0.07 ns more skew turns such paths negative.
+     - minor
+     - The tree's own saving is counted from buffer sizes, clusters and wire
+       alone, skew is bounded by the measured fast-corner hold, and delay
+       cells that repair adds are counted against the lever.
+     - clock tree figures before and after, and sign-off hold at the fast
+       corner
+   * - P4
+     - ``REN`` on the read ports and ``WEN`` on the write-only ports turn
+       from constants into timed pins at the early SRAM clock, inside the
+       hold window that set the 0.8 ns early clock.
+     - minor
+     - They get the hold check and delay cells of ``MEN``. On a read-only
+       port ``REN`` and ``MEN`` are the same function.
+     - sign-off hold at both corners, SRAM input class of the path report
+   * - P5
+     - The SRAM wrappers have no reset input, so a capture gate inside one
+       cannot follow the rule that a gate is open while its domain is in
+       reset.
+     - minor
+     - Each wrapper takes its domain's reset, which opens its capture gates
+       and clears its read flags.
+     - four-state reset check on the routed netlist and the reset tests of
+       the unchanged testbench
+   * - P6
+     - The plan's timer group is about 23 flip-flops (0.1 mW), the output
+       unit is already gated and ``time_q`` counts every cycle. The setup
+       floor's 0.12 ns is the gap between sign-off and the views' SPEF with
+       fill, not the fill alone (0.08 ns). No sign-off check measures the
+       one-point density margin, and release 1.3's Metal2 (35.31% against
+       35%) misses it.
+     - minor
+     - The timers stay ungated. The floor's wording is corrected and the
+       floor stays at 0.25 ns. A script of the project's own reads the margin
+       from the density run's report, and the Metal2 fill shapes of release
+       1.4 are widened.
+     - power breakdown before and after, and the density margin report of
+       the release 1.4 density run

@@ -805,3 +805,162 @@ The release 1.3 sign-off gave 22.89 mW for the workload at 135 MHz, 43 uW
 of it leakage. The dynamic part scales with the clock, which gives about
 28 mW at 165 MHz (estimate). The static IR drop of 0.05% on each rail scales
 to about 0.06% (estimate), far under the 3% limit.
+
+Power of the 135 MHz grade (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a new layout of the release 1.3 function on the same outline,
+pins, scan chains and flow scripts, with more clock gates. It must draw
+20.6 mW or less on the testbench workload at 7.407 ns (10% under release
+1.3) and keep +0.25 ns of setup slack at the slow corner. The floor covers
+the gap between sign-off and the views' SPEF with fill at the corners' RC
+(0.12 ns on release 1.3, 0.08 ns of it the fill) and the 0.11 ns that the
+kit's newer cell Liberty costs. Software sees no difference: ``ID`` reads
+0x57444603 and every cycle count is that of release 1.3.
+
+Breakdown of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 1.3 sign-off gives 22.89 mW at the typical corner over the
+363 us workload. By group:
+
+============== ======= ============================================
+group          mW      note
+============== ======= ============================================
+sequential     12.68   flip-flops, almost all clock pin power
+clock          5.66    973 tree cells
+macro          3.78    seven SRAMs
+combinational  0.77
+leakage        0.04
+internal       18.96   of the total
+switching      3.89    of the total
+============== ======= ============================================
+
+By unit (``low_power/breakdown.py`` on the sign-off's
+``power/instances.tsv``; the logic that synthesis flattened into top-level
+names is not in a unit):
+
+============================= ========= ======
+unit                          instances mW
+============================= ========= ======
+``u_tracker``                 963       5.98
+clock tree                    973       5.63
+SRAM macros                   7         3.78
+``u_config_cdc``              388       2.25
+``u_apb``                     427       0.92
+``u_fit``                     1,623     0.85
+``u_history``                 1,040     0.84
+other top-level cells         26,349    0.74
+``u_input``                   106       0.65
+the other units               1,029     0.85
+============================= ========= ======
+
+A register is behind a gate when its clock runs back through buffers and
+inverters to a gate. Otherwise it is on a free-running clock, with a load
+enable or loading every cycle. In the typical Liberty an idle flip-flop on
+``pix_clk`` takes 5.79 uW and one on ``apb_clk`` 2.15 uW, and one behind a
+gate of 9% duty about 0.5 uW.
+
+============== ======= ========= ======= ==============================================
+class          clock   registers mW      largest units (registers)
+============== ======= ========= ======= ==============================================
+behind a gate  pix_clk 2,646     1.21    ``u_fit`` 1,395, ``u_history`` 325, ``u_linear`` 307
+load enable    pix_clk 1,250     7.51    ``u_tracker`` 769, ``u_config_cdc`` 374, ``u_input`` 48
+every cycle    pix_clk 533       3.04    ``u_tracker`` 194, ``u_history`` 129, ``u_input`` 58
+load enable    apb_clk 372       0.80    ``u_apb`` 372
+every cycle    apb_clk 56        0.12    ``u_apb`` 54
+============== ======= ========= ======= ==============================================
+
+Levers
+^^^^^^
+
+Each lever is estimated from these tables before it is built. A register
+counts in one lever only. The clock tree cells behind a new gate stop with
+their registers; at eight registers to a leaf buffer and about 10 uW a leaf
+buffer, that is about 1.2 uW a gated register on ``pix_clk``.
+
+====================================== ============================= ========= =========
+lever                                  registers or ports            estimate  built
+                                                                     (mW)
+====================================== ============================= ========= =========
+holding copy behind a gate             360 in ``u_config_cdc``       2.1 + 0.4 yes
+                                                                     (tree)
+APB staged registers behind a gate     366 in ``u_apb``              0.8       yes
+SRAM capture registers behind a gate   208 on 11 read ports          1.0 + 0.3 yes
+                                                                     (tree)
+``REN`` and ``WEN`` only on an access  11 read, 3 write-only ports   0.6       yes
+tracker box sums outside the window    451 in ``u_tracker``          2.1       no
+scheduler timers                       about 23 in ``u_sched``       0.1       no
+clock tree settings                    buffer sizes, clusters        few 0.1   no
+downsizing off the critical paths      0.77 mW of logic in all       few 0.1   no
+====================================== ============================= ========= =========
+
+The four built levers give about 5.3 mW against the 2.3 mW that 20.6 mW
+needs, so the tracker, the timers, the tree settings and sizing stay as in
+release 1.3. The tracker lever would need a new window enable whose rules
+(design review P1) change the tracker's timing at the window edges, for a
+saving that the target does not need.
+
+Clock gates of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each new gate is a ``wdf_clock_gate`` written in the RTL, like the ten gates
+of release 1.3. The synthesis script and its register policy stay those of
+the base grade, so the gates are instantiated rather than inferred, and the
+sign-off's RTL check and the equivalence proof follow them as they follow
+the older gates. Every gate takes ``scan_en`` on its test enable and is open
+while its domain is in reset.
+
+================================== ========= ======================================== ==========
+gate                               clock     enable                                   registers
+================================== ========= ======================================== ==========
+``u_config_cdc.u_hold_gate``       pix_clk   ``apply_sample``, the holding copy's     360
+                                             own load condition
+``u_apb.u_staged_gate``            apb_clk   ``write_fire``, a completed write with   366
+                                             no error
+``u_a_capture_gate``,              pix_clk   the port's read of the last edge         16 or 32
+``u_b_capture_gate`` in each                                                          a port
+SRAM wrapper
+================================== ========= ======================================== ==========
+
+- The holding copy and the staged registers load only under their gate's
+  enable, so their values are those of release 1.3 in every cycle. The
+  staged registers' reset values still come from the asynchronous reset.
+- ``DOUT`` of the SRAM changes only at an edge where ``MEN`` and ``REN`` are
+  high and holds between reads, so a capture register that loads only at the
+  edge after a read of its port holds the same value as one that loads every
+  edge. After a scan shift the capture registers keep the shifted values
+  until the next read, and no consumer reads a capture register before a
+  new read.
+- Each SRAM wrapper takes its domain's reset, which opens its capture gates
+  and clears its read flags, so the wrappers follow the gate rule too.
+- ``WEN`` is raised only for a write and ``REN`` only for a read, both with
+  ``MEN``, so an idle edge draws nothing (0.50 pJ and 0.30 pJ before). On a
+  read-only port ``REN`` and ``MEN`` are the same function. Both are timed
+  at the early SRAM clock with the hold check of ``MEN``.
+- The write-only A ports never read, so their read flags are constant and
+  synthesis removes them with their capture registers.
+- A gate's enable is timed to the gate's own clock arrival, which is earlier
+  than that of its registers. The capture gates' enables are registers, and
+  the other two are their units' release 1.3 load conditions, which the APB
+  gate takes from the APB ports.
+
+The power report takes the SRAM control pins as independent signals when it
+weighs the SRAM's clock pin energy by the state of ``MEN``, ``WEN`` and
+``REN``. In release 1.4 ``WEN`` and ``REN`` are each ``MEN`` and an access,
+so the report counts a read at the square of its duty and the macros low.
+``low_power/sram_power.py`` weighs the same Liberty energies by the accesses
+themselves, which the three duties give exactly in release 1.4, and the run
+record gives both figures.
+
+Metal2 fill
+^^^^^^^^^^^
+
+Metal2 runs vertically, and the fill of release 1.2 offers it only 2 um
+strips, which left its global density at 35.31% in release 1.3 against the
+kit's 35% minimum. Release 1.4 offers Metal2 every rectangle from 5 x 5 um
+down to 2 x 2 um in 1 um steps (the kit's largest fill width and its
+smallest), largest first, with the kit's spacings. The other layers keep
+the fill of release 1.2. Every density rule on the block's own layers must
+pass with one point of margin over its minimum, which
+``low_power/density_margin.py`` reads from the density run's report.
