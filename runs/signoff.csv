@@ -54,6 +54,26 @@ wdf_eco,setup_slack_ns,1.23019
 wdf_eco,synth_cells,28006
 wdf_eco,timed_endpoints,29340
 wdf_eco,wire_length_um,1.57507e+06
+wdf_low_power,bench_band_pixels_per_line,128
+wdf_low_power,bench_centre_error_max_lsb,1
+wdf_low_power,bench_output_latency_max_cycles,6600
+wdf_low_power,bench_output_latency_min_cycles,6600
+wdf_low_power,bench_threshold_one_flags,1856
+wdf_low_power,bench_tracker_update_cycles,24
+wdf_low_power,bench_zero_threshold_flags,0
+wdf_low_power,cell_area_um2,596223
+wdf_low_power,core_area_um2,1.75234e+06
+wdf_low_power,die_area_um2,1.81474e+06
+wdf_low_power,excepted_endpoints,10890
+wdf_low_power,exceptions,10
+wdf_low_power,hold_slack_ns,0.075871
+wdf_low_power,max_delays_ns,7
+wdf_low_power,period_ns,7.407
+wdf_low_power,power_mw,14.6127
+wdf_low_power,setup_slack_ns,1.10775
+wdf_low_power,synth_cells,27993
+wdf_low_power,timed_endpoints,29431
+wdf_low_power,wire_length_um,1.59093e+06
 wdf_metal_eco,bench_band_pixels_per_line,128
 wdf_metal_eco,bench_centre_error_max_lsb,1
 wdf_metal_eco,bench_output_latency_max_cycles,6600
