@@ -171,12 +171,14 @@ low-power-tables:
 	python3 low_power/gating.py --signoff $(LOW_POWER_SIGNOFF) --self-test --work $(LOW_POWER_DIR)/gating-self-test
 
 # From an empty build folder this builds the release 1.3 sources, the
-# release 1.0 abstract and release 1.4's layout, views and checks, and ends
-# with its sign-off, the density run, the timing with fill and the power
-# tables.
-low-power: low-power-compare low-power-view-checks low-power-signoff low-power-density
+# release 1.0 abstract and release 1.4's layout, views and own checks, its
+# sign-off, the density run, the timing with fill and the power tables. The
+# view checks run last, because the Liberty check fails on the hold arcs of
+# the APB address (signoff/pending) and would stop the rest.
+low-power: low-power-compare low-power-signoff low-power-density
 	$(MAKE) --no-print-directory low-power-fill-timing
 	$(MAKE) --no-print-directory low-power-tables
+	$(MAKE) --no-print-directory low-power-view-checks
 
 # LAYOUT PICTURE AND FIGURES
 low-power-picture: low-power-layout
