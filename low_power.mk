@@ -193,4 +193,4 @@ low-power-figures:
 	  --before-fill-timing $(LOW_POWER_BEFORE_BUILD)/metal_eco/fill-timing/fill_timing.tsv \
 	  --after-fill-timing $(LOW_POWER_DIR)/fill-timing/fill_timing.tsv \
 	  --before-spares $(LOW_POWER_BEFORE_BUILD)/metal_eco/spares.txt --after-spares $(LOW_POWER_DIR)/tapeout/spares.txt \
-	  --times $(LOW_POWER_DIR)/times --out $(LOW_POWER_DIR)/figures.txt
+	  --times $(LOW_POWER_DIR)/times --after-release 1.4 --out $(LOW_POWER_DIR)/figures.txt
