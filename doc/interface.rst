@@ -280,6 +280,7 @@ release ``ID``       settled ``xf`` of a straight   flags at a threshold
 1.1     0x57444602   within 1 LSB of ``64 c``       1 on every beat
 1.2     0x57444602   within 1 LSB of ``64 c``       1 on every beat
 1.3     0x57444603   within 1 LSB of ``64 c``       0 on every beat
+1.4     0x57444603   within 1 LSB of ``64 c``       0 on every beat
 2.0     0x57444603   within 1 LSB of ``64 c``       0 on every beat
 ======= ============ ============================== =====================
 
@@ -314,3 +315,13 @@ detector of 120 frames per second on a 165 MHz ``pix_clk`` sends a line
 about every 1,343 cycles, 1,280 pixels and about 63 cycles of blanking,
 which lies inside the accepted line periods. Every rule of the section
 "Pixel input" counts ``pix_clk`` cycles in both grades.
+
+Release 1.4 is a layout of release 1.3 at 135 MHz that draws less power. Its
+ports, registers, reset values, cycle counts and outputs are those of
+release 1.3 in every cycle, and ``ID`` reads 0x57444603. The holding copy
+of the configuration, the staged registers and the SRAM read registers sit
+behind clock gates that open exactly when release 1.3 loads them, so none of
+this shows at a port or a register. After a scan shift the SRAM read
+registers keep the shifted values until the next read, where release 1.3
+reloaded them on the first edge, and no output reads them before a new
+read.

@@ -895,7 +895,7 @@ clock tree settings                    buffer sizes, clusters        few 0.1   n
 downsizing off the critical paths      0.77 mW of logic in all       few 0.1   no
 ====================================== ============================= ========= =========
 
-The four built levers give about 5.3 mW against the 2.3 mW that 20.6 mW
+The four built levers give about 5.2 mW against the 2.3 mW that 20.6 mW
 needs, so the tracker, the timers, the tree settings and sizing stay as in
 release 1.3. The tracker lever would need a new window enable whose rules
 (design review P1) change the tracker's timing at the window edges, for a

@@ -28,3 +28,8 @@ grade165_routed,511379d,165 MHz grade: clock tree and routing (own timing with e
 grade165_signoff,b5ef6f8,165 MHz grade: spares and fill and whole sign-off with the extra rules in the work folder (SIGNOFF PASS 29); density open only on TM2.c,0.529,0.00,0.085,0,0,602263,1814741,61.8,runs/release_2_0.rst
 grade165_release,84170dd,165 MHz grade: make grade-165 from an empty build in a clean clone (SIGNOFF PASS 30 with the extra rules; density open only on TM2.c; no negative slack with fill) and --release run PASS,0.529,0.00,0.085,0,0,602263,1814741,61.8,runs/release_2_0.rst
 base_signoff_after_165,ec280a6,releases 1.0 to 1.3 sign-off again after the split of the sign-off settings (four parts of make signoff on the existing build; all PASS),1.229,0.00,0.066,,0,593205,1814741,61.3,runs/release_2_0.rst
+lowpower_placement,8643b7b,release 1.4: synthesis of the patched RTL and first placement on the base floorplan (ideal clocks; worst class the band path),0.825,0.00,,,,,1814741,,runs/release_1_4.rst
+lowpower_routed,8643b7b,release 1.4: clock tree and routing (own timing with extracted parasitics); hold ECO stage found nothing,1.245,0.00,0.081,0,0,,1814741,,runs/release_1_4.rst
+lowpower_signoff_first,8643b7b,release 1.4: spares and release 1.2 fill and whole sign-off (all checks pass but record; 14.61 mW; own density margin fails on Metal2 at 35.31%),1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
+lowpower_tree_buffers,e0b300e,release 1.4 experiment: tree built without sg13g2_buf_16 on the same placement (power run only: clock 4.337 against 4.411 mW; latency +0.7 ns; 86 hold buffers against 70; not taken),,,,0,,,1814741,,runs/release_1_4.rst
+lowpower_signoff,e0b300e,release 1.4: Metal2 fill widened and whole sign-off with --record (SIGNOFF PASS 29 with the extra rules); density open only on TM2.c with every margin over a point; Liberty view check fails on APB address hold arcs,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
