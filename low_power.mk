@@ -32,7 +32,8 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory -f low_power/build.mk NUM_CORES=$(
 .PHONY: low-power low-power-src low-power-bench low-power-bench-short low-power-mutants low-power-synth \
   low-power-place low-power-layout low-power-check low-power-early low-power-paths low-power-views \
   low-power-view-checks low-power-own-checks low-power-signoff low-power-density low-power-fill-timing \
-  low-power-tables low-power-compare low-power-compare-short low-power-picture low-power-figures
+  low-power-tables low-power-compare low-power-compare-short low-power-picture low-power-figures \
+  low-power-placed-power
 
 # PATCHED SOURCES
 # The release 1.4 patch is written against the copy that carries the release
@@ -169,6 +170,18 @@ low-power-tables:
 	python3 low_power/breakdown.py --signoff $(LOW_POWER_SIGNOFF) --self-test --work $(LOW_POWER_DIR)/breakdown-self-test
 	python3 low_power/gating.py --signoff $(LOW_POWER_SIGNOFF) --out $(LOW_POWER_DIR)/gating.txt
 	python3 low_power/gating.py --signoff $(LOW_POWER_SIGNOFF) --self-test --work $(LOW_POWER_DIR)/gating-self-test
+
+# PLACED POWER ESTIMATE
+# The placed layout with ideal clocks and placement parasitics, weighed by the
+# workload activity of a sign-off run, so the clock tree is left out. Release
+# 1.3's estimate is that of the release 1.0 placement, which its ECOs keep,
+# with release 1.3's activity. The rule builds no report.
+low-power-placed-power:
+	PLACED_DEF=$(LOW_POWER_PLACED_DEF) PLACED_SDC=constraints/wdf_func.sdc ACTIVITY=$(LOW_POWER_SIGNOFF)/activity/activity.tcl \
+	  openroad -exit -threads $(NUM_CORES) low_power/placed_power.tcl > $(LOW_POWER_DIR)/placed_power.log 2>&1
+	PLACED_DEF=$(PLACED_DEF) PLACED_SDC=constraints/wdf_func.sdc ACTIVITY=$(BUILD)/signoff-metal-eco/activity/activity.tcl \
+	  openroad -exit -threads $(NUM_CORES) low_power/placed_power.tcl > $(LOW_POWER_DIR)/placed_power_1_3.log 2>&1
+	sed -n '/^Group/,/^ *[0-9.]*%.*%$$/p' $(LOW_POWER_DIR)/placed_power_1_3.log $(LOW_POWER_DIR)/placed_power.log
 
 # From an empty build folder this builds the release 1.3 sources, the
 # release 1.0 abstract and release 1.4's layout, views and own checks, its

@@ -93,6 +93,15 @@ gained the class of gate enables), slow corner, ``func``::
     other pixel    +2.302    +2.413    u_sched.read_pointer_q[0] -> u_sched.out_cfg_load_q
     apb unit       +5.675    +6.246    u_config_cdc.error_q[2] -> u_apb.u_error_sync.meta_q[2]
 
+The placed power estimate (``make low-power-placed-power``: typical
+corner, placement parasitics, ideal clocks, so without the tree, weighed by
+the workload activity of each release's sign-off run) read 10.5 mW against
+17.5 mW for the release 1.0 placement with release 1.3's activity:
+sequential 9.1 against 12.8 mW and macros 0.46 against 3.78 mW, the latter
+with the report's weighting of the SRAM controls that the section below
+explains. The tree has 1,039 cells after routing against 973 in release
+1.3.
+
 The worst gate enable is the reset synchronizer's output, which every gate
 ORs into its enable. The new gates' own enables are not among the worst,
 and at the fast corner the read flags' hold into their gates is +0.263 ns,
