@@ -852,7 +852,8 @@ SRAM macros                   7         3.78
 ``u_history``                 1,040     0.84
 other top-level cells         26,349    0.74
 ``u_input``                   106       0.65
-the other units               1,029     0.85
+the other units               1,549     1.22
+fill, decap, spares and ties  62,286    0.04
 ============================= ========= ======
 
 A register is behind a gate when its clock runs back through buffers and

@@ -8,11 +8,16 @@ centred on the seam at 1/64-pixel steps, fits and removes a cubic bead
 profile, and flags linear and round indications. Band rows leave on the east
 edge exactly 6,600 cycles after their last raw pixel, with a seam record per
 row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains and
-thresholds. The block has 35,080 placed cells, 1,661 of them spare and tie
-cells, and seven two-port SRAMs.
+thresholds. The block has about 35,000 placed cells, 1,661 of them spare
+and tie cells, and seven two-port SRAMs.
 
-Release 1.3 is the current release of the 135 MHz grade. A threshold of 0 now turns a
-detector's flag off, and `ID` reads 0x57444603. It is made on the routed,
+Release 1.4 is the current release of the 135 MHz grade, and a chip takes
+it in place of release 1.3. It is a new layout of the release 1.3 function
+on the same outline and pins, with clock gates on the configuration
+registers and the SRAM read registers and SRAM enables raised only for an
+access, and draws 17.4 mW on the testbench workload where release 1.3 draws
+22.9 mW. Release 1.3 made a threshold of 0 turn a detector's flag off, and
+`ID` reads 0x57444603 in every release since. Release 1.3 is made on the routed,
 filled layout of release 1.2 with 20 of its spare gates, in the metal and
 via layers alone: Metal1 to Metal4 and Via1 to Via3 change, and every cell,
 the grid layers and their fill stay as release 1.2 drew them. Release 1.2 is
@@ -27,11 +32,12 @@ second. It is a new layout on the same outline and pins, so a chip takes
 either grade in the same place, and it is prepared for tape-out as release
 1.2 was. Both grades read 0x57444603 in `ID`.
 
-| 135 MHz grade (releases 1.2 and 1.3) | 165 MHz grade (release 2.0) |
+| 135 MHz grade (release 1.4) | 165 MHz grade (release 2.0) |
 |---|---|
-| ![Routed layout of release 1.2, whose cells and grid release 1.3 keeps](doc/layout.png) | ![Routed layout of release 2.0](doc/layout_165.png) |
+| ![Routed layout of release 1.4](doc/layout_14.png) | ![Routed layout of release 2.0](doc/layout_165.png) |
 
-The pictures leave out fill and filler cells.
+The pictures leave out fill and filler cells. The layout of releases 1.2
+and 1.3 is in `doc/layout.png`.
 
 The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
@@ -69,34 +75,84 @@ unless the row names another run. Release 2.0's targets are those of the
 specification with `pix_clk` at 165 MHz and the crossing and reset bounds
 at 5.7 ns.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 (165 MHz) |
-|---|---|---|---|---|---|---|
-| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.229 ns, TNS 0; +1.209 ns with fill (own timing on the views) | 165 MHz (6.061 ns): +0.529 ns, TNS 0; +0.516 ns with fill |
-| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.123 ns (pix_rst_n recovery against the 5.7 ns bound); all modes and corners >= 0 |
-| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner); +0.077 ns with fill | +0.085 ns (fast corner); +0.095 ns with fill |
-| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns | sdc and slack checks pass; port register skew 0.075 ns | the same ns at 165 MHz (2.54 ns left for a west input, 2.14 ns for an east output); sdc and slack checks pass; port register skew 0.082 ns |
-| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 61 ps (typical) | skew 0.143 ns, latency 1.73 ns (slow), slew 52 ps (typical) |
-| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.06% (0.72 mV) at 28.26 mW workload power at 165 MHz |
-| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed | same outline, 61.3% routed | same outline (goal passes), 61.8% routed |
-| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | same; only Metal1 to Metal4 and Via1 to Via3 changed against 1.2 | same; fill as 1.2; LEF pins and outline equal to those of 1.0 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers |
-| throughput | 128 band pixels per line | 128 | 128 | 128 | 128 | 128 |
-| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) |
-| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
-| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB | 1 LSB | 1 LSB |
-| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells | 35,080 placed, the same cells as 1.2 (20 spares now used) | 35,856 placed (28,801 synthesized), 1,661 of them spare and tie cells |
-| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | |||
-| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted |||
-| release 1.3 against the 1.2 layout | goals: added, removed, resized, moved 0; rerouted <= 80; zero-threshold flags 0 | | | | 0 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted; 0 flags at threshold 0, 1,856 at 1 | |
-| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um | 20 used; unused worst 77.0, 99.2, 119.2, 90.4 um (NOR2 promise lost at 148 cells) | 1,230 spares in 124 clusters; worst 76.0, 81.4, 83.1, 79.1 um |
-| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.3%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.00%, no margin); TopMetal2 0.00%, left to the chip |
-| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
-| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift | 632 to 633 (pix_clk), 428 (apb_clk), chains of its own, all shift |
-| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
-| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 |
-| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches (bench at 165 MHz) |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
-| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 | the same checks pass against the 165 MHz limits; LEF pins and outline equal to those of 1.0 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 2.0 (165 MHz) |
+|---|---|---|---|---|---|---|---|
+| pix_clk setup, slow corner, func | 135 MHz (7.407 ns), slack >= 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.230 ns, TNS 0 | +1.229 ns, TNS 0; +1.209 ns with fill (own timing on the views) | +1.108 ns, TNS 0 (goal +0.25 ns); +1.181 ns with fill, +1.002 ns with fill at the corners' RC | 165 MHz (6.061 ns): +0.529 ns, TNS 0; +0.516 ns with fill |
+| apb_clk and shift mode setup | 50 MHz, 25 MHz shift | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +1.605 ns; all modes and corners >= 0 | shift slow +2.079 ns; all modes and corners >= 0 | shift slow +1.123 ns (pix_rst_n recovery against the 5.7 ns bound); all modes and corners >= 0 |
+| hold, every mode and corner | slack >= 0 | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner) | +0.066 ns (fast corner); +0.077 ns with fill | +0.076 ns (fast corner); +0.092 ns with fill | +0.085 ns (fast corner); +0.095 ns with fill |
+| port budgets | 3.3 / 3.7 / 8 ns from mean arrival | sdc and slack checks pass; port register skew 0.079 ns | sdc and slack checks pass; port register skew 0.078 ns | sdc and slack checks pass; port register skew 0.076 ns | sdc and slack checks pass; port register skew 0.075 ns | sdc and slack checks pass; port register skew 0.127 ns | the same ns at 165 MHz (2.54 ns left for a west input, 2.14 ns for an east output); sdc and slack checks pass; port register skew 0.082 ns |
+| clock tree | fanout 8, slew <= 150 ps | skew 0.204 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.208 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 60 ps (typical) | skew 0.205 ns, latency 1.75 ns (slow), slew 61 ps (typical) | skew 0.242 ns, latency 1.69 ns (slow), slew 55 ps (typical); 1,039 tree cells against 973 | skew 0.143 ns, latency 1.73 ns (slow), slew 52 ps (typical) |
+| static IR drop | <= 3% per rail | 0.05% (0.55 mV) at 22.84 mW workload power | 0.05% (0.55 mV) at 22.85 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.56 mV) at 22.89 mW workload power | 0.05% (0.59 mV) at 14.61 mW workload power | 0.06% (0.72 mV) at 28.26 mW workload power at 165 MHz |
+| workload power, typical corner | release 1.4: 20.6 mW or less | 22.84 mW | 22.85 mW | 22.89 mW | 22.89 mW | 14.61 mW (sign-off); 17.40 mW with the SRAM accesses weighed as they happen | 28.26 mW at 165 MHz |
+| outline | 2:1 at 53% starting utilization, frozen at RTL freeze | 1905.12 x 952.56 um (1,814,741 um2, goal passes), 52.7% at floorplan, 59.8% routed | same outline, 59.9% routed | same outline, 61.3% routed | same outline, 61.3% routed | same outline (goal passes), 61.4% routed | same outline (goal passes), 61.8% routed |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | routing check passes with top layer Metal5 | same | same; fill on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | same; only Metal1 to Metal4 and Via1 to Via3 changed against 1.2 | same; fill as 1.2 with wider Metal2 shapes; LEF pins and outline equal to those of 1.0 | same; fill as 1.2; LEF pins and outline equal to those of 1.0 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers | 0, pass, 0, 0; kit's extra rules 0 markers |
+| throughput | 128 band pixels per line | 128 | 128 | 128 | 128 | 128 | 128 |
+| tracker update | <= 26 cycles | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) | 24 (worst row) |
+| output latency | exactly 6,600 cycles | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 | min 6,600, max 6,600 |
+| settled seam centre, straight symmetric seam | the seam's column (release 1.1 goal: within 1 LSB of 1/64 pixel) | 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench, coverage and mutants of the whole RTL") | 1 LSB | 1 LSB | 1 LSB | 1 LSB | 1 LSB |
+| size | about 31,000 placed cells | 33,276 placed (28,029 synthesized) | 33,419 placed (28,006 in the resynthesis of the patch) | 35,080 placed, 1,661 of them spare and tie cells | 35,080 placed, the same cells as 1.2 (20 spares now used) | 34,998 placed (27,993 synthesized), 1,661 of them spare and tie cells | 35,856 placed (28,801 synthesized), 1,661 of them spare and tie cells |
+| ECO, against the 1.0 layout | goals: added <= 280, removed <= 140, rerouted <= 700 | | 260 cells added, 117 removed, 0 resized, 0 moved, 644 nets rerouted | | | | |
+| release 1.2 against the 1.1 layout | goals: added <= 1,661, removed 0, moved 0, rerouted <= 800 | | | 1,661 cells added, 0 removed, 0 resized, 0 moved, 722 nets rerouted | | | |
+| release 1.3 against the 1.2 layout | goals: added, removed, resized, moved 0; rerouted <= 80; zero-threshold flags 0 | | | | 0 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted; 0 flags at threshold 0, 1,856 at 1 | | |
+| spare cells | inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell | | | 1,230 spares in 124 clusters; worst 77.0, 77.0, 79.8, 90.4 um | 20 used; unused worst 77.0, 99.2, 119.2, 90.4 um (NOR2 promise lost at 148 cells) | 1,230 spares in 124 clusters; worst 76.0, 80.4, 82.1, 85.6 um | 1,230 spares in 124 clusters; worst 76.0, 81.4, 83.1, 79.1 um |
+| density, kit's rules | every rule on the block's own layers | not run | not run | all pass (Activ 38.5%, GatPoly 23.1%, Metal1 to Metal5 35.4 to 50.1%, TopMetal1 29.5%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.3%); TopMetal2 0.00%, left to the chip | all pass on the block's layers with 3.46 points of margin or more (Metal2 39.10%); TopMetal2 0.00%, left to the chip | all pass on the block's layers (Metal2 35.00%, no margin); TopMetal2 0.00%, left to the chip |
+| band path slices | within 5 um, bit order kept | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um | 292 registers, 0.00 um |
+| scan | 8 chains, 7 pix_clk within 10% | 632 to 633 (pix_clk), 428 (apb_clk), all shift | same chains, all shift | same chains, all shift; spare flip-flops on no chain | same chains, all shift | 634 to 635 (pix_clk), 428 (apb_clk), chains of its own, all shift | 632 to 633 (pix_clk), 428 (apb_clk), chains of its own, all shift |
+| reset | no unknown control output | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist | pass, routed netlist |
+| routed netlist equivalence | equal to the RTL | proved, scan_en and test_mode at 0 | hand-off netlist proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.4 patched RTL, scan_en and test_mode at 0 | hand-off netlist with the spares proved equal to the 1.3 patched RTL, scan_en and test_mode at 0 |
+| coverage | 90% lines and branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 98.1% branches | 99.2% lines, 97.7% branches | 99.2% lines, 98.1% branches (bench at 165 MHz) |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 17 of 20 control (control 90 survived again, as in the release 1.0 run) | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
+| hand-off views | usable by a chip's tools | Liberty, LEF, GDS and SDC checks pass; port arcs within 13.3 ps of the routed netlist | Liberty, LEF, GDS, SDC and netlist-with-SPEF checks pass; port arcs within 7.8 ps of the routed netlist | the same checks pass, the GDS check holding the fill to the DEF; port arcs within 7.5 ps of the routed netlist | the same checks pass; LEF equals that of release 1.2 | LEF, GDS, SDC and SPEF checks and the LEF comparison with 1.0 pass; the Liberty check fails on 11 APB address hold arcs, whose model asks 13 to 39 ps more hold (open items) | the same checks pass against the 165 MHz limits; LEF pins and outline equal to those of 1.0 |
+
+## Release 1.4
+
+Release 1.4 is the low-power layout of the 135 MHz grade, and a chip at
+135 MHz takes it in place of release 1.3. Its function, registers, `ID`,
+cycle counts and bench figures are those of release 1.3. Its RTL change is
+a patch, `eco/wdf_1_4.patch`, applied after those of releases 1.1 and 1.3:
+
+- a clock gate on the configuration holding copy (360 registers), opened
+  by the apply handshake's sample;
+- a clock gate on the APB staged registers and the clear mask (366),
+  opened by a completed write;
+- a clock gate on each SRAM read port's capture registers (208 on 11
+  ports), opened at the edge after a read of that port; the SRAM wrappers
+  now take their domain's reset;
+- `WEN` and `REN` of every SRAM port raised only for a write or a read.
+
+Its limits, `signoff/wdf_low_power.limits.toml`, are those of release 1.3
+with a workload power of at most 20.6 mW and a setup slack of at least
++0.25 ns at the slow corner. The specification's section "Power of the
+135 MHz grade (release 1.4)" gives the breakdown of release 1.3, the levers
+with their estimates and the rules of the gates, and rows P1 to P6 of the
+design review hold the findings of the plan's review. The tracker, now the
+largest unit (6.0 mW), keeps its release 1.3 clocks.
+
+The layout, tape-out preparation, views, own checks and sign-off run
+through the make rules of the 165 MHz grade, in a make of their own
+(`low_power/build.mk`) with the release's files: `low_power.mk`,
+`low_power/config.mk` (the base grade's flow settings), and fill rules
+that offer Metal2 rectangles from 5 x 5 to 2 x 2 um
+(`low_power/fill_rules.py`), which take Metal2 from 35.3% to 39.1%.
+`signoff/wdf_low_power.toml` signs it off with the kit's extra rules, and
+`signoff/wdf_low_power_density.toml` runs the density rules, whose margins
+`low_power/density_margin.py` reads (one point over each minimum at least).
+
+`make low-power` builds, from an empty build folder, the release 1.3
+sources, the release 1.0 abstract and release 1.4's sources and layout,
+runs the side-by-side runs of the release 1.3 and 1.4 RTL
+(`low_power/compare.py`), the own checks (scan shift, four-state reset
+check, equivalence of the hand-off netlist with the spares, feed points,
+targets, slices, spares), the sign-off, the density run and its margins,
+the timing with fill and the power tables (`make low-power-tables`: the
+breakdown by group, unit and register class, the clock gating table with
+each gate's enable duty, and the SRAM clock pin power by access), and last
+the view checks. `make low-power-paths` reports the worst path of each
+class, gate enables among them, at placement and after routing, and `make
+low-power-figures` writes the table against release 1.3. The record
+"Release 1.4, power recovery of the 135 MHz grade" in `runs/` gives the
+runs.
 
 ## Release 2.0
 
@@ -254,8 +310,26 @@ warning.
 
 ## Open items
 
+- The Liberty check of release 1.4's views fails on the hold arcs of 11
+  APB address bits: the model asks 13 to 39 ps more hold than the routed
+  netlist does in the sign-off timer. The model is written by the router's
+  timer, which times the same netlist as the model does, and the two timers
+  part on one early path through a repair buffer at a 0.36 ns slew. It
+  stands in `signoff/pending`, and `make low-power` ends with this failure
+  after everything else has run.
+- Sign-off's power report weighs the SRAM clock pin's energy by the states
+  of `MEN`, `WEN` and `REN` as if they were independent. In release 1.4
+  `WEN` and `REN` are parts of `MEN`, so the report counts the reads and
+  writes at the square of their duty and gives 14.61 mW.
+  `low_power/sram_power.py` weighs the same energies by the accesses and
+  gives 17.40 mW, which we take as the release's power. Both meet the
+  20.6 mW goal.
+- Release 1.4's side-by-side runs compare the ports only, in zero-delay
+  simulation with `scan_en` and `test_mode` at 0; `REN` and `WEN` while
+  `MEN` is low do not show there.
 - Release 2.0 passes the kit's Metal2 density rule at 35.00% against its
-  35% minimum, with no margin. Its fill is the release 1.2 fill stage
+  35% minimum, with no margin (release 1.4's fill rules would give it
+  more). Its fill is the release 1.2 fill stage
   unchanged; a layout change that takes Metal2 fill away would fail it.
 - The specification budgets the 165 MHz grade's 256x32 SRAM read at about
   0.5 ns, with the flip-flop's setup at the slow corner, where the review
@@ -269,8 +343,8 @@ warning.
   margin (35.3% in release 1.3 against 35%). The deck's global TopMetal2
   rule (TM2.c) reads 0.00%, because the block leaves TopMetal2 to the
   chip, and sign-off has no way to leave one density rule to the chip. It
-  stands in `signoff/pending` for the density configurations of both
-  releases, and the integration notes give what the chip owes the block on
+  stands in `signoff/pending` for the density configurations of releases
+  1.2, 1.3, 1.4 and 2.0, and the integration notes give what the chip owes the block on
   TopMetal2. Releases 1.0 and 1.1 have no metal fill.
 - Sign-off's extraction leaves the metal fill out, so the timing and power
   of releases 1.2 and 1.3 are signed off without the fill's coupling. The
@@ -326,13 +400,17 @@ copy, generates its cases and runs the patched bench (`make
 eco-bench-short`) and the patched bench of release 1.3 (`make
 metal-eco-bench-short`), and last synthesizes the 165 MHz grade and runs
 `signoff run signoff/wdf_165.toml --early` on its netlist (`make
-grade-165-early-netlist`). In a clean clone with an empty HOME, `.ci/run`
-took 472 s at commit ec280a6, beside two sign-off runs.
+grade-165-early-netlist`), then applies the release 1.4 patch, runs its
+bench (`make low-power-bench-short`) and the short form of the side-by-side
+runs of the release 1.3 and 1.4 RTL (`make low-power-compare-short`, 41
+runs). CI_TIME_PLACEHOLDER
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
 ECO, the tape-out stages and the metal-only ECO, and runs the whole
 sign-off of the four releases (`make signoff-1.0`, `make eco-signoff`,
-`make tapeout-signoff` and `make metal-eco-signoff`) with the project's own
+`make tapeout-signoff` and `make metal-eco-signoff`), then builds and signs
+off release 2.0 (`make grade-165`) and release 1.4 (`make low-power`), with
+the project's own
 checks (slices, targets, scan shift, four-state reset check, equivalence of
 the hand-off netlist, feed points, for release 1.1 the frozen exception list,
 for releases 1.2 and 1.3 the spare checks and for release 1.3 the mask
@@ -348,8 +426,10 @@ layout pictures. `make clock-depth` counts the cells on each register's
 clock path in the release 1.0 layout. `make grade-165` builds and signs off
 the 165 MHz grade (section "Release 2.0"), and `make grade-165-views`,
 `make grade-165-view-checks` and `make grade-165-picture` make and check
-its views and draw its picture; `make signoff` covers releases 1.0 to 1.3. `make metal-eco` took 4,419 s from
-an empty build folder at 8 threads (record "Release 1.3 sign-off").
+its views and draw its picture. `make low-power` builds and signs off
+release 1.4 (section "Release 1.4"), and `make low-power-views`, `make
+low-power-view-checks` and `make low-power-picture` make and check its views
+and draw its picture. SIGNOFF_TIME_PLACEHOLDER
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
