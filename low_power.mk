@@ -96,13 +96,18 @@ low-power-compare-short: $(LOW_POWER_DESIGN) $(METAL_ECO_DESIGN)
 	$(LOW_POWER_COMPARE) --short --work $(LOW_POWER_DIR)/compare-short
 
 # LAYOUT
-low-power-synth: $(LOW_POWER_DESIGN)
+# Every target that starts the inner make needs the release's fill rules
+# first. Without them the inner make would write the release 1.2 rules
+# into the same file.
+LOW_POWER_INPUTS := $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES)
+
+low-power-synth: $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-synth
 
-low-power-place: $(LOW_POWER_DESIGN)
+low-power-place: $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-place
 
-low-power-layout: $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES)
+low-power-layout: $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-layout
 
 low-power-early: low-power-place
@@ -133,7 +138,7 @@ low-power-paths: low-power-layout
 # HAND-OFF VIEWS
 # The abstract must equal that of release 1.0, whose floorplan and views are
 # built here first.
-low-power-views: $(LOW_POWER_DESIGN) $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wdf.lef
+low-power-views: $(LOW_POWER_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wdf.lef
 	$(LOW_POWER_MAKE) grade-165-views grade-165-lef-check
 
 low-power-view-checks: low-power-views
@@ -141,10 +146,10 @@ low-power-view-checks: low-power-views
 	  VIEW_CHECKS_DIR=$(LOW_POWER_DIR)/view-checks VIEW_LIMITS=$(LOW_POWER_LIMITS)
 
 # OWN CHECKS AND SIGN-OFF
-low-power-own-checks: low-power-views
+low-power-own-checks: low-power-views $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-own-checks
 
-low-power-signoff: low-power-own-checks
+low-power-signoff: low-power-own-checks $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Every density rule on the block's own layers must pass with a point of
@@ -194,7 +199,7 @@ low-power: low-power-compare low-power-signoff low-power-density
 	$(MAKE) --no-print-directory low-power-view-checks
 
 # LAYOUT PICTURE AND FIGURES
-low-power-picture: low-power-layout
+low-power-picture: low-power-layout $(LOW_POWER_INPUTS)
 	$(LOW_POWER_MAKE) grade-165-picture
 
 # The table sets release 1.4 against release 1.3 in the same build folder.
