@@ -141,9 +141,11 @@ low-power-paths: low-power-layout
 low-power-views: $(LOW_POWER_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wdf.lef
 	$(LOW_POWER_MAKE) grade-165-views grade-165-lef-check
 
+# The Liberty check runs last, so that its listed miss (signoff/pending)
+# does not keep the other checks from running.
 low-power-view-checks: low-power-views
-	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(LOW_POWER_VIEWS_DIR) VIEW_DEF=$(LOW_POWER_FINAL_DEF) \
-	  VIEW_CHECKS_DIR=$(LOW_POWER_DIR)/view-checks VIEW_LIMITS=$(LOW_POWER_LIMITS)
+	$(MAKE) --no-print-directory view-lef view-gds view-sdc view-spef view-liberty VIEWS_DIR=$(LOW_POWER_VIEWS_DIR) \
+	  VIEW_DEF=$(LOW_POWER_FINAL_DEF) VIEW_CHECKS_DIR=$(LOW_POWER_DIR)/view-checks VIEW_LIMITS=$(LOW_POWER_LIMITS)
 
 # OWN CHECKS AND SIGN-OFF
 low-power-own-checks: low-power-views $(LOW_POWER_INPUTS)

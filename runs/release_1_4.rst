@@ -326,7 +326,25 @@ in ``make low-power`` so that the rest runs.
 Release runs
 ------------
 
-(filled in by the release runs)
+The first clean clone, at 9b5c9ca with an empty build folder and
+``make low-power NUM_CORES=8``, ran the side-by-side runs, the layout, the
+own checks and the whole sign-off (SIGNOFF PASS, 30 checks, the record
+check holding 22 figures within 2% of the work folder's rows). Its final
+DEF then differed from the work folder's in the fill alone::
+
+    FILLS 212446 ;     (work folder)
+    FILLS 225635 ;     (clean clone)
+    Metal2 fill shapes 26442 against 39631, the count of release 1.2's rules
+
+Only ``low-power-layout`` listed the release's fill rules as a
+prerequisite. The clone built its layout through the views, so the inner
+make found no rule file and wrote release 1.2's rules into it. Sign-off
+does not judge the density margin, so its whole run passed. We stopped the
+clone and the ``make signoff`` clone that had started with it, and commit
+066c228 makes every target that starts the inner make build the fill rules
+first.
+
+RELEASE_RUN_PLACEHOLDER
 
 What went unchecked
 -------------------

@@ -14,9 +14,10 @@ and tie cells, and seven two-port SRAMs.
 Release 1.4 is the current release of the 135 MHz grade, and a chip takes
 it in place of release 1.3. It is a new layout of the release 1.3 function
 on the same outline and pins, with clock gates on the configuration
-registers and the SRAM read registers and SRAM enables raised only for an
-access, and draws 17.4 mW on the testbench workload where release 1.3 draws
-22.9 mW. Release 1.3 made a threshold of 0 turn a detector's flag off, and
+registers and the SRAM read registers, and SRAM read and write enables
+raised only for an access. It draws 17.4 mW on the testbench workload where
+release 1.3 draws 22.9 mW (14.6 mW in sign-off's report, which counts its
+SRAM accesses low; see the open items). Release 1.3 made a threshold of 0 turn a detector's flag off, and
 `ID` reads 0x57444603 in every release since. Release 1.3 is made on the routed,
 filled layout of release 1.2 with 20 of its spare gates, in the metal and
 via layers alone: Metal1 to Metal4 and Via1 to Via3 change, and every cell,
@@ -403,7 +404,8 @@ metal-eco-bench-short`), and last synthesizes the 165 MHz grade and runs
 grade-165-early-netlist`), then applies the release 1.4 patch, runs its
 bench (`make low-power-bench-short`) and the short form of the side-by-side
 runs of the release 1.3 and 1.4 RTL (`make low-power-compare-short`, 41
-runs). CI_TIME_PLACEHOLDER
+runs). In a clean clone with an empty HOME, `.ci/run` took 598 s at commit
+7423d06 (the two release 1.4 stages 47 and 32 s), beside two release runs.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
 ECO, the tape-out stages and the metal-only ECO, and runs the whole
