@@ -344,7 +344,27 @@ clone and the ``make signoff`` clone that had started with it, and commit
 066c228 makes every target that starts the inner make build the fill rules
 first.
 
-RELEASE_RUN_PLACEHOLDER
+The second clone, at 066c228, ran ``make low-power NUM_CORES=8`` in one
+piece in 2,793 s and ended with exit 2 on the listed Liberty miss, after
+everything else had passed: the side-by-side runs (60 runs, PASS), the
+release 1.0 layout to its abstract, release 1.4's synthesis, layout, hold
+ECO, spares and fill, the views with the LEF comparison, the own checks,
+the whole sign-off with the extra rules (SIGNOFF PASS, 30 checks, the
+record check holding 22 figures within 2% of the work folder's rows), the
+density run (OPEN only on TM2.c) with every margin over a point, the timing
+with fill (no negative slack) and the power tables with their self-tests.
+Its final DEF and synthesized netlist equal those of the work folder byte
+for byte. Commit 460aa65 then put the Liberty check after the other four
+view checks, which the failure had kept from running in both the work
+folder and the clone; run on the clone's views, all four passed.
+
+``signoff run signoff/wdf_low_power.toml -j 8 --release`` on the same build
+ended SIGNOFF PASS with 30 checks in 1,341 s. The verdict lines are in
+``runs/release_1_4_report.txt``.
+
+``make signoff``, which now ends with releases 2.0 and 1.4, ran from an
+empty build folder in a third clean clone at 066c228 (section "make signoff
+from an empty build folder" below).
 
 What went unchecked
 -------------------
