@@ -213,7 +213,7 @@ class Netlist:
         line = self.text.count("\n", 0, position) + 1
         fail(f"{self.path}:{line}: {message}")
 
-    # statement helpers
+    # statement parsing
     def peek(self, ahead=0):
         return self.tokens[self.index + ahead]
 
