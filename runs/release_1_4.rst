@@ -366,6 +366,25 @@ ended SIGNOFF PASS with 30 checks in 1,341 s. The verdict lines are in
 empty build folder in a third clean clone at 066c228 (section "make signoff
 from an empty build folder" below).
 
+make signoff from an empty build folder
+---------------------------------------
+
+A third clean clone of 066c228, started beside the second, ran ``make
+signoff NUM_CORES=8`` from an empty build folder in 10,498 s. It rebuilt and
+signed off every release in turn, each with the project's own checks::
+
+    SIGNOFF PASS wdf: 30 passed                 release 1.0
+    SIGNOFF PASS wdf_eco: 31 passed             release 1.1
+    SIGNOFF PASS wdf_tapeout: 31 passed         release 1.2
+    SIGNOFF PASS wdf_metal_eco: 31 passed       release 1.3
+    SIGNOFF PASS wdf_165: 30 passed             release 2.0, density OPEN on TM2.c only, no negative slack with fill
+    compare: 60 runs in 155 s, PASS            release 1.4
+    SIGNOFF PASS wdf_low_power: 30 passed       release 1.4, density OPEN on TM2.c only, margins PASS, no negative slack with fill
+    LIBERTY CHECK FAIL: 22 faults               release 1.4's view checks, the last step; exit 2
+
+It is the first run of the split sign-off settings of releases 1.0 to 1.3
+from an empty build folder. Only the listed Liberty miss failed.
+
 What went unchecked
 -------------------
 

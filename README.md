@@ -44,8 +44,20 @@ The specification (the plan, with its floorplan and clocking), the interface
 document (ports and registers), the design review and the integration notes
 are in `doc/`. Run records are in `runs/`.
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 and the 165 MHz grade (release
-2.0) signed off.** `make grade-165` in a clean clone with an empty build
+**Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 and the 165 MHz grade
+(release 2.0) signed off.** `make low-power` in a clean clone with an empty
+build folder ended `signoff/wdf_low_power.toml` with SIGNOFF PASS (the
+kit's extra rules included, 0 markers), and its `--release` run on the
+same build passed; the density rules pass with a point of margin or more on
+every layer that the block owns, and the own checks pass but one: the
+Liberty check of release 1.4's views, which stands in `signoff/pending`
+(record "Release 1.4, power recovery of the 135 MHz grade").
+`make signoff NUM_CORES=8` ran once from an empty build folder in a clean
+clone of commit 066c228, in 10,498 s: the sign-offs of releases 1.0, 1.1,
+1.2, 1.3, 2.0 and 1.4 each ended with SIGNOFF PASS (30, 31, 31, 31, 30 and
+30 checks), their own checks and the density runs of 2.0 and 1.4 passed but
+for the TM2.c rows, and the run ended with exit 2 on the listed Liberty miss
+of release 1.4, its last step. `make grade-165` in a clean clone with an empty build
 folder ended `signoff/wdf_165.toml` with SIGNOFF PASS (the kit's extra
 rules included, 0 markers), and its `--release` run on the same build
 passed; the density rules pass on every layer that the grade owns (record
@@ -70,9 +82,12 @@ The release 1.0 column is the release run of commit e33b247 (record "Release
 1.0"), the release 1.1 column the release run of commit bbb6c47 (record
 "Release 1.1"), the release 1.2 column the release run of commit 9058b85
 (record "Release 1.2"), and the release 1.3 column the sign-off run of commit
-c79edb7 (record "Release 1.3 sign-off"), and the release 2.0 column the
-release run of commit 84170dd (record "Release 2.0, the 165 MHz grade"),
-unless the row names another run. Release 2.0's targets are those of the
+c79edb7 (record "Release 1.3 sign-off"), the release 1.4 column the release
+run of commit 066c228 (record "Release 1.4, power recovery of the 135 MHz
+grade"), and the release 2.0 column the release run of commit 84170dd
+(record "Release 2.0, the 165 MHz grade"), unless the row names another
+run. Release 1.4's targets are those of the specification with the two
+goals of its limits (20.6 mW, +0.25 ns). Release 2.0's targets are those of the
 specification with `pix_clk` at 165 MHz and the crossing and reset bounds
 at 5.7 ns.
 
@@ -431,7 +446,10 @@ the 165 MHz grade (section "Release 2.0"), and `make grade-165-views`,
 its views and draw its picture. `make low-power` builds and signs off
 release 1.4 (section "Release 1.4"), and `make low-power-views`, `make
 low-power-view-checks` and `make low-power-picture` make and check its views
-and draw its picture. SIGNOFF_TIME_PLACEHOLDER
+and draw its picture. `make signoff` took 10,498 s from an empty build
+folder at 8 threads (commit 066c228, record "Release 1.4, power recovery of
+the 135 MHz grade"), and ends with exit 2 on the listed Liberty miss of
+release 1.4.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
