@@ -419,8 +419,8 @@ metal-eco-bench-short`), and last synthesizes the 165 MHz grade and runs
 grade-165-early-netlist`), then applies the release 1.4 patch, runs its
 bench (`make low-power-bench-short`) and the short form of the side-by-side
 runs of the release 1.3 and 1.4 RTL (`make low-power-compare-short`, 41
-runs). In a clean clone with an empty HOME, `.ci/run` took 598 s at commit
-7423d06 (the two release 1.4 stages 47 and 32 s), beside two release runs.
+runs). In a clean clone with an empty HOME, `.ci/run` took 591 s at commit
+f5acd24 (the two release 1.4 stages 50 and 28 s).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies the
 ECO, the tape-out stages and the metal-only ECO, and runs the whole
