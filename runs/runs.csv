@@ -33,5 +33,6 @@ lowpower_routed,8643b7b,release 1.4: clock tree and routing (own timing with ext
 lowpower_signoff_first,8643b7b,release 1.4: spares and release 1.2 fill and whole sign-off (all checks pass but record; 14.61 mW; own density margin fails on Metal2 at 35.31%),1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
 lowpower_tree_buffers,e0b300e,release 1.4 experiment: tree built without sg13g2_buf_16 on the same placement (power run only: clock 4.337 against 4.411 mW; latency +0.7 ns; 86 hold buffers against 70; not taken),,,,0,,,1814741,,runs/release_1_4.rst
 lowpower_signoff,e0b300e,release 1.4: Metal2 fill widened and whole sign-off with --record (SIGNOFF PASS 29 with the extra rules); density open only on TM2.c with every margin over a point; Liberty view check fails on APB address hold arcs,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
+lowpower_release_first,9b5c9ca,release 1.4: first make low-power from an empty build in a clean clone (sign-off PASS 30) stopped by us: the inner make wrote release 1.2 fill rules when the layout was reached through the views (Metal2 fill 39631 shapes against 26442); fixed in 066c228,1.108,0.00,0.076,0,0,,1814741,,runs/release_1_4.rst
 lowpower_release,066c228,release 1.4: make low-power from an empty build in a clean clone (SIGNOFF PASS 30 with the extra rules; density open only on TM2.c with margins; no negative slack with fill; exit 2 on the listed Liberty view miss) and --release run PASS,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
 make_signoff_all,066c228,make signoff from an empty build in a clean clone (releases 1.0 1.1 1.2 1.3 2.0 and 1.4 each SIGNOFF PASS; density open only on TM2.c; exit 2 on the listed Liberty view miss of 1.4) in 10498 s,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
