@@ -149,9 +149,19 @@ def write(power_mw, rows, out):
               f"sign-off power {power_mw:.3f} mW, with the clock pins by access {power_mw - report_total + joint_total:.3f} mW"]
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines[-2:]))
+    return power_mw - report_total + joint_total
 
 
-def self_test(signoff, work, exact):
+# BOUND
+# Sign-off's own power goal reads the report, which counts these ports low,
+# so the figure by access is held to the workload bound here.
+def check_bound(by_access_mw, max_mw):
+    if by_access_mw > max_mw:
+        raise Failure(f"power with the SRAM clock pins by access is {by_access_mw:.3f} mW, above {max_mw} mW")
+    print(f"sram power: PASS, {by_access_mw:.3f} mW by access, at most {max_mw} mW")
+
+
+def self_test(signoff, work, exact, max_mw):
     # One port's REN duty is raised above its MEN duty in a copy of the
     # activity, which no release 1.4 port can show.
     if work.exists():
@@ -175,8 +185,18 @@ def self_test(signoff, work, exact):
         analyse(work, exact)
     except Failure as failure:
         print(f"sram power self-test: PASS, the planted fault was caught ({failure})")
+    else:
+        raise Failure("self-test: a REN duty above MEN was not caught")
+
+    # The bound must stop a figure 0.01 mW above it.
+    if max_mw is None:
         return
-    raise Failure("self-test: a REN duty above MEN was not caught")
+    try:
+        check_bound(max_mw + 0.01, max_mw)
+    except Failure as failure:
+        print(f"sram power self-test: PASS, a figure above the bound was caught ({failure})")
+        return
+    raise Failure("self-test: a figure above the bound was not caught")
 
 
 def main():
@@ -185,6 +205,7 @@ def main():
     parser.add_argument("--out", type=Path)
     parser.add_argument("--release-1-3", dest="exact", action="store_false",
                         help="controls of release 1.3, whose read-write ports' states are not known from their duties")
+    parser.add_argument("--max-mw", type=float, help="bound on the power with the clock pins by access")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--work", type=Path)
     args = parser.parse_args()
@@ -192,12 +213,14 @@ def main():
         if args.self_test:
             if not args.work:
                 raise Failure("--self-test needs --work")
-            self_test(args.signoff, args.work, args.exact)
+            self_test(args.signoff, args.work, args.exact, args.max_mw)
             return
         if not args.out:
             raise Failure("--out is required")
         power_mw, rows = analyse(args.signoff, args.exact)
-        write(power_mw, rows, args.out)
+        by_access_mw = write(power_mw, rows, args.out)
+        if args.max_mw is not None:
+            check_bound(by_access_mw, args.max_mw)
     except (Failure, OSError, KeyError, ValueError) as failure:
         sys.exit(f"sram power: FAIL, {failure}")
 
