@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist \
-  low-power-bench-short low-power-compare-short
+  low-power-bench-short low-power-compare-short low-power-165-early-netlist
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
@@ -126,6 +126,7 @@ include tapeout.mk
 include metal_eco.mk
 include grade_165.mk
 include low_power.mk
+include low_power_165.mk
 
 include handoff.mk
 
