@@ -243,11 +243,52 @@ xcheck: $(FINAL_DEF)
 # on the same layout; release 1.1 is the ECO on that layout (eco.mk),
 # release 1.2 adds spares and fill to the ECO layout (tapeout.mk), and
 # release 1.3 connects spares in the metal layers alone (metal_eco.mk).
-# Release 2.0, the 165 MHz grade, and release 1.4, the low-power layout of
-# the 135 MHz grade, are new layouts (grade_165.mk, low_power.mk), each with
+# Release 2.0, the 165 MHz grade, release 1.4, the low-power layout of the
+# 135 MHz grade, and release 2.1, the low-power layout of the 165 MHz grade,
+# are new layouts (grade_165.mk, low_power.mk, low_power_165.mk), each with
 # its views, view checks, density run and timing with fill.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff grade-165 low-power
+SIGNOFF_LANES := chain_1_0_to_1_3 release_2_0 release_1_4 release_2_1
+SIGNOFF_LANE_TARGETS_chain_1_0_to_1_3 := signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff
+SIGNOFF_LANE_TARGETS_release_2_0 := grade-165
+SIGNOFF_LANE_TARGETS_release_1_4 := low-power
+SIGNOFF_LANE_TARGETS_release_2_1 := low-power-165
+
+# Threads of each lane, 15 in all on the build machine's 15 cores. The chain
+# is the longest lane.
+SIGNOFF_LANE_CORES_chain_1_0_to_1_3 ?= 6
+SIGNOFF_LANE_CORES_release_2_0 ?= 3
+SIGNOFF_LANE_CORES_release_1_4 ?= 3
+SIGNOFF_LANE_CORES_release_2_1 ?= 3
+SIGNOFF_LANES_DIR := $(BUILD)/signoff-lanes
+
+# Files that more than one lane reads are built first, so that no two lanes
+# write them at once: release 1.0's floorplan and abstract, release 1.2's
+# fill rules, and the patched sources and fill rules of releases 1.3 and 1.4.
+SIGNOFF_SHARED := $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wdf.lef $(TAPEOUT_FILL_RULES) $(METAL_ECO_DESIGN) \
+  $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES) $(LOW_POWER_165_DESIGN)
+
+.PHONY: signoff-shared
+
+signoff-shared: $(SIGNOFF_SHARED)
+
+# The lanes run side by side, each in a make of its own with its log in
+# build/signoff-lanes. Every lane runs to its end, and the target fails when
+# any lane failed.
+signoff:
+	$(MAKE) --no-print-directory signoff-shared NUM_CORES=$(SIGNOFF_LANE_CORES_chain_1_0_to_1_3)
+	@mkdir -p $(SIGNOFF_LANES_DIR)
+	@for lane in $(SIGNOFF_LANES); do rm -f $(SIGNOFF_LANES_DIR)/$$lane.status; done
+	@$(foreach lane,$(SIGNOFF_LANES),( start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(SIGNOFF_LANE_TARGETS_$(lane)) NUM_CORES=$(SIGNOFF_LANE_CORES_$(lane)) \
+	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(SIGNOFF_LANES_DIR)/$(lane).log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LANES_DIR)/$(lane).status ) & ) wait
+	@failed=0; for lane in $(SIGNOFF_LANES); do \
+	  read code seconds < $(SIGNOFF_LANES_DIR)/$$lane.status || { code=unknown; seconds=0; }; \
+	  echo "lane $$lane: exit $$code after $$seconds s"; \
+	  grep -h "^SIGNOFF \|LIBERTY CHECK\|^make.*Error" $(SIGNOFF_LANES_DIR)/$$lane.log | sed 's/^/  /'; \
+	  [ "$$code" = 0 ] || failed=1; \
+	done; exit $$failed
 
 signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) scan xcheck equiv-final feed-check
 	for script in $(CHECK_SCRIPTS); do LAYOUT_DEF=$(abspath $(FINAL_DEF)) RESULTS_DIR=$(FLOW_RESULTS) openroad -exit $$script; done
