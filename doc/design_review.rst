@@ -6,9 +6,11 @@ requirements and the plan alone. The plan of the 165 MHz grade was reviewed
 once more, on its budgets, by a reader with no part in it (one round), and
 its findings are the rows whose id starts with G. The power plan of release
 1.4 was read by two readers with no part in it, each on their own, and
-their merged findings are the rows whose id starts with P. Every finding below was
-worked through on a concrete case and the plan was changed as stated. The
-last column names the testbench run (``+test=NAME``) or the flow run that
+their merged findings are the rows whose id starts with P. The plan of
+release 2.1 was read once more by a reader with no part in it. It had no
+serious finding, three medium and two minor, and they are the rows whose
+id starts with Q. Every finding below was worked through on a concrete case
+and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Rows whose id starts with T come from warnings of the tools
 on the RTL, and rows whose id starts with E from defects found after a
 release.
@@ -266,3 +268,69 @@ release.
        1.4 are widened.
      - power breakdown before and after, and the density margin report of
        the release 1.4 density run
+   * - Q1
+     - Sign-off's power report takes ``MEN``, ``WEN`` and ``REN`` as
+       independent pins, and with release 1.4's SRAM controls it reads the
+       power low, 14.61 mW against 17.40 mW by access at 135 MHz and about
+       3.4 mW low at 165 MHz (estimate). With ``power_mw`` at most 22.8 mW as the only
+       bound, a layout of about 26 mW by access would pass. One of 24.0 mW
+       by access reads about 20.6 mW.
+     - medium
+     - The figure by access is the binding one. ``low_power/sram_power.py``
+       holds it to 22.8 mW and fails the release's own checks above it. A
+       miss stands as a pending row with its figure, and the README gives
+       both figures. Sign-off judges only its own figures, so the figure by
+       access cannot be one of its locked goals, and ``power_mw`` stays as
+       the second bound.
+     - the release run's own checks (``make low-power-165-tables``)
+   * - Q2
+     - ``apb_clk`` runs at 50 MHz in both grades, and its share of release
+       1.4's saving does not scale with ``pix_clk``. Release 1.4's sizing had
+       +1.1 ns of slack that release 2.0 (+0.529 ns) does not have. Scaling
+       the whole saving by 165/135 gives a margin by access of about
+       1.3 mW, where the estimate lever by lever gives about 1.0 mW.
+     - minor
+     - The specification estimates lever by lever from release 2.0. Only the
+       ``pix_clk`` shares scale, the staged registers and their ``apb_clk``
+       tree cells keep their 1.00 mW, and sizing is estimated again at
+       6.061 ns (no saving).
+     - power breakdown by group, unit and register class before and after,
+       on the sign-off reports of releases 2.0 and 2.1
+   * - Q3
+     - The tracker's data registers outside the search window are the only
+       lever left (about 2.6 mW at 165 MHz, estimate). Gated by their own
+       release 1.3 load conditions they close only in the 32 blanking cycles
+       of a line (about 0.06 mW). The plan allowed an RTL patch only for a
+       path that the layout cannot close, so a miss by access had no lever
+       that works.
+     - medium
+     - The fallback is a new window enable in a further RTL patch, built as
+       row P1 requires. The valid and first flags stay on the free-running
+       clock, the data registers are gated by the window widened over pixel
+       0 and the trailing stages, and the gate of the box sums opens exactly
+       at the window start. A power miss is a reason for such a patch. Its
+       setup cost in the tracker is read at placement.
+     - side-by-side runs of the release 1.4 RTL and the patched RTL in every
+       cycle at every output port, if the patch is built
+   * - Q4
+     - The +0.25 ns setup floor took 0.08 ns for the fill from release 1.3.
+       With release 1.2's lighter fill, release 2.0's worst shift path lost
+       0.15 ns between sign-off and the views' SPEF with fill at the
+       corners' RC (0.03 ns on the nominal views' SPEF), and release 2.1
+       takes release 1.4's heavier Metal2 fill.
+     - minor
+     - The floor stays. Timing with fill on the views' SPEF at both corners
+       in both modes must show no negative slack, and the gap is measured
+       on the filled layout of release 2.1.
+     - timing with fill of release 2.1 (``make low-power-165-fill-timing``)
+   * - Q5
+     - A gate that is open while its domain is in reset takes the reset in
+       its enable. Under ``test_mode``, ``apb_rst_n`` reaches the enable of
+       the APB staged registers' gate against the 5.7 ns bound, timed to the
+       gate's own clock, which arrives ahead of its registers' clock. The
+       endpoint is not at risk, since release 2.0 had +3.73 ns on this reset
+       at placement, after the fanout tree of its net.
+     - minor
+     - The endpoint's shift slack is read at the first placement.
+     - shift timing of the sign-off run, and the path classes at placement
+       (``make low-power-165-paths``)

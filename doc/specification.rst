@@ -965,3 +965,191 @@ smallest), largest first, with the kit's spacings. The other layers keep
 the fill of release 1.2. Every density rule on the block's own layers must
 pass with one point of margin over its minimum, which
 ``low_power/density_margin.py`` reads from the density run's report.
+
+Power of the 165 MHz grade (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a new layout of the 165 MHz grade with the RTL of release
+1.4, that is with the clock gates and SRAM controls of
+``eco/wdf_1_4.patch``. It keeps the clocks and constraints of release 2.0,
+the outline, the pins and the eight scan chains. It must draw 22.8 mW or
+less on the testbench workload at 6.061 ns, which is release 1.3's workload
+power at 135 MHz, so that one power budget holds for both grades. Setup
+slack at the slow corner must be +0.25 ns or more. The function is that of
+release 1.4, ``ID`` reads 0x57444603 and every cycle count is unchanged.
+
+Breakdown of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 2.0 sign-off gives 28.26 mW at the typical corner over the
+297 us workload (the testbench workload at 6.061 ns). By group:
+
+============== ======= ============================================
+group          mW      note
+============== ======= ============================================
+sequential     15.28   flip-flops, almost all clock pin power
+clock          7.39    1,039 tree cells and the ten gates
+macro          4.62    seven SRAMs
+combinational  0.97
+leakage        0.04
+internal       23.42   of the total
+switching      4.80    of the total
+============== ======= ============================================
+
+By unit (``low_power/breakdown.py`` on the sign-off's
+``power/instances.tsv``):
+
+============================= ========= ======
+unit                          instances mW
+============================= ========= ======
+clock tree                    1,039     7.36
+``u_tracker``                 963       7.29
+SRAM macros                   7         4.62
+``u_config_cdc``              388       2.75
+``u_fit``                     1,621     1.04
+``u_history``                 1,043     1.03
+other top-level cells         27,058    0.94
+``u_apb``                     427       0.92
+``u_input``                   106       0.79
+the other units               1,550     1.49
+fill, decap, spares and ties  61,984    0.03
+============================= ========= ======
+
+Release 2.0 has the RTL of release 1.3 and the same register classes. An
+idle flip-flop on ``pix_clk`` now takes 7.10 uW, and one on ``apb_clk``
+still takes 2.15 uW.
+
+============== ======= ========= ======= ==============================================
+class          clock   registers mW      largest units (registers)
+============== ======= ========= ======= ==============================================
+behind a gate  pix_clk 2,646     1.48    ``u_fit`` 1,395, ``u_history`` 325, ``u_linear`` 307
+load enable    pix_clk 1,250     9.18    ``u_tracker`` 769, ``u_config_cdc`` 374, ``u_input`` 48
+every cycle    pix_clk 533       3.70    ``u_tracker`` 194, ``u_history`` 129, ``u_input`` 58
+load enable    apb_clk 372       0.80    ``u_apb`` 372
+every cycle    apb_clk 56        0.12    ``u_apb`` 54
+============== ======= ========= ======= ==============================================
+
+Against release 1.3, the ``pix_clk`` registers and the SRAMs draw 1.222
+times as much, the ratio of the periods (7.407 / 6.061 ns). The ``apb_clk``
+registers (0.92 mW) and their tree (0.36 mW) do not change, and leakage
+stays at 43 uW. The ``pix_clk`` tree draws 7.00 mW, 0.55 mW more than
+release 1.3's scaled by the same ratio, and the whole tree has 1,039 cells
+against 973. Release 2.0 keeps release 1.3's SRAM controls, whose ``REN``
+and ``WEN`` are constant on every port but the four history A ports.
+``low_power/sram_power.py`` reads its SRAM clock pins at 4.50 mW both by
+the report's weights and by access, and 28.26 mW is its workload power in
+either reading.
+
+Estimate of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^
+
+We start from release 2.0 and take off each lever's saving as release 1.4
+measured it. A saving is the change of the lever's unit or part between
+the sign-off reports of releases 1.3 and 1.4, from ``low_power/breakdown.py``
+on both (record "Release 1.4, power recovery of the 135 MHz grade",
+section "Breakdown before and after"). The tree cells are split by the
+clock port at the root of their tree.
+
+- A saving on ``pix_clk`` scales by 1.222.
+- ``apb_clk`` runs at 50 MHz in both grades. The staged registers and the
+  ``apb_clk`` tree cells behind their gate save 1.00 mW at either clock.
+- Leakage has no lever and does not scale.
+- Sizing is estimated again. Release 1.4 saved 0.03 mW in the top-level
+  logic with +1.1 ns of setup slack. Release 2.0 has +0.529 ns, and the
+  gates cost about 0.12 ns at 135 MHz (+1.229 ns in the release 1.3
+  sign-off, +1.108 ns in the release 1.4 sign-off). We count no saving from
+  sizing at 6.061 ns.
+
+====================================== ======= ============== ==============
+lever                                  clock   release 1.4 at release 2.1 at
+                                               135 MHz,       165 MHz,
+                                               measured (mW)  estimate (mW)
+====================================== ======= ============== ==============
+holding copy behind a gate             pix_clk 2.08           2.54
+APB staged registers behind a gate     apb_clk 0.79           0.79
+SRAM capture registers behind gates    pix_clk 0.84           1.02
+tree cells behind the new gates        pix_clk 1.06           1.29
+tree cells behind the staged gate      apb_clk 0.22           0.22
+``REN``, ``WEN`` on access, by access  pix_clk 0.54           0.66
+sizing                                 pix_clk 0.03           0
+units with no lever                    pix_clk -0.04          -0.05
+all levers, by access                          5.50           6.47
+``REN``, ``WEN`` in sign-off's report  pix_clk 3.32           4.06
+all levers, in sign-off's report               8.28           9.86
+====================================== ======= ============== ==============
+
+The capture row is the change of the four units that hold SRAMs. It counts
+the new capture gates and read flags, and is less than the 0.92 mW of the
+capture registers alone. The row of units with no lever (``u_tracker``,
+``u_input`` and ``u_output``) is the difference between the two layouts
+where nothing was changed. Sizing is the change of the other top-level
+cells.
+
+Release 2.1 then comes to 28.26 - 9.86 = 18.40 mW in sign-off's report and
+28.26 - 6.47 = 21.80 mW by access (estimate). The two figures differ
+because sign-off's report takes ``MEN``, ``WEN`` and ``REN`` as independent
+pins when it weighs the SRAM clock pin energy. With release 1.4's controls
+that reads the clock pins 2.78 mW low at 135 MHz (14.61 against 17.40 mW
+in the release 1.4 sign-off, ``low_power/sram_power.py``), and about
+3.40 mW low at 165 MHz (estimate).
+
+The figure by access binds. ``make low-power-165-tables`` runs
+``low_power/sram_power.py`` on the release's sign-off report with a bound
+of 22.8 mW and fails above it. The estimate leaves 1.0 mW of margin there.
+Sign-off's own goal (``power_mw`` at most 22.8 mW) stays as the second
+bound, with 4.4 mW of margin.
+
+Scaling release 1.4's own figures instead (14.61 mW, 0.32 mW of it leakage
+and ``apb_clk`` registers and tree, the rest by 1.222) gives 17.8 mW in the
+report and 21.2 mW by access. The 0.6 mW between the two estimates is
+mostly release 2.0's ``pix_clk`` tree. Release 1.4's tree has the same
+1,039 cells as release 2.0's, and its saving measured against release 1.3
+may be low. We keep the estimate from release 2.0 as the plan and read the
+tree of the first routed layout.
+
+Fallback lever
+^^^^^^^^^^^^^^
+
+The one lever left is the tracker's data registers outside the 256-pixel
+search window, about 2.1 mW at 135 MHz and about 2.6 mW at 165 MHz
+(estimate). Gated by their release 1.3 load conditions they would close
+only in the 32 blanking cycles of a line (about 0.06 mW). The lever needs a
+new window enable in a further RTL patch, built as design review P1
+requires:
+
+- The valid and first flags stay on the free-running clock.
+- The data registers are gated by the window, widened over pixel 0 and the
+  trailing stages.
+- The gate of the box sums opens exactly at the window start.
+
+It is built only if the figure by access misses 22.8 mW. The patched RTL
+is then compared side by side with release 1.4's in every cycle at every
+output port, and its setup cost in the tracker is read at placement.
+
+Timing and layout
+^^^^^^^^^^^^^^^^^
+
+- The setup floor stays at +0.25 ns. In release 2.0's timing with fill,
+  which has release 1.2's fill, the worst path in function lost 0.12 ns
+  between sign-off and the views' SPEF with fill at the corners' RC (+0.529
+  to +0.410 ns, 0.01 ns of it on the nominal views' SPEF). The worst shift
+  path lost 0.15 ns (+1.123 to +0.973 ns, 0.03 ns on the nominal SPEF). Release 2.1 takes
+  release 1.4's heavier Metal2 fill. The timing with fill on the views'
+  SPEF at both corners in both modes must show no negative slack, and the
+  gap is measured on the filled layout of release 2.1.
+- A gate is open while its domain is in reset, and takes the reset in its
+  enable. In shift ``apb_rst_n`` reaches the enable of
+  ``u_apb.u_staged_gate`` through the ``test_mode`` bypass. The enable is
+  timed to the gate's clock, which leads the registers behind it, against
+  the 5.7 ns bound. Release 2.0 had +3.73 ns
+  on ``apb_rst_n`` in shift at placement (record "Release 2.0, the 165 MHz
+  grade") and +3.63 ns in its sign-off. The endpoint's slack is read at the
+  first placement.
+- The static IR drop was 0.06% at 28.26 mW in the release 2.0 sign-off,
+  far under the 3% limit.
+- The clock tree keeps release 1.4's settings (clusters of 8, 200 um
+  between buffers, a skew bound of 0.25 ns) and the SRAM clocks' early
+  taps.
+- The fill rules are those of release 1.4, so that every density rule on
+  the block's own layers keeps one point of margin. Release 2.0's Metal2
+  is at 35.00% against the 35% minimum.
