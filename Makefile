@@ -145,8 +145,9 @@ eco-views: $(ECO_FINAL_DEF)
 include views.mk
 
 # LAYOUT PICTURE
-# doc/layout.png is a copy of this picture from the run that the README names,
-# scaled to 1,200 pixels and 256 colours by ImageMagick.
+# The picture is scaled to 1,200 pixels and 256 colours by ImageMagick. The
+# committed pictures in doc/ are those of the runs that the release history
+# names.
 picture: $(FINAL_DEF)
 	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_IMAGE=$(abspath $(BUILD))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl
