@@ -10,6 +10,10 @@ export OPENROAD_EXE := $(LAYPNR)
 PNR = $(LAYPNR)
 PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 
+# Settings of the router's timer in the session that writes the timing
+# models, so that a model is timed as sign-off times the netlist.
+VIEW_TIMER_SETTINGS := tools/views_timer.tcl
+
 # EQUIVALENCE
 EQCHECK ?= eqcheck
 EQUIV_JOB := tools/eqcheck_job.sh
