@@ -19,7 +19,7 @@ define hand_off_views
 	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(3)/wdf.sdc
 	for corner in slow fast; do \
 	  RESULTS_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(3)) VIEW_CORNER=$$corner \
-	    $(PNR) -exit flow/views.tcl > $(3)/views_$$corner.log 2>&1; \
+	    VIEW_TIMER_SETTINGS=$(abspath $(VIEW_TIMER_SETTINGS)) $(PNR) -exit flow/views.tcl > $(3)/views_$$corner.log 2>&1; \
 	done
 	python3 scripts/pin_table.py $(2) --write-pin-order $(3)/pin_order.txt
 	diff $(PIN_PLAN) $(3)/pin_order.txt

@@ -25,6 +25,11 @@ source $platform/setRC.tcl
 read_spef $results/6_final.spef
 set_propagated_clock [all_clocks]
 
+# TIMER SETTINGS
+# The model must time its arcs as sign-off times the netlist. The settings
+# that this takes are those of the timer in use.
+source $::env(VIEW_TIMER_SETTINGS)
+
 # TIMING MODEL
 # The model is written with the tree inside it, so the source latency that
 # the port budgets add is taken out.
