@@ -36,6 +36,26 @@ wdf_165,setup_slack_ns,0.529039
 wdf_165,synth_cells,28801
 wdf_165,timed_endpoints,29340
 wdf_165,wire_length_um,1.58388e+06
+wdf_165_low_power,bench_band_pixels_per_line,128
+wdf_165_low_power,bench_centre_error_max_lsb,1
+wdf_165_low_power,bench_output_latency_max_cycles,6600
+wdf_165_low_power,bench_output_latency_min_cycles,6600
+wdf_165_low_power,bench_threshold_one_flags,1856
+wdf_165_low_power,bench_tracker_update_cycles,24
+wdf_165_low_power,bench_zero_threshold_flags,0
+wdf_165_low_power,cell_area_um2,603544
+wdf_165_low_power,core_area_um2,1.75234e+06
+wdf_165_low_power,die_area_um2,1.81474e+06
+wdf_165_low_power,excepted_endpoints,10890
+wdf_165_low_power,exceptions,10
+wdf_165_low_power,hold_slack_ns,0.082814
+wdf_165_low_power,max_delays_ns,5.7
+wdf_165_low_power,period_ns,6.061
+wdf_165_low_power,power_mw,17.5872
+wdf_165_low_power,setup_slack_ns,0.478914
+wdf_165_low_power,synth_cells,28763
+wdf_165_low_power,timed_endpoints,29431
+wdf_165_low_power,wire_length_um,1.62815e+06
 wdf_eco,bench_band_pixels_per_line,128
 wdf_eco,bench_centre_error_max_lsb,1
 wdf_eco,bench_output_latency_max_cycles,6600
