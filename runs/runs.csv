@@ -36,3 +36,8 @@ lowpower_signoff,e0b300e,release 1.4: Metal2 fill widened and whole sign-off wit
 lowpower_release_first,9b5c9ca,release 1.4: first make low-power from an empty build in a clean clone (sign-off PASS 30) stopped by us: the inner make wrote release 1.2 fill rules when the layout was reached through the views (Metal2 fill 39631 shapes against 26442); fixed in 066c228,1.108,0.00,0.076,0,0,,1814741,,runs/release_1_4.rst
 lowpower_release,066c228,release 1.4: make low-power from an empty build in a clean clone (SIGNOFF PASS 30 with the extra rules; density open only on TM2.c with margins; no negative slack with fill; exit 2 on the listed Liberty view miss) and --release run PASS,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
 make_signoff_all,066c228,make signoff from an empty build in a clean clone (releases 1.0 1.1 1.2 1.3 2.0 and 1.4 each SIGNOFF PASS; density open only on TM2.c; exit 2 on the listed Liberty view miss of 1.4) in 10498 s,1.108,0.00,0.076,0,0,596223,1814741,61.4,runs/release_1_4.rst
+lowpower165_placement,b78c8a3,release 2.1: synthesis of the release 1.4 sources at 6.061 ns and first placement (path classes: SRAM read -0.022 ns before the tree's clock lead; apb_rst_n into the APB gate enable in shift +4.386 ns),-0.022,,,,,,1814741,,runs/release_2_1.rst
+lowpower165_routed,b78c8a3,release 2.1: clock tree and routing (own timing with extracted parasitics); hold ECO stage found nothing,0.490,0.00,0.081,0,0,,1814741,,runs/release_2_1.rst
+lowpower165_signoff_first,b78c8a3,release 2.1: whole sign-off with the extra rules in the work folder failed only on record (no rows before --record); 17.59 mW in sign-off and 20.99 mW by access; Liberty view check failed (18 faults) before the view script's fix,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
+lowpower165_record,53adfaa,release 2.1: whole sign-off with --record in the work folder (SIGNOFF PASS 29); the tools.mk change rebuilt releases 1.0 and 2.1 from synthesis with byte-equal DEF; views of every release written again and their checks pass,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
+lowpower165_release,cfe8702,release 2.1: make low-power-165 from an empty build in a clean clone in 2529 s and --release run PASS 30 (SIGNOFF PASS 30 with the extra rules and record 22/22; density open only on TM2.c with margins >= 3.20 points; no negative slack with fill; 20.99 mW by access; all view checks pass); DEF and netlist byte-equal to the work folder,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
