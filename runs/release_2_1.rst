@@ -103,26 +103,26 @@ Breakdown before and after
 From ``low_power/breakdown.py`` on both sign-off reports, typical corner,
 the workload at 6.061 ns (mW):
 
-======================= ======= ======= ======= ===============================
-group or unit           2.0     2.1     change  cause
-======================= ======= ======= ======= ===============================
-total, sign-off         28.26   17.59   -10.68
-total, SRAM by access   28.26   20.99   -7.28
-clock                   7.39    5.15    -2.24   gated subtrees stop
-sequential              15.28   10.93   -4.35   gated registers
-combinational           0.97    0.94    -0.03
-macro, sign-off         4.62    0.57    -4.06   report's independence
-macro clock pins by     4.50    3.84    -0.66   idle edges
-access
-``u_config_cdc``        2.75    0.20    -2.55   holding copy gate
-``u_apb``               0.92    0.13    -0.79   staged register gate
-``u_fit``, ``u_history``, 3.02  2.00    -1.01   capture gates
-``u_linear``,
-``u_resampler``
-clock tree cells        7.36    5.09    -2.27   1,039 against 1,133 cells
-``u_tracker``           7.29    7.33    +0.04   not changed
-other top-level cells   0.94    0.91    -0.03   sizing, not a lever
-======================= ======= ======= ======= ===============================
+============================ ======= ======= ======= ===========================
+group or unit                2.0     2.1     change  cause
+============================ ======= ======= ======= ===========================
+total, sign-off              28.26   17.59   -10.68
+total, SRAM by access        28.26   20.99   -7.28
+clock                        7.39    5.15    -2.24   gated subtrees stop
+sequential                   15.28   10.93   -4.35   gated registers
+combinational                0.97    0.94    -0.03
+macro, sign-off              4.62    0.57    -4.06   report's independence
+macro clock pins by access   4.50    3.84    -0.66   idle edges
+``u_config_cdc``             2.75    0.20    -2.55   holding copy gate
+``u_apb``                    0.92    0.13    -0.79   staged register gate
+units holding SRAMs          3.02    2.00    -1.01   capture gates
+clock tree cells             7.36    5.09    -2.27   1,039 against 1,133 cells
+``u_tracker``                7.29    7.33    +0.04   not changed
+other top-level cells        0.94    0.91    -0.03   sizing, not a lever
+============================ ======= ======= ======= ===========================
+
+The units holding SRAMs are ``u_fit``, ``u_history``, ``u_linear`` and
+``u_resampler``, without their macros.
 
 Registers by class (flip-flop power only):
 
