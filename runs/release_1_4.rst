@@ -323,6 +323,14 @@ and the two timers part on it. The setup arcs of the same ports agree within
 safe for a chip, but it is a miss of the check, and the view checks run last
 in ``make low-power`` so that the rest runs.
 
+The record "Release 2.1, power recovery of the 165 MHz grade" found the
+cause later: the timers part at the hold mux after that buffer, not at the
+buffer, because the router's timer took the mux's select and its
+complement as switching together. The models of every release were written
+again with that rule off, and release 1.4's Liberty check passes. The same
+record corrects the setup figure above: ``apb_paddr[10]`` and ``[11]`` are
+18.7 ps apart at the slow corner, within the check's 2%.
+
 Release runs
 ------------
 
