@@ -287,7 +287,7 @@ signoff:
 	@failed=0; for lane in $(SIGNOFF_LANES); do \
 	  read code seconds < $(SIGNOFF_LANES_DIR)/$$lane.status || { code=unknown; seconds=0; }; \
 	  echo "lane $$lane: exit $$code after $$seconds s"; \
-	  grep -h "^SIGNOFF \|LIBERTY CHECK\|^make.*Error" $(SIGNOFF_LANES_DIR)/$$lane.log | sed 's/^/  /'; \
+	  grep -h "^SIGNOFF \|^make.*Error" $(SIGNOFF_LANES_DIR)/$$lane.log | sed 's/^/  /'; \
 	  [ "$$code" = 0 ] || failed=1; \
 	done; exit $$failed
 
