@@ -68,7 +68,10 @@ with every rule on the block's own layers 3.20 points or more inside its
 limits, the timing with fill shows no negative slack, the power by access
 is 20.99 mW against the 22.8 mW bound, and every view check passes. Its
 final DEF equals the work folder's byte for byte, and the ``--release`` run
-on the same build passed (30 checks).
+on the same build passed (30 checks). ``make signoff``, whose lanes run
+the chain of releases 1.0 to 1.3 beside releases 2.0, 1.4 and 2.1, ran in a
+clean clone of commit 0ab2304 from an empty build folder in 6,533 s, with
+exit 0 and SIGNOFF PASS for all seven releases.
 
 .. image:: layout_21.png
    :alt: Routed layout of release 2.1

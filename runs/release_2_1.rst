@@ -357,6 +357,32 @@ release 1.2's fill rules, the sources of releases 1.3 and 1.4). Because the
 layout does not depend on the thread count (above), each lane builds the
 same layouts as the release runs at 8 threads.
 
+A clean clone of commit 0ab2304 ran ``make signoff`` from an empty build
+folder in 6,533 s (10,498 s for six releases one after another at
+066c228), with exit 0. The summary at its end::
+
+    lane chain_1_0_to_1_3: exit 0 after 6413 s
+      SIGNOFF PASS wdf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS wdf_eco: 31 passed; not applicable: rebuilt, levels, faults
+      SIGNOFF PASS wdf_tapeout: 31 passed; not applicable: rebuilt, levels, faults
+      SIGNOFF PASS wdf_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+    lane release_2_0: exit 0 after 4180 s
+      SIGNOFF PASS wdf_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lane release_1_4: exit 0 after 4502 s
+      SIGNOFF PASS wdf_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lane release_2_1: exit 0 after 4246 s
+      SIGNOFF PASS wdf_165_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The density runs of releases 2.0, 1.4 and 2.1 ended OPEN on TM2.c alone,
+with their margins passing, and the view checks of releases 2.0, 1.4 and
+2.1 passed, release 1.4's Liberty check among them, so ``make low-power``
+now ends with exit 0. The summary then also listed the view checks'
+self-test lines (``LIBERTY CHECK FAIL: 1 faults``, a planted fault that the
+self-test expects), and the next commit took them out of the summary. The
+load average read 11 to 16 on the 15 cores while the four lanes ran. The
+chain ran alone for its last 32 minutes (6,413 s against 4,502 s for the
+longest other lane), so it is the lane that sets the time.
+
 What went unchecked
 -------------------
 

@@ -59,9 +59,9 @@ its own checks passed with 20.99 mW by access, and its `--release` run
 passed.
 `make signoff` rebuilds and signs off every release from an empty build
 folder, the chain of releases 1.0 to 1.3 beside releases 2.0, 1.4 and 2.1.
-Run one release after another, it took 10,498 s at commit 066c228, before
-release 2.1. The density runs are open only on the TM2.c `tool:`
-rows of `signoff/pending`. Release 1.4's Liberty view miss is closed: the
+It ran once in a clean clone of commit 0ab2304 with an empty build folder
+in 6,533 s, exit 0, with SIGNOFF PASS for all seven releases. The density
+runs are open only on the TM2.c `tool:` rows of `signoff/pending`. Release 1.4's Liberty view miss is closed: the
 timing models are now written with the router's timer set to time each gate
 input on its own, as sign-off does, and the views of every release pass
 their checks again (record "Release 2.1, power recovery of the 165 MHz
@@ -69,7 +69,7 @@ grade").
 
 ## Open items
 
-- The sign-off timer is about 18 ps (slow) and 6 ps (fast) optimistic on hold through the APB hold muxes (a circuit simulation of the cell), and the timing models now share that optimism.
+- The sign-off timer is about 18 ps (slow) and 6 ps (fast) optimistic on hold through the APB hold muxes (a circuit simulation), and the timing models share it.
 - Sign-off's power report counts the SRAM accesses of releases 1.4 and 2.1 at the square of their duty (14.61 and 17.59 mW), so we take 17.40 and 20.99 mW by access, our own figure.
 - Release 1.4's side-by-side runs compare ports alone in zero delay, so `REN` and `WEN` while `MEN` is low do not show.
 - TopMetal2 (TM2.c) reads 0.00% and is left to the chip, and the integration notes give what the chip owes.
@@ -77,8 +77,8 @@ grade").
 - The timing models use cell Liberty 0.1.3, and the kit's 0.1.4 is up to 0.11 ns worse at the slow corner.
 - Four drawn mutants survive in all releases, within the bar (record "Testbench, coverage and mutants of the whole RTL").
 - No chip-level timing run has used the views, and crosstalk was not analysed.
-- The open items of releases 1.0 to 1.3 and 2.0 (spare reach, ECO size, recorded figures, the release 2.0 Metal2 margin and others) stand in the release history.
-- Release 2.1's clock skew figure is 0.342 ns against 0.143 ns in release 2.0 (each new gate starts a subtree); hold keeps +0.083 ns and no other tree setting was tried.
+- The open items of releases 1.0 to 1.3 and 2.0 stand in the release history.
+- Release 2.1's clock skew is 0.342 ns against 0.143 ns in 2.0 (a subtree per new gate); hold keeps +0.083 ns, and no other tree setting was tried.
 
 ## Building and testing
 
