@@ -42,3 +42,4 @@ lowpower165_signoff_first,b78c8a3,release 2.1: whole sign-off with the extra rul
 lowpower165_record,53adfaa,release 2.1: whole sign-off with --record in the work folder (SIGNOFF PASS 29); the tools.mk change rebuilt releases 1.0 and 2.1 from synthesis with byte-equal DEF; views of every release written again and their checks pass,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
 lowpower165_release,cfe8702,release 2.1: make low-power-165 from an empty build in a clean clone in 2529 s and --release run PASS 30 (SIGNOFF PASS 30 with the extra rules and record 22/22; density open only on TM2.c with margins >= 3.20 points; no negative slack with fill; 20.99 mW by access; all view checks pass); DEF and netlist byte-equal to the work folder,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
 make_signoff_lanes,0ab2304,make signoff from an empty build in a clean clone with four lanes side by side (chain 1.0-1.3 at 6 threads; 2.0 1.4 2.1 at 3 each): all seven releases SIGNOFF PASS; density open only on TM2.c; view checks of 2.0 1.4 2.1 pass; exit 0 in 6533 s,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
+lowpower165_density_first,53adfaa,release 2.1: first density run failed on TM2.c alone because it started before the pending row for its configuration was committed; run again OPEN on TM2.c only with margins >= 3.20 points,,,,,,,1814741,,runs/release_2_1.rst

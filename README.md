@@ -48,7 +48,7 @@ each release.
 | reset check | no unknown control output | pass | pass |
 | equivalence | hand-off netlist equal to RTL | proved | proved against the 1.4 RTL |
 | coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 control | 99.2%, 97.7%; 26 of 30, 18 of 20 | 99.2%, 97.7%; 26 of 30, 18 of 20 |
-| hand-off views | usable by a chip's tools | pass (views written again with release 2.1's timer settings) | pass |
+| hand-off views | usable by a chip's tools | pass (views written again, `make signoff` at 0ab2304) | pass |
 
 ## Status
 
