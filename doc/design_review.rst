@@ -9,7 +9,10 @@ its findings are the rows whose id starts with G. The power plan of release
 their merged findings are the rows whose id starts with P. The plan of
 release 2.1 was read once more by a reader with no part in it. It had no
 serious finding, three medium and two minor, and they are the rows whose
-id starts with Q. Every finding below was worked through on a concrete case
+id starts with Q. The plan of release 3.0, the compact derivative, was read
+by one reader with no part in it, from the requirements and the plan alone.
+It had two medium and three minor findings, the rows whose id starts with
+A. Every finding below was worked through on a concrete case
 and the plan was changed as stated. The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Rows whose id starts with T come from warnings of the tools
 on the RTL, and rows whose id starts with E from defects found after a
@@ -334,3 +337,57 @@ release.
      - The endpoint's shift slack is read at the first placement.
      - shift timing of the sign-off run, and the path classes at placement
        (``make low-power-165-paths``)
+   * - A1
+     - Nothing but Metal5 crosses a macro, so the history channel's nets
+       (about 190: 128 capture outputs, write data, addresses, enables,
+       clocks and scan) leave only by its west mouth if the gap between the
+       upper pair is a hard blockage. A capture flip-flop under history 3's
+       ``B_DOUT[15]`` then routes about 1.49 mm to a round detector above
+       the block (about 0.95 mm at worst in release 1.0), and the channel
+       must be at least 50 um tall.
+     - medium
+     - The gap between the upper pair carries a placement blockage only and
+       stays open to routing, with the round detector above it. The channel
+       height comes from the nets that leave by each exit and is written
+       into the flow configuration (59.59 um). The plan's 20 to 30 um of gap
+       was widened to 48 um, and the block stands 30 um off the east core
+       edge, because the global route showed 63 nets leaving north through
+       a 30 um gap (record "Release 3.0, the compact derivative").
+     - global route straight after the macro and slice placement, and the
+       placed timing of the SRAM read class (``make compact-paths``)
+   * - A2
+     - The slot gives about 67% starting utilization, and the project's
+       target check holds a placement between the flow's utilization setting
+       and 70%. Wired in unchanged, release 3.0 fails it, or the check is
+       loosened without a reason.
+     - medium
+     - The 53% rule stays that of releases 1.0 to 2.1. Release 3.0's
+       utilization (66%) and the target check's ceiling (80%) are set in its
+       own flow configuration, with the slot as the reason. Utilization is
+       not a sign-off limit.
+     - the target check on the release 3.0 placement and routed layout
+   * - A3
+     - The east edge check left out the column averages in the north-east
+       corner. 828 - 137 - 274 - 40 - C >= 260 um leaves the channel height
+       C between about 50 and 117 um, and a 151 um tall 40-bit slice column
+       cannot stand over the history block at mid-height.
+     - minor
+     - The specification derives the whole east edge stack, and the 40-bit
+       moment columns lie west of the block.
+     - the slice check and the pin table of release 3.0
+   * - A4
+     - The channel rows (about 43k um2 at 50 um) hold only about 10k um2 of
+       history cells, so the free-row density after routing is about 71%,
+       not 68%.
+     - minor
+     - The figure leaves the channel out, and the target check measures it.
+     - the free-row density of the target check, in the release record
+   * - A5
+     - The requirements share the IR limit between the levels of a
+       hierarchy. The block is flat.
+     - minor
+     - Its 3% per rail is its share at its TopMetal1 pins, and the chip's
+       drop comes on top, as the integration notes say. The specification
+       states the share and the feed points assumed on the new outline.
+     - sign-off's IR check with the feed points of
+       ``signoff/wdf_compact_block.toml``

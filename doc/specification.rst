@@ -1153,3 +1153,171 @@ Timing and layout
 - The fill rules are those of release 1.4, so that every density rule on
   the block's own layers keeps one point of margin. Release 2.0's Metal2
   is at 35.00% against the 35% minimum.
+
+Compact derivative (release 3.0)
+--------------------------------
+
+A second chip takes the 135 MHz grade but gives the block a slot of 1,700 x
+850 um. Release 3.0 is release 1.4's function (the release 1.0 RTL with the
+1.1, 1.3 and 1.4 patches, ``ID`` 0x57444603) on an outline of at most
+1,445,000 um2, which is at least 20% under the 1,814,741 um2 of releases 1.0
+to 2.1, still twice as wide as tall. It is a derivative, not a drop-in. Its
+abstract has a new outline and new pin positions, and keeps every pin's
+name, direction, layer, edge and order. Clocks, constraints, port budgets,
+modes, scan chains, clock gates, routing layers and the IR limit are release
+1.4's. Setup must keep +0.25 ns at the slow corner, and the workload power
+must stay at 20.6 mW or less, in sign-off's report and by access.
+
+Area budget
+~~~~~~~~~~~
+
+The die is the largest rectangle twice as wide as tall inside the slot on
+the 0.48 um site and 0.42 um track grids, 1,699.20 x 849.60 um
+(1,443,640 um2). The core keeps the margins of the earlier outline, 10.08 um
+at the sides and 11.34 um at the bottom, in whole sites and rows, which
+gives 1,679.04 x 824.04 um (218 rows). Release 1.4's areas set the budget.
+
+=============================================== ============ ===========
+item                                            area (um2)   of the core
+=============================================== ============ ===========
+core                                            1,383,596
+seven SRAMs                                     480,136      34.7%
+cells at the floorplan, without synthesis       443,243      32.0%
+buffers (release 1.4)
+starting utilization                                         66.7%
+logic after routing in release 1.4 (tree, hold  about 571k   41.3%
+and repair buffers)
+spares, ties and decaps of release 1.4          about 24k    1.7%
+routed utilization, planned                                  about 78%
+=============================================== ============ ===========
+
+The free rows are the core without the macros, their 10 um halos and the
+gaps of the history rows (about 70k um2), and without the channel between
+the history rows, which holds only the history unit's capture logic. They
+come to about 795k um2, so the logic fills about 73% of them after routing,
+against about 47% in release 1.4. This is dense for Metal2 to Metal5 with
+every SRAM closing Metal1 to Metal4, so the layout is judged at global route
+before anything else.
+
+Release 3.0's starting utilization comes from the slot, not from the 53%
+rule, which stays that of releases 1.0 to 2.1. Its own flow configuration
+(``compact/config.mk``) sets the floorplan's utilization to 66% and the
+ceiling of the target check to 80%, for the tree, hold and repair buffers,
+spares and ties that take the routed layout to about 78%.
+
+Floorplan
+~~~~~~~~~
+
+The four history SRAMs are 419.95 um wide each, 1,679.8 um in a row before
+any gap, so they no longer fit along the south edge of a 1,679.04 um core.
+The history memories are written by the residual stage and read, seven slots
+a column in one cycle, by the round detector and the output stage, all in
+the east half. They become a 2 x 2 block in the south-east corner.
+
+::
+
+    north   [window buffer 256x32]      APB pins     [column averages 256x32]
+            [band buffer, R0]  capture rows             linear detector  output
+    west    pix_in_*   band path slices at mid-height, west to east    band_out_*, seam_out_*
+            input, tracker        moments  residual   round detector
+                                               [history 2][history 3]
+                                               ====== channel ========
+    south   scan, test, pix_clk, pix_rst_n     [history 0][history 1]
+
+- The north row is that of the earlier outline. The window buffer sits in
+  the north-west corner and the column averages in the north-east corner
+  (R0, pins facing south). The 273 um between them hold the 83 APB pins at
+  1.92 um (159 um).
+- The lower history pair lies on the south edge, mirrored (MX) so that its
+  pins face north, 15 um apart with a placement blockage in the gap. The
+  upper pair is upright (R0), pins facing south. Both face one channel that
+  holds the capture registers within 30 um of ``DOUT``. Only Metal5 crosses
+  a macro, so the channel's nets leave it by its west mouth, by the gap
+  between the upper pair, and by its east mouth. The gap between the upper
+  pair (48 um) holds no cells and no rows but is open to routing, and the
+  round detector sits above it.
+- The history block stands off the east core edge by a 30 um column of rows,
+  which takes the channel's east mouth up to the output stage.
+- The band buffer stays upright in the core, north of the band path, pins
+  facing south onto the slices, and lies under the window buffer so that it
+  does not close the APB gap from the south. Its bottom keeps the macro halo
+  from the top slice row, which leaves six rows (24.5 um) between the two
+  macros' halos for the window buffer's read capture registers. The slice
+  script sets the columns from its west edge, and the detector input
+  columns (eight 16-bit columns, 142 um) start 1.15 buffer widths east of
+  it. The buffer is placed so that these columns end 20 um west of the
+  history block's halo, so that their nets into the channel do not all
+  climb along the block's west side.
+- The band path slices keep their bit-ordered columns at mid-height
+  (423.36 um), west to east, placed by the base grade's script from the band
+  buffer's west edge. Every column, the 151 um tall 42-bit moment columns
+  among them, lies west of the history block.
+- The south-west quarter takes the input stage and tracker beside the west
+  pins. ``pix_clk``, ``pix_rst_n`` and the test pins stay on the south edge,
+  west of the history block, centred on that quarter.
+- No SRAM is turned, so every Metal4 supply bar stays under the horizontal
+  Metal5 straps.
+
+East edge stack
+~~~~~~~~~~~~~~~
+
+Metal3, the pins' layer, cannot cross a macro, so the east pins lie between
+the history block and the column averages. From the south edge of the core
+(y = 11.34 um):
+
+============================ ============ ==================
+item                         height (um)  top (um)
+============================ ============ ==================
+lower history pair           136.97       148.31
+channel C                    59.59        207.90
+upper history pair           136.97       344.87
+halo                         10           354.87
+103 east pins at 2.52 um     257.04       357.42 to 614.46
+free                         71.06
+halo                         10           695.52
+column averages              136.97       832.49
+============================ ============ ==================
+
+The pins need 257 um, so the channel can grow to about 130 um before they
+no longer fit. The lowest pins (``band_out_*``) run along the band path.
+
+The channel's height comes from the nets that leave it. About 190 nets
+enter or leave it: 128 capture outputs, write data, addresses, enables, the
+clocks and the scan chains. Leaving by the west mouth alone, on Metal3 (half
+of its tracks kept for pin access) and Metal5, they would need about 60 um
+of mouth besides the channel's own traffic. With the gap open, the read
+data bound for the round detector leave north. The channel is 16 rows
+(59.59 um), 39.6 um of rows between the halos.
+
+We judged the arrangement at global route, straight after the macro and
+slice placement, before freezing it (record "Release 3.0, the compact
+derivative"). The first floorplan, with a 25 um gap and the block against
+the east core edge, left 374 tracks of overflow, most of it in the gap and
+in the core margin east of the block. Sixty-three nets left north through
+a 30 um gap, which holds 54 at the router's Metal2 reserve, so the gap is
+48 um and the block stands 30 um off the east edge. The router's macro step
+adds soft blockages that cover the east half of the channel, and the spare
+cells take them for used rows, so the tap-cell step removes them. Global
+routing keeps 60% of Metal2 back for pin access, against 65% in the base
+grade, and then ends without overflow.
+
+Power grid, clock tree and tape-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grid is release 1.4's: Metal1 rails, vertical TopMetal1 straps at
+  50.4 um per net, Metal5 straps over every SRAM across its Metal4 bars.
+  The requirements share the IR limit between the levels of a hierarchy.
+  The block is flat, and its 3% per rail is its share at its TopMetal1
+  pins; the chip's drop from its bumps comes on top, as the integration
+  notes say. The drop is computed with the chip grid's feed points on the
+  new outline: TopMetal2 straps east to west, 100.8 um per net, VDD at
+  y = 50.4 um, landing on every TopMetal1 strap that they cross
+  (``signoff/wdf_compact_block.toml``).
+- The clock tree keeps release 1.4's settings and the SRAM clocks' early
+  taps, and hold is repaired at the fast corner. The ECO stage of release
+  1.1 mends the last violations on the routed database.
+- Tape-out preparation is that of release 1.2 on the new layout: spare
+  clusters on the same tile rule, decaps, metal fill and the kit's extra
+  rules. Denser rows raise the drawn Activ and metal density, so the fill
+  rules are derived for this layout, and every density rule on the block's
+  own layers must keep one point inside both of its limits.
