@@ -5,8 +5,9 @@
 # model would count into every input arc. The ECOs move no pin and no scan
 # flop, so their chain file is that of release 1.0; a new layout passes its
 # own as the fourth argument. The pin order written from each DEF must equal
-# the pin plan of release 1.0.
+# the pin plan of release 1.0, or that of a release with pins of its own.
 PIN_PLAN := $(FLOW_WORK)/reports/ihp-sg13g2/wdf/base/pin_order.txt
+PIN_TABLES := pin tables
 
 define hand_off_views
 	rm -rf $(3)
@@ -23,7 +24,7 @@ define hand_off_views
 	done
 	python3 scripts/pin_table.py $(2) --write-pin-order $(3)/pin_order.txt
 	diff $(PIN_PLAN) $(3)/pin_order.txt
-	python3 scripts/pin_table.py $(2) --doc doc/integration.rst --pin-order $(3)/pin_order.txt
+	python3 scripts/pin_table.py $(2) --doc doc/integration.rst --tables "$(PIN_TABLES)" --pin-order $(3)/pin_order.txt
 	python3 scripts/pin_table.py $(2) --self-test --pin-order $(3)/pin_order.txt
 	ls $(3)
 endef

@@ -58,8 +58,13 @@ if {abs($aspect - 2.0) > 0.005} {
 
 # UTILIZATION
 # The placed cells and macros fill at least the floorplan's target and at
-# most 70% of the core, to leave room for the clock tree and timing repair.
+# most 70% of the core, to leave room for the clock tree and timing repair,
+# unless the flow configuration sets its own ceiling.
 set target [flow_setting CORE_UTILIZATION]
+set ceiling [flow_setting UTILIZATION_CEILING]
+if {$ceiling eq ""} {
+  set ceiling 70.0
+}
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -74,127 +79,81 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization: %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %s %%)" \
   $utilization $cell_area $macro_area $core_area $target]
-if {$utilization < $target - 0.5 || $utilization > 70.0} {
-  miss [format "utilization %.1f %% outside %s to 70 %%" $utilization $target]
+if {$utilization < $target - 0.5 || $utilization > $ceiling} {
+  miss [format "utilization %.1f %% outside %s to %s %%" $utilization $target $ceiling]
 }
 
-# MACROS
-set roles {
-  window_buffer   *u_window_buffer*   R0
-  column_averages *u_column_averages* R0
-  band_buffer     *u_band_buffer*     R0
-  history0        *u_history0*        MX
-  history1        *u_history1*        MX
-  history2        *u_history2*        MX
-  history3        *u_history3*        MX
+# MACROS AND KEEP-OUTS
+# The macro arrangement, keep-outs and pin positions are those of the
+# floorplan that the flow configuration names in FLOORPLAN_RULES, else those
+# of the outline of releases 1.0 to 2.1.
+set floorplan_rules [flow_setting FLOORPLAN_RULES]
+if {$floorplan_rules eq ""} {
+  set floorplan_rules [file join $project_dir scripts floorplan_rules.tcl]
 }
-foreach {role pattern orient} $roles {
-  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
-  if {[llength $found] != 1} {
-    miss "[llength $found] macros match $pattern"
-    continue
-  }
-  set inst [$block findInst [lindex $found 0]]
-  set macro($role) $inst
-  set box($role) [box_of [$inst getBBox]]
-  puts [format "Macro: %-16s %-3s at %8.2f %8.2f" $role [$inst getOrient] {*}[lrange $box($role) 0 1]]
-  if {[$inst getOrient] ne $orient} {
-    miss "$role is [$inst getOrient], not $orient"
-  }
-  if {![covers [list $core_x0 $core_y0 $core_x1 $core_y1] $box($role)]} {
-    miss "$role lies outside the core"
-  }
-}
-if {[llength $macros] != 7} {
-  miss "[llength $macros] macros, not 7"
-}
-if {[array size box] == 7} {
-  foreach role {window_buffer column_averages} {
-    if {$core_y1 - [lindex $box($role) 3] > $row_height} {
-      miss "$role is not on the core's north edge"
-    }
-  }
-  foreach role {history0 history1 history2 history3} {
-    if {[lindex $box($role) 1] - $core_y0 > $row_height} {
-      miss "$role is not on the core's south edge"
-    }
-  }
-  if {[lindex $box(window_buffer) 0] > [lindex $box(column_averages) 0]} {
-    miss "window buffer lies east of the column averages"
-  }
-  foreach {west east} {history0 history1 history1 history2 history2 history3} {
-    if {[lindex $box($west) 2] > [lindex $box($east) 0]} {
-      miss "$west does not lie west of $east"
-    }
-  }
-  foreach {west east} {history0 history1 history2 history3} {
-    set gap [expr {[lindex $box($east) 0] - [lindex $box($west) 2]}]
-    if {$gap < 10.0 || $gap > 20.0} {
-      miss [format "gap of %.2f um between %s and %s, not 10 to 20" $gap $west $east]
-    }
-  }
-  set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
-  if {[lindex $box(band_buffer) 1] < $middle_y || [lindex $box(band_buffer) 3] > [lindex $box(window_buffer) 1]} {
-    miss "band buffer is not between mid-height and the north row"
-  }
-  foreach role [array names box] {
-    foreach other [array names box] {
-      if {$role < $other && [overlaps $box($role) $box($other)]} {
-        miss "$role overlaps $other"
-      }
-    }
-  }
-}
+set row_exclusions {}
+set floorplan_part macros
+source $floorplan_rules
 
-# KEEP-OUTS
-# The band buffer keeps a 20 um halo, the row macros the flow's macro halo,
-# and the gaps inside the south row are hard blockages. No cell may lie in
-# any of them.
-set hard_blockages {}
+# FREE-ROW DENSITY
+# The logic cells' share of the rows that placement may use, that is the rows
+# outside every hard placement blockage and outside any region that the
+# floorplan rules set apart in row_exclusions. Rows under a macro are cut
+# by the flow.
+set closed {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-    lappend hard_blockages [box_of [$blockage getBBox]]
+    lappend closed [box_of [$blockage getBBox]]
   }
 }
-set keep_outs {}
-if {[info exists box(band_buffer)]} {
-  lappend keep_outs "band buffer halo" [box_of [$macro(band_buffer) getBBox] 20.0]
-}
-set row_halo [lindex [flow_setting MACRO_PLACE_HALO] 0]
-foreach role {window_buffer column_averages history0 history1 history2 history3} {
-  if {[info exists box($role)]} {
-    lappend keep_outs "$role halo" [box_of [$macro($role) getBBox] $row_halo]
+set closed [concat $closed $row_exclusions]
+set row_area 0.0
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] x0 y0 x1 y1
+  set spans [list [list $x0 $x1]]
+  foreach region $closed {
+    lassign $region bx0 by0 bx1 by1
+    if {$by1 <= $y0 + 1e-3 || $by0 >= $y1 - 1e-3} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$bx1 <= $sx0 || $bx0 >= $sx1} {
+        lappend cut $span
+        continue
+      }
+      if {$bx0 > $sx0} {
+        lappend cut [list $sx0 $bx0]
+      }
+      if {$bx1 < $sx1} {
+        lappend cut [list $bx1 $sx1]
+      }
+    }
+    set spans $cut
+  }
+  foreach span $spans {
+    set row_area [expr {$row_area + ([lindex $span 1] - [lindex $span 0]) * ($y1 - $y0)}]
   }
 }
-foreach {west east} {history0 history1 history2 history3} {
-  if {[info exists box($west)] && [info exists box($east)]} {
-    lappend keep_outs "gap $west $east" [list [lindex $box($west) 2] [lindex $box($west) 1] \
-      [lindex $box($east) 0] [lindex $box($west) 3]]
-  }
-}
-foreach {name region} $keep_outs {
-  set clipped [list [expr {max($core_x0, [lindex $region 0])}] [expr {max($core_y0, [lindex $region 1])}] \
-    [expr {min($core_x1, [lindex $region 2])}] [expr {min($core_y1, [lindex $region 3])}]]
-  set held 0
-  foreach blockage $hard_blockages {
-    if {[covers $blockage $clipped]} {
-      set held 1
+set free_logic 0.0
+foreach inst $cells {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set outside 1
+  foreach region $row_exclusions {
+    lassign $region bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      set outside 0
     }
   }
-  if {!$held} {
-    miss "no hard placement blockage covers the $name"
+  if {$outside} {
+    set free_logic [expr {$free_logic + ($x1 - $x0) * ($y1 - $y0)}]
   }
-  set intruders 0
-  foreach inst $cells {
-    if {[$inst isPlaced] && [overlaps [box_of [$inst getBBox]] $clipped]} {
-      incr intruders
-    }
-  }
-  if {$intruders > 0} {
-    miss "$intruders cells in the $name"
-  }
-  puts [format "Keep-out: %-24s %s" $name [expr {$held && !$intruders ? "held" : "broken"}]]
 }
+puts [format "Free-row density: %.1f %% (logic %.0f um2 in %.0f um2 of free rows, %d regions set apart)" \
+  [expr {$row_area > 0.0 ? 100.0 * $free_logic / $row_area : 0.0}] $free_logic $row_area [llength $row_exclusions]]
 
 # PIN SIDES AND BIT ORDER
 set sides {
@@ -239,19 +198,8 @@ foreach bus [lsort [array names buses]] {
     set previous [lindex $entry 1]
   }
 }
-set middle_x [expr {($die_x0 + $die_x1) / 2.0}]
-if {![info exists position(pix_clk)] || abs($position(pix_clk) - $middle_x) > 5.0} {
-  miss "pix_clk is not at the centre of the south edge"
-}
-if {[info exists pins_on(north)]} {
-  set sum 0.0
-  foreach name $pins_on(north) {
-    set sum [expr {$sum + $position($name)}]
-  }
-  if {abs($sum / [llength $pins_on(north)] - $middle_x) > 0.05 * ($die_x1 - $die_x0)} {
-    miss "the APB pins are not centred on the north edge"
-  }
-}
+set floorplan_part pins
+source $floorplan_rules
 foreach side {west east north south} {
   puts [format "Pins: %-5s %3d" $side [expr {[info exists pins_on($side)] ? [llength $pins_on($side)] : 0}]]
 }

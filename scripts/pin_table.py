@@ -246,7 +246,13 @@ def main():
     parser.add_argument("--doc", type=Path, help="document whose pin tables are compared")
     parser.add_argument("--write", action="store_true", help="rewrite the pin tables of --doc")
     parser.add_argument("--self-test", action="store_true", help="swap two pins of --pin-order and expect a fail")
+    parser.add_argument("--tables", default="pin tables",
+                        help="name of the tables in --doc, between '.. NAME begin' and '.. NAME end'")
     arguments = parser.parse_args()
+
+    global BEGIN, END
+    BEGIN = f".. {arguments.tables} begin"
+    END = f".. {arguments.tables} end"
 
     try:
         die, pins = read_def(arguments.layout)
