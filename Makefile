@@ -51,7 +51,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist \
-  low-power-bench-short low-power-compare-short low-power-165-early-netlist
+  low-power-bench-short low-power-compare-short low-power-165-early-netlist compact-early compact-check \
+  compact-check-self-test
 
 ci:
 	@passed=0; for stage in $(CI_STAGES); do \
@@ -127,6 +128,7 @@ include metal_eco.mk
 include grade_165.mk
 include low_power.mk
 include low_power_165.mk
+include compact.mk
 
 include handoff.mk
 
@@ -246,28 +248,33 @@ xcheck: $(FINAL_DEF)
 # release 1.3 connects spares in the metal layers alone (metal_eco.mk).
 # Release 2.0, the 165 MHz grade, release 1.4, the low-power layout of the
 # 135 MHz grade, and release 2.1, the low-power layout of the 165 MHz grade,
-# are new layouts (grade_165.mk, low_power.mk, low_power_165.mk), each with
-# its views, view checks, density run and timing with fill.
+# are new layouts (grade_165.mk, low_power.mk, low_power_165.mk), and so is
+# release 3.0, the compact derivative (compact.mk), each with its views,
+# view checks, density run and timing with fill.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_LANES := chain_1_0_to_1_3 release_2_0 release_1_4 release_2_1
+SIGNOFF_LANES := chain_1_0_to_1_3 release_2_0 release_1_4 release_2_1 release_3_0
 SIGNOFF_LANE_TARGETS_chain_1_0_to_1_3 := signoff-1.0 eco-signoff tapeout-signoff metal-eco-signoff
 SIGNOFF_LANE_TARGETS_release_2_0 := grade-165
 SIGNOFF_LANE_TARGETS_release_1_4 := low-power
 SIGNOFF_LANE_TARGETS_release_2_1 := low-power-165
+SIGNOFF_LANE_TARGETS_release_3_0 := compact
 
 # Threads of each lane, 15 in all on the build machine's 15 cores. The chain
 # is the longest lane.
 SIGNOFF_LANE_CORES_chain_1_0_to_1_3 ?= 6
-SIGNOFF_LANE_CORES_release_2_0 ?= 3
-SIGNOFF_LANE_CORES_release_1_4 ?= 3
-SIGNOFF_LANE_CORES_release_2_1 ?= 3
+SIGNOFF_LANE_CORES_release_2_0 ?= 2
+SIGNOFF_LANE_CORES_release_1_4 ?= 2
+SIGNOFF_LANE_CORES_release_2_1 ?= 2
+SIGNOFF_LANE_CORES_release_3_0 ?= 3
 SIGNOFF_LANES_DIR := $(BUILD)/signoff-lanes
 
 # Files that more than one lane reads are built first, so that no two lanes
 # write them at once: release 1.0's floorplan and abstract, release 1.2's
-# fill rules, and the patched sources and fill rules of releases 1.3 and 1.4.
+# fill rules, the patched sources and fill rules of releases 1.3 and 1.4,
+# the sources and fill rules of releases 2.1 and 3.0, and release 1.4's
+# placement, on which release 3.0's floorplan rules must fail.
 SIGNOFF_SHARED := $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wdf.lef $(TAPEOUT_FILL_RULES) $(METAL_ECO_DESIGN) \
-  $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES) $(LOW_POWER_165_DESIGN)
+  $(LOW_POWER_DESIGN) $(LOW_POWER_FILL_RULES) $(LOW_POWER_165_DESIGN) $(COMPACT_DESIGN) $(COMPACT_FILL_RULES)
 
 .PHONY: signoff-shared
 
@@ -277,7 +284,7 @@ signoff-shared: $(SIGNOFF_SHARED)
 # build/signoff-lanes. Every lane runs to its end, and the target fails when
 # any lane failed.
 signoff:
-	$(MAKE) --no-print-directory signoff-shared NUM_CORES=$(SIGNOFF_LANE_CORES_chain_1_0_to_1_3)
+	$(MAKE) --no-print-directory signoff-shared low-power-place NUM_CORES=$(SIGNOFF_LANE_CORES_chain_1_0_to_1_3)
 	@mkdir -p $(SIGNOFF_LANES_DIR)
 	@for lane in $(SIGNOFF_LANES); do rm -f $(SIGNOFF_LANES_DIR)/$$lane.status; done
 	@$(foreach lane,$(SIGNOFF_LANES),( start=$$(date +%s); \
