@@ -99,7 +99,7 @@ compact-views: $(COMPACT_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(VIEWS_DIR)/wd
 
 compact-view-checks: compact-views
 	$(MAKE) --no-print-directory view-checks-only VIEWS_DIR=$(COMPACT_VIEWS_DIR) VIEW_DEF=$(COMPACT_FINAL_DEF) \
-	  VIEW_CHECKS_DIR=$(COMPACT_DIR)/view-checks VIEW_LIMITS=$(COMPACT_LIMITS)
+	  VIEW_CHECKS_DIR=$(COMPACT_DIR)/view-checks VIEW_LIMITS=$(COMPACT_LIMITS) VIEW_CONFIG=$(COMPACT_FLOW_CONFIG)
 
 # OWN CHECKS AND SIGN-OFF
 # The equivalence proof compares the hand-off netlist, spares included, with

@@ -6,6 +6,7 @@ VIEW_DEF ?= $(FINAL_DEF)
 VIEW_CELLS ?= flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_LIMITS ?= signoff/wdf.limits.toml
+VIEW_CONFIG ?= flow/config.mk
 
 ECO_VIEW_CHECKS_DIR := $(ECO_DIR)/view-checks
 
@@ -28,8 +29,9 @@ view-liberty:
 	python3 scripts/views/check_liberty.py --limits $(VIEW_LIMITS) --self-test --views $(VIEWS_DIR) --cells $(VIEW_CELLS) --work $(VIEW_CHECKS_DIR)/liberty-self-test
 
 view-lef:
-	python3 scripts/views/check_lef.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
-	python3 scripts/views/check_lef.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --work $(VIEW_CHECKS_DIR)/lef-self-test
+	python3 scripts/views/check_lef.py --views $(VIEWS_DIR) --def $(VIEW_DEF) --config $(VIEW_CONFIG)
+	python3 scripts/views/check_lef.py --self-test --views $(VIEWS_DIR) --def $(VIEW_DEF) --config $(VIEW_CONFIG) \
+	  --work $(VIEW_CHECKS_DIR)/lef-self-test
 
 view-gds:
 	$(KLAYOUT_PYTHON) scripts/views/check_gds.py --views $(VIEWS_DIR) --def $(VIEW_DEF)
