@@ -56,6 +56,26 @@ wdf_165_low_power,setup_slack_ns,0.478914
 wdf_165_low_power,synth_cells,28763
 wdf_165_low_power,timed_endpoints,29431
 wdf_165_low_power,wire_length_um,1.62815e+06
+wdf_compact,bench_band_pixels_per_line,128
+wdf_compact,bench_centre_error_max_lsb,1
+wdf_compact,bench_output_latency_max_cycles,6600
+wdf_compact,bench_output_latency_min_cycles,6600
+wdf_compact,bench_threshold_one_flags,1856
+wdf_compact,bench_tracker_update_cycles,24
+wdf_compact,bench_zero_threshold_flags,0
+wdf_compact,cell_area_um2,588521
+wdf_compact,core_area_um2,1.3836e+06
+wdf_compact,die_area_um2,1.44364e+06
+wdf_compact,excepted_endpoints,10890
+wdf_compact,exceptions,10
+wdf_compact,hold_slack_ns,0.089301
+wdf_compact,max_delays_ns,7
+wdf_compact,period_ns,7.407
+wdf_compact,power_mw,14.8557
+wdf_compact,setup_slack_ns,0.91081
+wdf_compact,synth_cells,27993
+wdf_compact,timed_endpoints,29431
+wdf_compact,wire_length_um,1.49618e+06
 wdf_eco,bench_band_pixels_per_line,128
 wdf_eco,bench_centre_error_max_lsb,1
 wdf_eco,bench_output_latency_max_cycles,6600
