@@ -7,13 +7,149 @@ to 1.4 run ``pix_clk`` at 135 MHz and releases 2.0 and 2.1 at 165 MHz. A
 chip at 135 MHz takes release 1.4. A chip at 165 MHz takes release 2.1 once
 it is signed off, in place of release 2.0. Releases 1.1 to 1.3 are each
 made on the routed layout of the release before, while releases 1.4, 2.0
-and 2.1 are new layouts. Every release since 1.3 reads 0x57444603 in
-``ID``.
+and 2.1 are new layouts. Release 3.0 is the release 1.4 function on a
+smaller outline for a second chip, and not a drop-in for the others. Every
+release since 1.3 reads 0x57444603 in ``ID``.
 
 Timing in the tables below is extracted, with 5% derates and the
 specification's uncertainty. Each table is of the run that its section
 names, unless a row names another run. The layout pictures leave out fill
 and filler cells.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of the 135 MHz grade, for a chip that
+gives the block a slot of 1,700 x 850 um. It is the release 1.4 function,
+constraints, scan and clock gates on a die of 1,699.20 x 849.60 um
+(1,443,640 um2, 20.4% smaller), with the macros and pins planned again from
+the data flow: the four history memories form a 2 x 2 block in the
+south-east corner around one channel for their capture registers, and the
+pins keep their names, layers, edges and order at new positions. It is not
+a drop-in for releases 1.x and 2.x (integration notes, section "Release
+3.0"). The plan is the specification's section "Compact derivative
+(release 3.0)", with rows A1 to A5 of the design review, and each
+arrangement tried is in the record "Release 3.0, the compact derivative".
+
+The layout, tape-out preparation and views run through the locked make
+rules of the 165 MHz grade in a make of their own (``compact/build.mk``,
+started by ``compact.mk``), with release 1.4's sources, constraints and fill
+rules and the floorplan scripts and settings of ``compact/``. Its own checks
+and sign-off (``signoff/wdf_compact.toml``, with the kit's extra rules, and
+``signoff/wdf_compact_density.toml``) run there too. ``make compact`` builds,
+from an empty build folder, the release 1.4 sources, the release 1.0
+abstract and release 3.0's layout, views, own checks and sign-off, then the
+density run, the timing with fill, the power tables, the view checks and,
+last, the density margin. ``make compact-paths``, ``-figures`` and
+``-picture`` give the worst paths by class, the table against release 1.4
+and the picture. In CI, ``make compact-early`` holds the release's
+constraints to its limits on its placed layout, ``make compact-check`` holds
+that layout to its floorplan rules, and ``make compact-check-self-test``
+sees those rules fail on release 1.4's placement.
+
+Release 3.0 is not signed off. ``signoff/wdf_compact.toml`` ends with
+SIGNOFF PASS (30 checks, the kit's extra rules included), and every own
+check passes but the density margin. The density run fails on Metal2
+(32.88% against the kit's 35% minimum) beside the TM2.c ``tool:`` row, and
+Metal3 keeps only 0.17 points over its minimum. Three attempts on the fill
+and the grid did not reach it, and the miss stands in ``signoff/pending``.
+
+.. image:: layout_30.png
+   :alt: Routed layout of release 3.0
+
+The table is of the run of ``make compact`` in the work folder at the state of commit
+0e3d809 with its record rows from the run before (record "Release 3.0, the
+compact derivative").
+
+.. list-table:: Targets and results of release 3.0
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - target
+     - specification
+     - release 3.0
+   * - pix_clk setup, slow corner, func
+     - 135 MHz (7.407 ns), slack >= 0, goal +0.25 ns
+     - +0.911 ns, TNS 0; +0.846 ns with fill, +0.706 ns with fill at the
+       corners' RC
+   * - apb_clk and shift mode setup
+     - 50 MHz, 25 MHz shift
+     - shift slow +1.504 ns (+1.285 ns with fill at the corners' RC); all
+       modes and corners >= 0
+   * - hold, every mode and corner
+     - slack >= 0
+     - +0.089 ns (fast corner); +0.086 ns with fill
+   * - port budgets
+     - 3.3 / 3.7 / 8 ns from mean arrival
+     - sdc and slack checks pass; port register skew 0.138 ns
+   * - clock tree
+     - fanout 8, slew <= 150 ps
+     - skew 0.323 ns, latency 1.74 ns (slow), slew 53 ps (typical); 1,128
+       tree cells
+   * - static IR drop
+     - <= 3% per rail, the block's share at its TopMetal1 pins
+     - 0.085% (1.02 mV) at 268 VDD and 273 VSS feed points
+   * - workload power, typical corner
+     - 20.6 mW or less
+     - 14.86 mW (sign-off); 17.64 mW with the SRAM accesses weighed as they
+       happen
+   * - outline
+     - at most 1,445,000 um2, twice as wide as tall
+     - 1,443,640 um2, aspect 2.000; 74.5% placed and 77.2% routed
+       (bounds 66% to 80%), 71.6% of the free rows
+   * - layers
+     - signals Metal1-Metal5, grid Metal5 and TopMetal1
+     - routing check passes with top layer Metal5; LEF pin names,
+       directions, layers, edges and order equal to those of 1.0
+   * - DRC, LVS, antennas, router
+     - clean
+     - 0, pass, 0, 0; kit's extra rules 0 markers; global route without
+       overflow
+   * - throughput, tracker update, output latency
+     - 128 band pixels per line, <= 26 cycles, exactly 6,600 cycles
+     - 128, 24 (worst row), min 6,600 and max 6,600
+   * - size
+     - about 31,000 placed cells
+     - 34,633 placed (27,993 synthesized), 1,222 of them spare and tie cells
+   * - spare cells
+     - inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell
+     - 905 spares in 91 clusters; worst 75.0, 79.6, 80.5, 95.0 um
+   * - density, kit's rules
+     - every rule on the block's own layers, one point inside its limits
+     - fails: Metal2 32.88% (minimum 35%), Metal3 35.17%; the others 2.66
+       points or more inside; TopMetal2 0.00%, left to the chip
+   * - band path slices
+     - within 5 um, bit order kept
+     - 292 registers, 0.00 um
+   * - scan
+     - 8 chains, 7 pix_clk within 10%
+     - 634 to 635 (pix_clk), 428 (apb_clk), all shift
+   * - reset
+     - no unknown control output
+     - pass, routed netlist
+   * - routed netlist equivalence
+     - equal to the RTL
+     - hand-off netlist with the spares proved equal to the 1.4 patched RTL,
+       scan_en and test_mode at 0
+   * - coverage
+     - 90% lines and branches
+     - 99.2% lines, 97.7% branches
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 26 of 30, 18 of 20 control
+   * - hand-off views
+     - usable by a chip's tools
+     - Liberty, LEF, GDS, SDC and SPEF checks and the LEF comparison of
+       names, layers, edges and order with 1.0 pass
+
+Open items of release 3.0:
+
+- Metal2 global density 32.88% and the Metal3 margin (record, section
+  "Density").
+- The alternative arrangement of the plan, two stacked pairs, was not laid
+  out, since no report pointed at the stack.
+- The clock skew figure is 0.323 ns against 0.242 ns in release 1.4, and
+  the static drop 0.085% against 0.049%; hold keeps +0.089 ns.
 
 Release 2.1
 -----------

@@ -43,3 +43,12 @@ lowpower165_record,53adfaa,release 2.1: whole sign-off with --record in the work
 lowpower165_release,cfe8702,release 2.1: make low-power-165 from an empty build in a clean clone in 2529 s and --release run PASS 30 (SIGNOFF PASS 30 with the extra rules and record 22/22; density open only on TM2.c with margins >= 3.20 points; no negative slack with fill; 20.99 mW by access; all view checks pass); DEF and netlist byte-equal to the work folder,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
 make_signoff_lanes,0ab2304,make signoff from an empty build in a clean clone with four lanes side by side (chain 1.0-1.3 at 6 threads; 2.0 1.4 2.1 at 3 each): all seven releases SIGNOFF PASS; density open only on TM2.c; view checks of 2.0 1.4 2.1 pass; exit 0 in 6533 s,0.479,0.00,0.083,0,0,603544,1814741,61.8,runs/release_2_1.rst
 lowpower165_density_first,53adfaa,release 2.1: first density run failed on TM2.c alone because it started before the pending row for its configuration was committed; run again OPEN on TM2.c only with margins >= 3.20 points,,,,,,,1814741,,runs/release_2_1.rst
+compact_trial_a,0e3d809,release 3.0 first floorplan (gap 25 um; block on the east core edge; band buffer halo 20 um): routed in the work folder; GRT 374 tracks on 129 edges (Metal2 at the upper gap and the east core margin); placed SRAM read +0.587 at the window buffer; flow's own setup,0.878,,0.091,374,0,,1443640,,runs/release_3_0.rst
+compact_trial_d,0e3d809,release 3.0 band buffer halo 10; gap 40; block 20 um off the east edge: GRT 12 tracks; flow's own setup,1.093,,0.091,12,0,,1443640,,runs/release_3_0.rst
+compact_trial_k,0e3d809,release 3.0 gap 48; block 30 um off the east edge; gap rows removed; south pins on the south-west quarter: GRT 2 tracks; spare check failed (59 channel cells over 100 um: the macro step's soft blockages cover the channel),0.679,,0.092,2,0,,1443640,,runs/release_3_0.rst
+compact_trial_s,0e3d809,release 3.0 chosen: channel soft blockages removed; history cells padded; band buffer from the detector columns; Metal2 reserve 60%: GRT 0; spare check passes; flow's own setup,0.935,,0.090,0,0,,1443640,,runs/release_3_0.rst
+compact_signoff_first,0e3d809,release 3.0: whole sign-off with the extra rules in the work folder (trial K layout) failed only on record (no rows yet),0.617,,0.089,2,0,585560,1443640,,runs/release_3_0.rst
+compact_record,0e3d809,release 3.0: whole sign-off with --record on the chosen layout in the work folder (SIGNOFF PASS 29),0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+compact_make,0e3d809,release 3.0: make compact in the work folder: SIGNOFF PASS 30 with the record; density FAIL on M2.j (32.88%) beside TM2.c; own checks pass but the density margin (Metal2 -2.12; Metal3 +0.17 points); 17.64 mW by access; no negative slack with fill; view checks pass after the LEF check took the release's flow configuration,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+compact_density_rules,0e3d809,release 3.0 density attempt: every rectangle on every metal: Metal2 32.87%; Metal3 34.65% (worse),,,,,,,1443640,,runs/release_3_0.rst
+compact_density_straps,0e3d809,release 3.0 density attempt: Metal2 straps under the TopMetal1 straps with placement strips: detailed placement failed (210 fixed slice registers in the strips),,,,,,,1443640,,runs/release_3_0.rst
