@@ -282,15 +282,16 @@ signoff-shared: $(SIGNOFF_SHARED)
 
 # The lanes run side by side, each in a make of its own with its log in
 # build/signoff-lanes. Every lane runs to its end, and the target fails when
-# any lane failed.
+# any lane failed. The shell stops at a failing command, so a lane's exit
+# code is caught before its status line is written.
 signoff:
 	$(MAKE) --no-print-directory signoff-shared low-power-place NUM_CORES=$(SIGNOFF_LANE_CORES_chain_1_0_to_1_3)
 	@mkdir -p $(SIGNOFF_LANES_DIR)
 	@for lane in $(SIGNOFF_LANES); do rm -f $(SIGNOFF_LANES_DIR)/$$lane.status; done
-	@$(foreach lane,$(SIGNOFF_LANES),( start=$$(date +%s); \
+	@$(foreach lane,$(SIGNOFF_LANES),( start=$$(date +%s); code=0; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_LANE_TARGETS_$(lane)) NUM_CORES=$(SIGNOFF_LANE_CORES_$(lane)) \
-	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(SIGNOFF_LANES_DIR)/$(lane).log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LANES_DIR)/$(lane).status ) & ) wait
+	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(SIGNOFF_LANES_DIR)/$(lane).log 2>&1 || code=$$?; \
+	  echo "$$code $$(( $$(date +%s) - start ))" > $(SIGNOFF_LANES_DIR)/$(lane).status ) & ) wait
 	@failed=0; for lane in $(SIGNOFF_LANES); do \
 	  read code seconds < $(SIGNOFF_LANES_DIR)/$$lane.status || { code=unknown; seconds=0; }; \
 	  echo "lane $$lane: exit $$code after $$seconds s"; \
