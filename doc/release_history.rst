@@ -57,9 +57,13 @@ and the grid did not reach it, and the miss stands in ``signoff/pending``.
 .. image:: layout_30.png
    :alt: Routed layout of release 3.0
 
-The table is of the run of ``make compact`` in the work folder at the state of commit
-0e3d809 with its record rows from the run before (record "Release 3.0, the
-compact derivative").
+``make signoff`` ran in a clean clone of commit f4611ed from an empty build
+folder in 5,537 s, its release 3.0 lane being ``make compact`` at 3
+threads. All eight sign-off configurations ended with SIGNOFF PASS, release
+3.0's ``--release`` run passed, and release 3.0's lane ended with exit 2 on
+its listed density margin alone. Its final DEF equals the work folder's byte
+for byte. The table is of that run (record "Release 3.0, the compact
+derivative").
 
 .. list-table:: Targets and results of release 3.0
    :header-rows: 1

@@ -39,7 +39,7 @@ Floorplan judged at global route
 Each arrangement was taken through placement, global route and the rest of
 the layout, which takes about 2.5 minutes, and read on the congestion
 report, the picture and the timing. Overflow is the router's count of
-tracks over its adjusted capacity (``GRT-9010``), wire length that of the
+tracks over its adjusted capacity, wire length that of the
 global route, and setup the flow's own figure after routing (slow corner).
 Detailed routing ended with 0 violations in every run.
 
@@ -336,7 +336,27 @@ DRC run, main and extra rules       1,463 s        1,011 s
 Release run
 -----------
 
-To be filled from the run of ``make signoff`` in a clean clone.
+``make signoff`` ran in a clean clone of commit f4611ed with an empty build
+folder in 5,537 s. Its five lanes ran side by side after the shared inputs:
+the chain of releases 1.0 to 1.3 at 6 threads (5,392 s), releases 2.0, 1.4
+and 2.1 at 2 threads each (4,762, 4,658 and 4,867 s) and release 3.0, that
+is ``make compact`` from the empty build folder, at 3 threads (about
+3,280 s, from the start of the lanes to the last line of its log). Every
+release's whole sign-off ended with SIGNOFF PASS, release 3.0's with 30
+checks, the kit's extra rules and the record check's 22 figures included,
+and every density run but release 3.0's was open only on its TM2.c row.
+Release 3.0's density run was open on M2.j and TM2.c, its own checks,
+timing with fill, power tables and view checks passed, and its lane ended
+with exit 2 on the density margin, its listed miss, which runs last. Its
+final DEF and hand-off netlist are byte-equal to those of the work folder.
+``signoff run signoff/wdf_compact.toml --release`` on the same build then
+passed (30 checks, 1,442 s at 3 threads). The excerpt is in
+``runs/release_3_0_report.txt``.
+
+The summary printed ``exit unknown after 0 s`` for release 3.0's lane:
+the recipe's shell stops at a failing command, so a failing lane never wrote
+its status line. The recipe now catches the exit code first; this was not
+seen before, since no lane had failed.
 
 What went unchecked
 -------------------

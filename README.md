@@ -24,7 +24,7 @@ The picture leaves out fill and filler cells.
 
 Release 1.4 is the release run of commit 066c228, release 2.1 the sign-off
 run of commit 53adfaa, which the release run of cfe8702 repeated, and
-release 3.0 the run of `make compact` at commit 0e3d809 (records "Release
+release 3.0 its lane of `make signoff` at commit f4611ed (records "Release
 1.4, power recovery of the 135 MHz grade", "Release 2.1, power recovery of
 the 165 MHz grade" and "Release 3.0, the compact derivative"). Timing is
 extracted, with 5% derates and the specification's uncertainty.
@@ -56,8 +56,10 @@ keeps only 0.17 points over its minimum. Its rows are full, and unlike the
 larger outline it has no empty area for fill; three attempts on the fill
 and the grid did not reach the rule (signoff/pending). `make signoff`
 rebuilds and signs off every release from an empty build folder in five
-lanes side by side; it ran once in a clean clone of commit 0ab2304, before
-release 3.0, in 6,533 s with SIGNOFF PASS for all seven releases then.
+lanes side by side. In a clean clone of commit f4611ed it took 5,537 s:
+SIGNOFF PASS for all eight releases, release 3.0's `--release` run passed,
+and the only failure was release 3.0's listed density margin, which ends
+its lane with exit 2.
 
 ## Open items
 
