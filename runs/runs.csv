@@ -54,3 +54,5 @@ compact_density_rules,0e3d809,release 3.0 density attempt: every rectangle on ev
 compact_density_straps,0e3d809,release 3.0 density attempt: Metal2 straps under the TopMetal1 straps with placement strips: detailed placement failed (210 fixed slice registers in the strips),,,,,,,1443640,,runs/release_3_0.rst
 make_signoff_five_lanes,f4611ed,make signoff from an empty build in a clean clone with five lanes (chain at 6 threads; 2.0 1.4 2.1 at 2; 3.0 at 3): all eight SIGNOFF PASS; density open only on TM2.c but release 3.0 (M2.j and TM2.c); exit 2 on release 3.0's listed density margin alone; 5537 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 compact_release,f4611ed,release 3.0: make compact as a lane of make signoff from an empty build in a clean clone (SIGNOFF PASS 30 with record 22/22; own checks pass but the density margin; DEF and netlist byte-equal to the work folder) and --release PASS 30 in 1442 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+compact_trial_m,0e3d809,release 3.0 failed trial: channel 68 um: GRT 19 tracks; spare check still failed (79 to 82 channel cells over 100 um) -> channel back to 60 um,1.103,,0.092,19,0,,1443640,,runs/release_3_0.rst
+compact_trial_n,0e3d809,release 3.0 failed trial: 80% partial placement blockage over the channel: the legalizer pushed the channel's cells out; GRT 4949 tracks; hold ECO stopped on a setup miss -> reverted,-0.033,,0.085,4949,,,1443640,,runs/release_3_0.rst
