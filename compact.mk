@@ -28,7 +28,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -f compact/build.mk NUM_CORES=$(NUM_
 .PHONY: compact compact-src compact-synth compact-place compact-layout compact-check compact-early \
   compact-early-netlist compact-paths compact-views compact-view-checks compact-own-checks compact-signoff \
   compact-density compact-fill-timing compact-tables compact-picture compact-route compact-check-self-test \
-  compact-figures compact-density-margin
+  compact-figures compact-density-margin compact-density-map
 
 # SOURCES
 # The release 1.4 copy, with release 3.0's flow configuration in its design
@@ -41,9 +41,12 @@ $(COMPACT_DESIGN): $(LOW_POWER_SOURCE) $(COMPACT_LIMITS) low_power/design_json.p
 	  --config $(COMPACT_FLOW_CONFIG) --out $@
 
 # FILL RULES
-$(COMPACT_FILL_RULES): $(LOW_POWER_FILL_RULES)
+# Release 1.4's rules with Metal1 to Metal4 filled by the kit's layout rules'
+# own filler sizes and spacing, since the full rows of the compact outline
+# leave too few wide gaps for release 1.4's 2 um shapes.
+$(COMPACT_FILL_RULES): $(LOW_POWER_FILL_RULES) compact/fill_rules.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 compact/fill_rules.py --rules $(LOW_POWER_FILL_RULES) --out $@
 
 # LAYOUT
 # Every target that starts the inner make needs the release's sources and
@@ -114,13 +117,20 @@ compact-density: compact-layout
 	signoff run $(COMPACT_DENSITY_CONFIG) -j $(NUM_CORES) --only drc --out $(COMPACT_DENSITY)
 
 # Every density rule on the block's own layers must pass with a point of
-# margin over its minimum, which no sign-off check measures. Metal2 and
-# Metal3 miss it (signoff/pending), so the rule reads the density run but
-# builds none.
+# margin inside its limits, which no sign-off check measures. The rule reads
+# the density run but builds none.
 compact-density-margin:
 	python3 low_power/density_margin.py --report $(COMPACT_DENSITY) --margin 1.0 --self-test \
 	  --work $(COMPACT_DIR)/density-margin-self-test
 	python3 low_power/density_margin.py --report $(COMPACT_DENSITY) --margin 1.0 --out $(COMPACT_DIR)/density_margin.txt
+
+# Drawn and fill density of each metal per 100 um tile of the final GDS, with
+# the tile maps of Metal2 and Metal3.
+COMPACT_FINAL_GDS := $(COMPACT_DIR)/flow/results/ihp-sg13g2/wdf/tapeout/6_final.gds
+
+compact-density-map: compact-layout
+	$(KLAYOUT_PYTHON) scripts/density_map.py --self-test --work $(COMPACT_DIR)/density-map-self-test
+	$(KLAYOUT_PYTHON) scripts/density_map.py --gds $(COMPACT_FINAL_GDS) --out $(COMPACT_DIR)/density_map.txt
 
 # The rule reads the sign-off report but builds none.
 compact-fill-timing:
@@ -143,14 +153,15 @@ compact-tables:
 
 # From an empty build folder this builds the release 1.4 sources, the
 # release 1.0 abstract and release 3.0's layout, views and own checks, its
-# sign-off, the density run, the timing with fill, the power tables with the
-# bound on the power by access and the view checks. The density margin, a
-# listed miss, comes last, so that it keeps none of the rest from running.
+# sign-off, the density run with its margins and tile map, the timing with
+# fill, the power tables with the bound on the power by access and the view
+# checks.
 compact: compact-signoff compact-density
+	$(MAKE) --no-print-directory compact-density-margin
+	$(MAKE) --no-print-directory compact-density-map
 	$(MAKE) --no-print-directory compact-fill-timing
 	$(MAKE) --no-print-directory compact-tables
 	$(MAKE) --no-print-directory compact-view-checks
-	$(MAKE) --no-print-directory compact-density-margin
 
 # LAYOUT PICTURE AND FIGURES
 compact-picture: compact-layout $(COMPACT_INPUTS)
