@@ -966,6 +966,15 @@ the fill of release 1.2. Every density rule on the block's own layers must
 pass with one point of margin over its minimum, which
 ``low_power/density_margin.py`` reads from the density run's report.
 
+Release 3.0's full rows leave too few gaps for 2 um shapes, so its fill
+follows the filler rules of the kit's layout rules ("SG13G2 Layout Rules",
+section 5.18) in place of the kit's technology values: on Metal1 to Metal4
+every rectangle from 5 x 5 um down to 1 x 1 um in 1 um steps, largest first
+and along the routing direction first, 0.42 um apart and 0.42 um from drawn
+metal. Metal5 keeps release 1.4's strips, since the larger shapes over the
+SRAMs would take it over its 60% maximum. The kit's extra rules check the
+filler's width and spacing.
+
 Power of the 165 MHz grade (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1318,6 +1327,8 @@ Power grid, clock tree and tape-out
   1.1 mends the last violations on the routed database.
 - Tape-out preparation is that of release 1.2 on the new layout: spare
   clusters on the same tile rule, decaps, metal fill and the kit's extra
-  rules. Denser rows raise the drawn Activ and metal density, so the fill
-  rules are derived for this layout, and every density rule on the block's
-  own layers must keep one point inside both of its limits.
+  rules. Denser rows raise the drawn Activ and metal density and leave
+  fewer wide gaps between the wires, so the fill rules are derived for this
+  layout from the kit's layout rules (section "Metal2 fill"), and every
+  density rule on the block's own layers must keep one point inside both
+  of its limits, the 800 um window rules included.

@@ -8,16 +8,17 @@ chip's slot of 1,700 x 850 um allows: a die of 1,699.20 x 849.60 um
 twice as wide as tall. Clocks, constraints, port budgets, modes, scan and
 clock gates are release 1.4's. It is built by the locked make rules of the
 165 MHz grade in a make of its own (``compact/build.mk``, started by
-``compact.mk``) with release 1.4's sources, constraints and fill rules and
-its own floorplan scripts and settings in ``compact/``, and signed off in
+``compact.mk``) with release 1.4's sources and constraints, its own fill
+rules and its own floorplan scripts and settings in ``compact/``, and signed off in
 ``signoff/wdf_compact.toml`` against ``signoff/wdf_compact.limits.toml``.
 No RTL patch was made and the testbench is unchanged.
 
 The runs below were made in the work folder at 8 threads (the exploring
 runs of the floorplan also in a copy of the work tree at 4 and 6 threads),
 from commit 9038cda (the plan) to f4611ed (the make rules, the record rows
-and the pin tables). The release run from an empty build folder in a clean
-clone is in the section "Release run".
+and the pin tables), and the density closure at 9879796 on the routed
+database of f4611ed. The release runs from an empty build folder in a clean
+clone are in the section "Release run".
 
 Plan
 ----
@@ -261,9 +262,125 @@ Three attempts did not reach 35%:
 
 A Metal2 reserve of 75% in the global route left drawn Metal2 and its fill
 unchanged (19.13% and 13.78%). The miss stands in ``signoff/pending``
-(``wdf_compact_density:drc:rule/M2.j`` and ``compact_density_margin``), and
-release 3.0 is not ready for tape-out on its own density. Release 3.0 keeps
-release 1.4's fill rules, since the derived set did worse.
+(``wdf_compact_density:drc:rule/M2.j`` and ``compact_density_margin``) at
+commit f4611ed. None of these attempts changed the smallest fill shape or
+the fill spacing, which the next section finds to be the cause.
+
+Density closure
+---------------
+
+All three attempts above kept the smallest fill shape and the spacing of
+releases 1.2 to 2.1, which ``tapeout/fill_rules.py`` takes from the kit's
+technology values. The kit's layout rules give smaller ones, and the
+kit's extra-rule deck, which release 3.0's sign-off runs on the filled GDS,
+checks those:
+
+========= ==================================== ============ =============== ============
+rule      what                                 layout rules technology      fill follows
+                                               (5.18)       values
+========= ==================================== ============ =============== ============
+MFil.a1   min. filler width                    1.00 um      2.0 um          1.00 um
+MFil.a2   max. filler width                    5.00 um      5.0 um          5.00 um
+MFil.a    min. filler area                     none         4.0 um2         none
+MFil.b    min. filler space                    0.42 um      0.6 um          0.42 um
+MFil.c    min. filler space to metal           0.42 um      0.42 um         0.42 um
+MFil.d    min. filler space to TRANS           1.00 um      1.0 um          no TRANS
+MFil.h/k  coverage in any 800 x 800 um window  25% to 75%   25% to 75%      held
+========= ==================================== ============ =============== ============
+
+The layout rules are "SG13G2 Layout Rules", section 5.18 "Metal(n=1-5):
+filler", where MFil.b was lowered to 0.42 um in an earlier revision. The
+extra-rule deck checks M1Fil.a1 to M5Fil.a1 at 1.00 um, MFil.b at 0.42 um
+and MFil.d at 1.00 um; the main deck checks MFil.a2 and MFil.c. The block
+draws no TRANS layer, so MFil.d has nothing to hold. With 2 um shapes
+0.42 um from the wires, Metal2 needs gaps of 2.84 um between wires; a
+1 um shape needs 1.84 um, and shapes 0.42 um apart in place of 0.6 um fit
+more to each gap.
+
+``compact/fill_rules.py`` writes release 3.0's rules from release 1.4's:
+on Metal1 to Metal4 every rectangle from 5 x 5 um down to 1 x 1 um in 1 um
+steps, largest first, and of two equal areas the strip along the layer's
+routing direction first, 0.42 um apart and 0.42 um from drawn metal.
+TopMetal1 keeps its rule, and TopMetal2 stays with the chip. Metal5 keeps
+release 1.4's 2 um strips: it is free over the SRAMs, and a first fill of
+the same layout with the new shapes on Metal5 too, read from the fill
+shapes' areas, took it to 62.6% against its 60% maximum (M5.k).
+Releases 1.2 to 2.1 keep their fill rules.
+
+The rules were judged on the routed database of f4611ed before the whole
+sign-off: the fill and GDS stages took under a minute, the density run 410 s and the tile
+map (``make compact-density-map``, ``scripts/density_map.py``, 100 um tiles
+and the deck's eight 800 um windows) 90 s. The fill shapes grew in number
+from 15,438 to 41,690 on Metal2 and from 21,056 to 32,397 on Metal3;
+shapes with a 1 um side give 56,348 um2 of Metal2 fill, 3.9 points of the
+layer. The density run reads Metal2 at 38.83% and Metal3 at 40.82%, and
+``low_power/density_margin.py`` passes, with Activ the closest rule at 2.66
+points. Per metal, from the tile map of the final GDS (drawn, fill and
+their union, in percent of the block, then the worst and best 100 um tile
+and the lowest and highest 800 um window):
+
+========= ======= ===== ===== ========== ========== ================
+layer     release drawn fill  total      tiles      windows
+========= ======= ===== ===== ========== ========== ================
+Metal1    before  36.38 5.12  41.50      36.2, 50.2 41.4, 41.7
+Metal1    after   36.38 6.39  42.77      37.3, 55.9 42.3, 43.1
+Metal2    before  19.13 13.74 32.88      18.6, 52.9 29.9, 34.6
+Metal2    after   19.13 19.70 38.83      25.5, 57.2 37.0, 39.8
+Metal3    before  22.08 13.09 35.17      22.7, 50.8 32.6, 36.6
+Metal3    after   22.08 18.73 40.82      27.1, 61.9 38.8, 41.6
+Metal4    before  19.29 20.58 39.86      22.5, 54.8 37.3, 41.9
+Metal4    after   19.29 30.53 49.81      29.4, 70.6 48.1, 51.3
+Metal5    both    8.16  40.60 48.76      24.0, 64.5 45.2, 49.1
+TopMetal1 both    8.47  20.60 29.07      16.9, 32.5 29.0, 30.3
+========= ======= ===== ===== ========== ========== ================
+
+The deck's global figures agree with the map within 0.02 points (Metal1
+reads 41.52% and 42.78% there). The tiles of the logic between the SRAM
+rows gained up to 12 points of Metal2 (row 4 read 22 to 30% before and 31
+to 40% after), and the windows keep at least 12 points inside 25% and 75%. Metal2's tile map after the change (total, north row
+first, 100 um columns from the west)::
+
+           0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16
+      8   52  52  51  43  51  52  52  47  37  56  52  52  51  43  51  52  51
+      7   41  40  39  36  41  40  40  37  34  41  40  40  40  36  39  40  41
+      6   45  49  45  44  49  41  37  31  30  34  41  36  38  38  35  31  46
+      5   38  42  40  39  38  35  36  32  28  34  36  36  38  35  32  32  38
+      4   40  39  37  35  40  34  33  32  31  36  38  33  33  40  33  34  36
+      3   35  29  32  34  41  34  28  34  43  44  41  45  43  48  40  42  40
+      2   36  28  28  27  31  37  34  33  39  39  39  41  44  39  38  39  40
+      1   38  26  31  33  34  31  35  39  39  40  42  37  40  41  40  39  47
+      0   53  38  40  38  41  37  37  57  46  42  38  46  51  45  36  46  55
+
+The whole sign-off of the filled layout (``make compact-signoff``, 17 min at
+8 threads) ended SIGNOFF PASS with 30 checks; DRC with the kit's extra
+rules, filler width, space and TRANS rules included, has 0 markers, and the
+GDS check of the views holds the new fill to the DEF. The density run is
+open on the TM2.c ``tool:`` row alone, and the M2.j and margin rows left
+``signoff/pending``.
+
+Smaller fill between the wires adds coupling, which sign-off's extraction
+leaves out. The timing with fill on the views' SPEF (``make
+compact-fill-timing``) keeps every slack positive:
+
+============================== ============== ==============
+path                           1.4's fill     3.0's fill
+============================== ============== ==============
+func setup, slow, views' SPEF  +0.846 ns      +0.810 ns
+func setup, slow, corner RC    +0.706 ns      +0.665 ns
+func hold, fast, views' SPEF   +0.086 ns      +0.084 ns
+func hold, fast, corner RC     +0.093 ns      +0.091 ns
+shift setup, slow, views' SPEF +1.532 ns      +1.479 ns
+shift setup, slow, corner RC   +1.285 ns      +1.227 ns
+============================== ============== ==============
+
+The worst paths are the same endpoints (``u_tracker.score_q[16]`` in
+function, ``pix_rst_n`` into a history capture gate in shift), 36 to 58 ps
+slower. Power by access stays 17.64 mW, as sign-off's power leaves fill
+out too.
+
+Not checked: the coupling of the fill in sign-off's own timing (our timing
+with fill stands in), crosstalk, and the chip's own density run over the
+block. Finer fill steps than 1 um were not tried, as no rule needed them.
 
 Own checks
 ----------
@@ -361,8 +478,8 @@ seen before, since no lane had failed.
 What went unchecked
 -------------------
 
-- The Metal2 global density (32.88%) and the Metal3 margin (0.17 points)
-  miss; the chip's own density run must see Metal2 at 35% or more.
+- The chip's own density run over the block; the block's run passes on
+  its own layers with its new fill (section "Density closure").
 - TopMetal2 density is the chip's (the TM2.c ``tool:`` row).
 - The alternative arrangement of two stacked pairs was not laid out.
 - The feed points assume the chip grid of releases 1.0 to 2.1 on the new

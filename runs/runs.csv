@@ -56,3 +56,5 @@ make_signoff_five_lanes,f4611ed,make signoff from an empty build in a clean clon
 compact_release,f4611ed,release 3.0: make compact as a lane of make signoff from an empty build in a clean clone (SIGNOFF PASS 30 with record 22/22; own checks pass but the density margin; DEF and netlist byte-equal to the work folder) and --release PASS 30 in 1442 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 compact_trial_m,0e3d809,release 3.0 failed trial: channel 68 um: GRT 19 tracks; spare check still failed (79 to 82 channel cells over 100 um) -> channel back to 60 um,1.103,,0.092,19,0,,1443640,,runs/release_3_0.rst
 compact_trial_n,0e3d809,release 3.0 failed trial: 80% partial placement blockage over the channel: the legalizer pushed the channel's cells out; GRT 4949 tracks; hold ECO stopped on a setup miss -> reverted,-0.033,,0.085,4949,,,1443640,,runs/release_3_0.rst
+compact_fill_metal5,c9a0796,release 3.0 fill trial on the routed database with a draft of the new fill rules run outside make: layout rules' filler shapes (5 x 5 to 1 x 1 um; 0.42 um apart) on Metal1 to Metal5; fill areas: Metal2 38.83%; Metal5 62.55% over its 60% maximum -> Metal5 keeps release 1.4's strips,,,,,,,1443640,,runs/release_3_0.rst
+compact_fill_closure,9879796,release 3.0: layout rules' filler shapes on Metal1 to Metal4 in the work folder: density run Metal2 38.83%; Metal3 40.82%; open on TM2.c alone; density margin PASS (closest Activ 2.66); SIGNOFF PASS 30 with the extra rules (0 markers); with fill +0.665 ns at corner RC (was +0.706),0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
