@@ -310,7 +310,13 @@ Releases 1.2 to 2.1 keep their fill rules.
 The rules were judged on the routed database of f4611ed before the whole
 sign-off: the fill and GDS stages took under a minute, the density run 410 s and the tile
 map (``make compact-density-map``, ``scripts/density_map.py``, 100 um tiles
-and the deck's eight 800 um windows) 90 s. The fill shapes grew in number
+and the deck's eight 800 um windows) 90 s. The map's self-test reads a
+known layout in the kit's layer numbers; four faults planted by hand in a
+copy of the script (a wrong fill or slit datatype, no slit subtraction, a
+wrong Metal2 layer) each made it fail. The first version of the self-test
+drew its layout with the script's own datatypes and missed the wrong fill
+datatype; it was changed after the release runs, which used the first
+version, and the map's figures are the same with either. The fill shapes grew in number
 from 15,438 to 41,690 on Metal2 and from 21,056 to 32,397 on Metal3;
 shapes with a 1 um side give 56,348 um2 of Metal2 fill, 3.9 points of the
 layer. The density run reads Metal2 at 38.83% and Metal3 at 40.82%, and
@@ -365,7 +371,7 @@ compact-fill-timing``) keeps every slack positive:
 ============================== ============== ==============
 path                           1.4's fill     3.0's fill
 ============================== ============== ==============
-func setup, slow, views' SPEF  +0.846 ns      +0.810 ns
+func setup, slow, views' SPEF  +0.846 ns      +0.809 ns
 func setup, slow, corner RC    +0.706 ns      +0.665 ns
 func hold, fast, views' SPEF   +0.086 ns      +0.084 ns
 func hold, fast, corner RC     +0.093 ns      +0.091 ns
@@ -420,7 +426,10 @@ Before and after
 ----------------
 
 ``make compact-figures`` (``grade_165/figures.py``) on the sign-off runs
-of releases 1.4 and 3.0, with the figures above added:
+of releases 1.4 and 3.0, with the figures above added. Release 3.0's rows
+with fill, its density rows and its DRC time are of the work folder's runs
+at 9879796, after the density closure; its other rows are unchanged from
+f4611ed:
 
 =================================== ============== ==============
 figure                              release 1.4    release 3.0
@@ -434,7 +443,7 @@ cell area                           596,223 um2    588,521 um2
 wire length (sign-off)              1,591 mm       1,496 mm
 global route wire length            2,148 mm       2,056 mm
 setup, func, slow, sign-off         +1.108 ns      +0.911 ns
-setup, func, slow, with fill        +1.181 ns      +0.846 ns
+setup, func, slow, with fill        +1.181 ns      +0.809 ns
 hold, func, fast, sign-off          +0.076 ns      +0.089 ns
 setup, shift, slow, sign-off        +2.079 ns      +1.504 ns
 clock tree cells                    1,039          1,128
@@ -443,11 +452,11 @@ clock skew                          0.242 ns       0.323 ns
 workload power, sign-off's report   14.61 mW       14.86 mW
 workload power, by access           17.40 mW       17.64 mW
 static IR drop                      0.049%         0.085%
-Metal2 density                      39.10%         32.88%
-Metal3 density                      38.46%         35.17%
+Metal2 density                      39.10%         38.83%
+Metal3 density                      38.46%         40.82%
 spares and ties                     1,230 and 431  905 and 317
 layout steps, synthesis to final    103 s          93 s
-DRC run, main and extra rules       1,463 s        1,011 s
+DRC run, main and extra rules       1,463 s        888 s
 =================================== ============== ==============
 
 Release run

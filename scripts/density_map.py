@@ -112,28 +112,30 @@ def write_report(out, gds, tile_um, outline, dbu, window_count, summary, maps):
 
 
 def self_test(work):
-    # A known layout: a 200 x 100 um outline, Metal2 drawn over its western
-    # half and fill over a quarter of its eastern half, so that two 100 um
-    # tiles read 100% and 25%. A report that reads other figures fails.
+    # A known layout in the kit's layer numbers: a 200 x 100 um outline,
+    # Metal2 drawn over its western half with a 10 x 10 um slit in it, and
+    # fill over a quarter of its eastern half, so that two 100 um tiles read
+    # 99% and 25% in all. A report that reads other figures fails.
     work.mkdir(parents=True, exist_ok=True)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("top")
     top.shapes(layout.layer(189, 4)).insert(db.Box(0, 0, 200000, 100000))
-    top.shapes(layout.layer(10, DRAWN)).insert(db.Box(0, 0, 100000, 100000))
-    top.shapes(layout.layer(10, FILL)).insert(db.Box(100000, 0, 150000, 50000))
+    top.shapes(layout.layer(10, 0)).insert(db.Box(0, 0, 100000, 100000))
+    top.shapes(layout.layer(10, 24)).insert(db.Box(40000, 40000, 50000, 50000))
+    top.shapes(layout.layer(10, 22)).insert(db.Box(100000, 0, 150000, 50000))
     gds = work / "known.gds"
     layout.write(str(gds))
     _, _, _, summary, maps = density_map(gds, 100.0, ["Metal2"])
     metal2 = next(row for row in summary if row[0] == "Metal2")
     tiles = maps["Metal2"][2]
-    expected = {(0, 0): (100.0, 0.0, 100.0), (0, 1): (0.0, 25.0, 25.0)}
+    expected = {(0, 0): (100.0, 0.0, 99.0), (0, 1): (0.0, 25.0, 25.0)}
     for key, values in expected.items():
         if any(abs(got - want) > 1e-6 for got, want in zip(tiles[key], values)):
             raise Failure(f"self-test: tile {key} reads {tiles[key]}, expected {values}")
-    if abs(metal2[3] - 62.5) > 1e-6:
-        raise Failure(f"self-test: Metal2 reads {metal2[3]:.3f}%, expected 62.5%")
-    print("density map self-test: PASS (known layout read as 100% and 25% tiles, 62.5% in all)")
+    if abs(metal2[3] - 62.0) > 1e-6:
+        raise Failure(f"self-test: Metal2 reads {metal2[3]:.3f}%, expected 62.0%")
+    print("density map self-test: PASS (known layout read as 99% and 25% tiles, 62.0% in all)")
 
 
 def main():
