@@ -33,36 +33,38 @@ arrangement tried is in the record "Release 3.0, the compact derivative".
 
 The layout, tape-out preparation and views run through the locked make
 rules of the 165 MHz grade in a make of their own (``compact/build.mk``,
-started by ``compact.mk``), with release 1.4's sources, constraints and fill
-rules and the floorplan scripts and settings of ``compact/``. Its own checks
+started by ``compact.mk``), with release 1.4's sources and constraints, its
+own fill rules and the floorplan scripts and settings of ``compact/``. Its own checks
 and sign-off (``signoff/wdf_compact.toml``, with the kit's extra rules, and
 ``signoff/wdf_compact_density.toml``) run there too. ``make compact`` builds,
 from an empty build folder, the release 1.4 sources, the release 1.0
 abstract and release 3.0's layout, views, own checks and sign-off, then the
-density run, the timing with fill, the power tables, the view checks and,
-last, the density margin. ``make compact-paths``, ``-figures`` and
+density run with its margins and tile map (``make compact-density-map``),
+the timing with fill, the power tables and the view checks. ``make
+compact-paths``, ``-figures`` and
 ``-picture`` give the worst paths by class, the table against release 1.4
 and the picture. In CI, ``make compact-early`` holds the release's
 constraints to its limits on its placed layout, ``make compact-check`` holds
 that layout to its floorplan rules, and ``make compact-check-self-test``
 sees those rules fail on release 1.4's placement.
 
-Release 3.0 is not signed off. ``signoff/wdf_compact.toml`` ends with
-SIGNOFF PASS (30 checks, the kit's extra rules included), and every own
-check passes but the density margin. The density run fails on Metal2
-(32.88% against the kit's 35% minimum) beside the TM2.c ``tool:`` row, and
-Metal3 keeps only 0.17 points over its minimum. Three attempts on the fill
-and the grid did not reach it, and the miss stands in ``signoff/pending``.
+Release 3.0 is signed off. ``signoff/wdf_compact.toml`` ends with SIGNOFF
+PASS (30 checks, the kit's extra rules included), every own check passes,
+and the density run is open only on the TM2.c ``tool:`` row, as in the
+other releases. Its fill follows the filler rules of the kit's layout
+rules on Metal1 to Metal4 (shapes from 5 x 5 um down to 1 x 1 um, 0.42 um
+apart), which took Metal2 from 32.88% with release 1.4's fill to 38.83%.
 
 .. image:: layout_30.png
    :alt: Routed layout of release 3.0
 
-``make signoff`` ran in a clean clone of commit f4611ed from an empty build
-folder in 5,537 s, its release 3.0 lane being ``make compact`` at 3
-threads. All eight sign-off configurations ended with SIGNOFF PASS, release
-3.0's ``--release`` run passed, and release 3.0's lane ended with exit 2 on
-its listed density margin alone. Its final DEF equals the work folder's byte
-for byte. The table is of that run (record "Release 3.0, the compact
+``make compact`` ran in a clean clone of commit 9879796 from an empty build
+folder in 1,665 s at 8 threads and exited 0, and ``signoff run
+signoff/wdf_compact.toml --release`` on that build passed. ``make
+signoff`` in a clean clone of commit f6e6fa0 then ended with SIGNOFF PASS
+for all eight configurations and exit 0 in 5,383 s, its release 3.0 lane
+in 3,143 s at 3 threads with a final DEF byte-equal to the work folder's.
+The table is of the run of 9879796 (record "Release 3.0, the compact
 derivative").
 
 .. list-table:: Targets and results of release 3.0
@@ -74,15 +76,15 @@ derivative").
      - release 3.0
    * - pix_clk setup, slow corner, func
      - 135 MHz (7.407 ns), slack >= 0, goal +0.25 ns
-     - +0.911 ns, TNS 0; +0.846 ns with fill, +0.706 ns with fill at the
+     - +0.911 ns, TNS 0; +0.809 ns with fill, +0.665 ns with fill at the
        corners' RC
    * - apb_clk and shift mode setup
      - 50 MHz, 25 MHz shift
-     - shift slow +1.504 ns (+1.285 ns with fill at the corners' RC); all
+     - shift slow +1.504 ns (+1.227 ns with fill at the corners' RC); all
        modes and corners >= 0
    * - hold, every mode and corner
      - slack >= 0
-     - +0.089 ns (fast corner); +0.086 ns with fill
+     - +0.089 ns (fast corner); +0.084 ns with fill
    * - port budgets
      - 3.3 / 3.7 / 8 ns from mean arrival
      - sdc and slack checks pass; port register skew 0.138 ns
@@ -120,8 +122,9 @@ derivative").
      - 905 spares in 91 clusters; worst 75.0, 79.6, 80.5, 95.0 um
    * - density, kit's rules
      - every rule on the block's own layers, one point inside its limits
-     - fails: Metal2 32.88% (minimum 35%), Metal3 35.17%; the others 2.66
-       points or more inside; TopMetal2 0.00%, left to the chip
+     - pass: Metal2 38.83%, Metal3 40.82%, every rule 2.66 points or more
+       inside, the 800 um windows 12 points or more; TopMetal2 0.00%, left
+       to the chip
    * - band path slices
      - within 5 um, bit order kept
      - 292 registers, 0.00 um
@@ -148,8 +151,10 @@ derivative").
 
 Open items of release 3.0:
 
-- Metal2 global density 32.88% and the Metal3 margin (record, section
-  "Density").
+- TopMetal2 density (TM2.c) is left to the chip, a ``tool:`` row as in
+  the other releases.
+- The coupling of the smaller fill is in the views' SPEF, not in sign-off's
+  timing; it costs 41 ps of setup at the corners' RC.
 - The alternative arrangement of the plan, two stacked pairs, was not laid
   out, since no report pointed at the stack.
 - The clock skew figure is 0.323 ns against 0.242 ns in release 1.4, and

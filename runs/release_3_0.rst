@@ -462,27 +462,34 @@ DRC run, main and extra rules       1,463 s        888 s
 Release run
 -----------
 
-``make signoff`` ran in a clean clone of commit f4611ed with an empty build
-folder in 5,537 s. Its five lanes ran side by side after the shared inputs:
-the chain of releases 1.0 to 1.3 at 6 threads (5,392 s), releases 2.0, 1.4
-and 2.1 at 2 threads each (4,762, 4,658 and 4,867 s) and release 3.0, that
-is ``make compact`` from the empty build folder, at 3 threads (about
-3,280 s, from the start of the lanes to the last line of its log). Every
-release's whole sign-off ended with SIGNOFF PASS, release 3.0's with 30
-checks, the kit's extra rules and the record check's 22 figures included,
-and every density run but release 3.0's was open only on its TM2.c row.
-Release 3.0's density run was open on M2.j and TM2.c, its own checks,
-timing with fill, power tables and view checks passed, and its lane ended
-with exit 2 on the density margin, its listed miss, which runs last. Its
-final DEF and hand-off netlist are byte-equal to those of the work folder.
-``signoff run signoff/wdf_compact.toml --release`` on the same build then
-passed (30 checks, 1,442 s at 3 threads). The excerpt is in
+After the density closure, ``make compact`` ran in a clean clone of
+commit 9879796 with an empty build folder at 8 threads in 1,665 s and
+exited 0: SIGNOFF PASS with 30 checks (the kit's extra rules and the record
+check's 22 figures included), the density run open on the TM2.c ``tool:``
+row alone, and the density margin, tile map, own checks, timing with fill,
+power tables and view checks passing. Its final DEF and hand-off netlist
+are byte-equal to the work folder's; the GDS differs only in its header's
+date. ``signoff run signoff/wdf_compact.toml --release`` on the same build
+passed (30 checks, 765 s at 8 threads). The excerpt is in
 ``runs/release_3_0_report.txt``.
 
-The summary printed ``exit unknown after 0 s`` for release 3.0's lane:
-the recipe's shell stops at a failing command, so a failing lane never wrote
-its status line. The recipe now catches the exit code first; this was not
-seen before, since no lane had failed.
+``make signoff`` then ran once in a clean clone of commit f6e6fa0 (9879796
+with the record and documents) with an empty build folder, and exited 0 after 5,383 s.
+Its lanes: the chain of releases 1.0 to 1.3 at 6 threads 5,260 s, releases
+2.0, 1.4 and 2.1 at 2 threads 4,267, 4,557 and 4,433 s, and release 3.0
+(``make compact``) at 3 threads 3,143 s. All eight configurations ended
+with SIGNOFF PASS, every density run was open on its TM2.c row alone, and
+release 3.0's final DEF and netlist are again byte-equal to the work
+folder's.
+
+The release run before the density closure, ``make signoff`` in a clean
+clone of commit f4611ed (5,537 s), gave the same SIGNOFF PASS for every
+configuration, but release 3.0's density run failed on M2.j and its lane
+ended with exit 2 on the density margin. ``signoff run --release`` on that
+build passed (30 checks, 1,442 s at 3 threads). Its summary printed ``exit
+unknown after 0 s`` for release 3.0's lane, because the recipe's shell
+stopped at the failing command before writing the status line; the recipe
+now catches the exit code first.
 
 What went unchecked
 -------------------

@@ -58,3 +58,5 @@ compact_trial_m,0e3d809,release 3.0 failed trial: channel 68 um: GRT 19 tracks; 
 compact_trial_n,0e3d809,release 3.0 failed trial: 80% partial placement blockage over the channel: the legalizer pushed the channel's cells out; GRT 4949 tracks; hold ECO stopped on a setup miss -> reverted,-0.033,,0.085,4949,,,1443640,,runs/release_3_0.rst
 compact_fill_metal5,c9a0796,release 3.0 fill trial on the routed database with a draft of the new fill rules run outside make: layout rules' filler shapes (5 x 5 to 1 x 1 um; 0.42 um apart) on Metal1 to Metal5; fill areas: Metal2 38.83%; Metal5 62.55% over its 60% maximum -> Metal5 keeps release 1.4's strips,,,,,,,1443640,,runs/release_3_0.rst
 compact_fill_closure,9879796,release 3.0: layout rules' filler shapes on Metal1 to Metal4 in the work folder: density run Metal2 38.83%; Metal3 40.82%; open on TM2.c alone; density margin PASS (closest Activ 2.66); SIGNOFF PASS 30 with the extra rules (0 markers); with fill +0.665 ns at corner RC (was +0.706),0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+compact_release_fill,9879796,release 3.0: make compact from an empty build in a clean clone at 8 threads (1665 s; SIGNOFF PASS 30 with record 22/22; density open on TM2.c alone; density margin; tile map; own checks; fill timing +0.665 ns at corner RC; view checks pass; DEF and netlist byte-equal to the work folder) and --release PASS 30 in 765 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+make_signoff_after_fill,f6e6fa0,make signoff from an empty build in a clean clone with five lanes (chain 5260 s at 6 threads; 2.0 4267 s; 1.4 4557 s; 2.1 4433 s at 2; 3.0 3143 s at 3): all eight SIGNOFF PASS; every density run open only on TM2.c; exit 0; 5383 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst

@@ -24,14 +24,15 @@ The picture leaves out fill and filler cells.
 
 Release 1.4 is the release run of commit 066c228, release 2.1 the sign-off
 run of commit 53adfaa, which the release run of cfe8702 repeated, and
-release 3.0 its lane of `make signoff` at commit f4611ed (records "Release
-1.4, power recovery of the 135 MHz grade", "Release 2.1, power recovery of
-the 165 MHz grade" and "Release 3.0, the compact derivative"). Timing is
+release 3.0 `make compact` from an empty build folder in a clean clone of
+commit 9879796 (records "Release 1.4, power recovery of the 135 MHz grade",
+"Release 2.1, power recovery of the 165 MHz grade" and "Release 3.0, the
+compact derivative"). Timing is
 extracted, with 5% derates and the specification's uncertainty.
 
 | target | specification | 1.4 (135 MHz) | 2.1 (165 MHz) | 3.0 (135 MHz) |
 |---|---|---|---|---|
-| pix_clk setup, slow | goal +0.25 ns | +1.108; +1.181 with fill | +0.479; +0.373 with fill at corner RC | +0.911; +0.706 with fill at corner RC |
+| pix_clk setup, slow | goal +0.25 ns | +1.108; +1.181 with fill | +0.479; +0.373 with fill at corner RC | +0.911; +0.665 with fill at corner RC |
 | shift setup, slow | 25 MHz | +2.079 | +0.831 | +1.504 |
 | hold, all modes | >= 0 | +0.076 | +0.083 | +0.089 |
 | port budgets | 3.3 / 3.7 / 8 ns | pass | pass | pass |
@@ -40,7 +41,7 @@ extracted, with 5% derates and the specification's uncertainty.
 | workload power | 20.6 / 22.8 / 20.6 mW | 14.61; 17.40 by access | 17.59; 20.99 by access | 14.86; 17.64 by access |
 | outline | 1.0-2.1 frozen; 3.0 <= 1,445,000 um2, 2:1 | 1,814,741 um2, 61.4% | 1,814,741 um2, 61.8% | 1,443,640 um2, 77.2% |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| density, kit's rules | 1 point inside | pass, >= 3.46 | pass, >= 3.20 | fails: Metal2 32.88% (min 35) |
+| density, kit's rules | 1 point inside | pass, >= 3.46 | pass, >= 3.20 | pass, >= 2.66 (Metal2 38.83%) |
 | bench counts | 128, <= 26, 6,600 | 128, 24, 6,600 | 128, 24, 6,600 | 128, 24, 6,600 |
 | size | about 31,000 cells | 34,998 | 35,990 | 34,633 |
 | slices, scan, reset, equivalence | as specified | pass | pass | pass |
@@ -49,21 +50,20 @@ extracted, with 5% derates and the specification's uncertainty.
 
 ## Status
 
-Releases 1.0 to 1.4, 2.0 and 2.1 are signed off. Release 3.0 is not: its
-sign-off configuration ends with SIGNOFF PASS (30 checks), but its density
-run fails on the kit's global Metal2 rule (32.88% against 35%), and Metal3
-keeps only 0.17 points over its minimum. Its rows are full, and unlike the
-larger outline it has no empty area for fill; three attempts on the fill
-and the grid did not reach the rule (signoff/pending). `make signoff`
+Releases 1.0 to 1.4, 2.0, 2.1 and 3.0 are signed off. Release 3.0's density
+run, which failed on Metal2 with release 1.4's fill, passes since its fill
+follows the filler rules of the kit's layout rules (record "Release 3.0,
+the compact derivative", section "Density closure"). `make signoff`
 rebuilds and signs off every release from an empty build folder in five
-lanes side by side. In a clean clone of commit f4611ed it took 5,537 s:
-SIGNOFF PASS for all eight releases, release 3.0's `--release` run passed,
-and the only failure was release 3.0's listed density margin, which ends
-its lane with exit 2.
+lanes side by side. In a clean clone of commit f6e6fa0 it took 5,383 s and
+exited 0, with SIGNOFF PASS for all eight releases: the chain of 1.0 to 1.3
+at 6 threads took 5,260 s, releases 2.0, 1.4 and 2.1 at 2 threads 4,267,
+4,557 and 4,433 s, and release 3.0 at 3 threads 3,143 s. Release 3.0's
+figures come from `make compact` in a clean clone of commit 9879796 (1,665 s
+at 8 threads), and its `--release` run passed there.
 
 ## Open items
 
-- Release 3.0's Metal2 density and Metal3 margin, above.
 - TopMetal2 (TM2.c) reads 0.00% and is left to the chip (a `tool:` row).
 - Sign-off's power report counts the SRAM accesses of releases 1.4, 2.1 and 3.0 at the square of their duty, so we take the figure by access, our own.
 - The sign-off timer is about 18 ps (slow) and 6 ps (fast) optimistic on hold through the APB hold muxes, and the timing models share it.
