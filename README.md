@@ -88,7 +88,7 @@ lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
 RTL (41 runs) and the early checks on the synthesized netlists of releases
 2.0 and 2.1, and release 3.0's early checks, floorplan check and its
 self-test on its placed layout. CI must pass with an empty HOME. In a clean
-clone with an empty HOME, `.ci/run` took 646 s at commit 8525166.
+clone with an empty HOME, `.ci/run` took 758 s at commit 665e8c3.
 
 | target | builds |
 |---|---|
