@@ -18,7 +18,9 @@ with the macros and pins placed again; it is not a drop-in.
 
 ![Routed layout of release 3.0](doc/layout_30.png)
 
-The picture leaves out fill and filler cells.
+The picture (`make compact-picture`) leaves out fill and filler cells.
+Drawn again at commit 9879796, it equals that of f4611ed pixel for pixel,
+since the fill change leaves the routed layout as it was.
 
 ## Targets and results
 
