@@ -60,3 +60,4 @@ compact_fill_metal5,c9a0796,release 3.0 fill trial on the routed database with a
 compact_fill_closure,9879796,release 3.0: layout rules' filler shapes on Metal1 to Metal4 in the work folder: density run Metal2 38.83%; Metal3 40.82%; open on TM2.c alone; density margin PASS (closest Activ 2.66); SIGNOFF PASS 30 with the extra rules (0 markers); with fill +0.665 ns at corner RC (was +0.706),0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 compact_release_fill,9879796,release 3.0: make compact from an empty build in a clean clone at 8 threads (1665 s; SIGNOFF PASS 30 with record 22/22; density open on TM2.c alone; density margin; tile map; own checks; fill timing +0.665 ns at corner RC; view checks pass; DEF and netlist byte-equal to the work folder) and --release PASS 30 in 765 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 make_signoff_after_fill,f6e6fa0,make signoff from an empty build in a clean clone with five lanes (chain 5260 s at 6 threads; 2.0 4267 s; 1.4 4557 s; 2.1 4433 s at 2; 3.0 3143 s at 3): all eight SIGNOFF PASS; every density run open only on TM2.c; exit 0; 5383 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
+compact_density_stopped,9879796,release 3.0 density run stopped: started beside the tile map at NUM_CORES=4; the changed thread count redid the ECO and tape-out stages in both makes side by side -> stopped; fill and final redone alone at 8 threads (DEF equal to the first); density run repeated,,,,,,,1443640,,runs/release_3_0.rst
