@@ -136,7 +136,10 @@ release.
      - medium
      - A pixel reset returns the active and holding copies to the reset values
        and sets DEFAULTS, which stays until an applied set has been loaded by
-       every stage. An apply still pending is taken after the reset.
+       every stage. An apply is taken after the reset unless the holding copy
+       had already taken it, which can happen while PENDING still reads 1.
+       Such an apply is lost, and once PENDING is 0, LOADING 0 with DEFAULTS 1
+       shows it.
      - reset_live (pixel reset while the detector streams), apb_regs
    * - T1
      - Synthesis warns that the six-entry output event queue of ``wdf_sched``

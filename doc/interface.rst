@@ -63,8 +63,9 @@ The row event of an accepted line is the cycle ``T`` in which its last pixel
 is taken. A line is accepted when it meets every rule below. The first line
 that breaks a rule sets its bit in ``ERROR``, is discarded, and so are all
 later lines up to the next start of frame, which is checked like any line.
-Only the rule that starts the discard sets a bit. Rows already accepted are
-processed to the end.
+Only the rule that starts the discard sets a bit. When one pixel breaks more
+than one rule, blanking comes before line period, and line period before
+short and long line. Rows already accepted are processed to the end.
 
 ========================= ============================================================ ============
 rule                      broken when                                                  ERROR bit
@@ -191,8 +192,11 @@ is 1 from that copy until every stage has loaded the set: the tracker at the
 start of the first frame whose first row is then accepted, the fit at that
 row's solve and the detectors at that row's output. A new apply may be
 written while ``LOADING`` is 1, and it stays ``PENDING`` until the holding copy is
-free. ``DEFAULTS`` is 1 while the stages run on the reset values, from a
-pixel domain reset until a set has been loaded by every stage.
+free. The holding copy is free again from the output event of that row
+(T+6,587 in the row schedule), and a waiting apply reaches it within 8
+``pix_clk`` cycles of that event. ``DEFAULTS`` is 1 while the stages run on
+the reset values, from a pixel domain reset until a set has been loaded by
+every stage.
 
 The copy into the holding copy is a four-phase handshake (request from the
 APB domain, acknowledge from the pixel domain). The pixel domain samples the
@@ -205,17 +209,22 @@ copy within 4 ``apb_clk`` cycles and 8 ``pix_clk`` cycles of the APB write
 when the holding copy is free. A frame whose first pixel is taken more than
 16 ``pix_clk`` cycles plus 4 ``apb_clk`` cycles after the write's access
 phase uses the new set, and a frame that starts before the write uses the old
-one. In between the order is free, and either set is used whole.
+one. In between the order is free, and either set is used whole. ``PENDING``
+falls within 7 ``apb_clk`` and 9 ``pix_clk`` cycles of the write's access
+phase when the holding copy is free.
 
 Error flags
 ~~~~~~~~~~~
 
 The pixel domain keeps the six sticky error bits, and ``ERROR`` reads them through
-synchronizers, 2 to 3 ``apb_clk`` cycles late. Writing 1 to a bit clears it:
-the write sets ``CLEARING``, and the mask reaches the pixel domain by the same
-kind of handshake. In the cycle that the clear is applied, an error that
+synchronizers, 2 to 3 ``apb_clk`` cycles late, counted from the ``pix_clk``
+edge that sets a bit to the ``apb_clk`` edge that samples the read's setup
+phase. Writing 1 to a bit clears it. Every write to ``ERROR``, of 0 too, sets
+``CLEARING``, and the mask reaches the pixel domain by the same kind of
+handshake as an apply. In the cycle that the clear is applied, an error that
 occurs in that same cycle stays set. An error between the write and that cycle
-may be cleared or kept. ``CLEARING`` falls when the handshake completes.
+may be cleared or kept. ``CLEARING`` falls when the handshake completes,
+within 7 ``apb_clk`` and 9 ``pix_clk`` cycles of the write's access phase.
 
 Resets
 ------
@@ -227,9 +236,11 @@ pix_rst_n    4 pix_clk       Clears the pixel domain: rows in flight are dropped
              cycles          band beat or seam record of them leaves; outputs go to 0 at once;
                              lines are discarded up to the next start of frame; the holding and
                              active copies return to the reset values and ``DEFAULTS`` rises; the
-                             error bits clear. An apply still ``PENDING`` is taken once the reset
-                             ends. An apply that had already reached the holding copy is lost,
-                             and software must apply again (``DEFAULTS`` shows it).
+                             error bits clear. An apply is taken once the reset ends unless the
+                             holding copy had already taken it, which can happen while
+                             ``PENDING`` still reads 1. Such an apply is lost. Once ``PENDING`` is
+                             0, ``LOADING`` 0 with ``DEFAULTS`` 1 shows that software must apply
+                             again.
 apb_rst_n    4 apb_clk       Clears the APB domain: staged registers return to their reset values,
              cycles          ``PENDING`` and ``CLEARING`` fall, a request in flight is withdrawn.
                              A set already in the holding copy is loaded as normal. The pixel
@@ -241,7 +252,9 @@ synchronizers, so a domain leaves reset two of its own clock edges after its
 reset input rises, with its clock running. While a domain is in reset no port
 of it accepts a transfer: pixels are not taken, and ``apb_pready`` is 0.
 If the first ``pix_clk`` edge that samples ``pix_rst_n`` high is edge ``e``,
-the first pixel that can be taken is the one sampled at edge ``e + 2``. The
+the first pixel that can be taken is the one sampled at edge ``e + 2``. If
+edge ``e`` is the first ``apb_clk`` edge that samples ``apb_rst_n`` high, the
+first access phase that completes is sampled at edge ``e + 3``. The
 input then discards lines up to the next start of frame. The
 lengths cover the clearing of the other side of each handshake: an APB reset
 of 4 ``apb_clk`` cycles keeps the request low for at least 10 ``pix_clk``
@@ -276,17 +289,17 @@ these:
 release ``ID``       settled ``xf`` of a straight   flags at a threshold
                      seam symmetric about ``c``     of 0
 ======= ============ ============================== =====================
-1.0     0x57444601   within 1 LSB of ``64 c - 32``  1 on every beat
-1.1     0x57444602   within 1 LSB of ``64 c``       1 on every beat
-1.2     0x57444602   within 1 LSB of ``64 c``       1 on every beat
-1.3     0x57444603   within 1 LSB of ``64 c``       0 on every beat
-1.4     0x57444603   within 1 LSB of ``64 c``       0 on every beat
-2.0     0x57444603   within 1 LSB of ``64 c``       0 on every beat
+1.0     0x57444601   ``64 c - 32``                  1 on every beat
+1.1     0x57444602   ``64 c``                       1 on every beat
+1.2     0x57444602   ``64 c``                       1 on every beat
+1.3     0x57444603   ``64 c``                       0 on every beat
+1.4     0x57444603   ``64 c``                       0 on every beat
+2.0     0x57444603   ``64 c``                       0 on every beat
 ======= ============ ============================== =====================
 
-``c`` is a whole, half or quarter column, and at whole and half columns the
-settled ``xf`` is exact. The testbench measures this with ``TRACK_GAIN``
-0x60E0, and the reference model gives the same with the reset gains.
+``c`` is a whole or half column. With ``TRACK_GAIN`` 0x60E0 the settled
+``xf`` is exactly ``64 c``, and with the reset gains the filter's rounding
+leaves it from ``64 c - 1`` to ``64 c + 2``.
 
 The difference in ``xf`` also moves the band, whose start follows ``xf``, and
 the next window start ``wsn`` wherever the prediction lies near a rounding

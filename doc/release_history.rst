@@ -271,8 +271,10 @@ own checks of the same build (record "Release 2.1, power recovery of the
      - 128 band pixels per line, <= 26 cycles, exactly 6,600 cycles
      - 128, 24 (worst row), min 6,600 and max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 35,990 placed (28,763 synthesized), 1,661 of them spare and tie cells
@@ -451,8 +453,10 @@ specification with the two goals of the release's limits (20.6 mW and
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 34,998 placed (27,993 synthesized), 1,661 of them spare and tie cells
@@ -621,8 +625,10 @@ the 165 MHz grade"). The targets are those of the specification with
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 35,856 placed (28,801 synthesized), 1,661 of them spare and tie cells
@@ -788,8 +794,10 @@ sign-off"), unless a row names another run.
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 35,080 placed, the same cells as 1.2 (20 spares now used)
@@ -938,8 +946,10 @@ Release 1.2 is signed off. The table is of the release run of commit
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 35,080 placed, 1,661 of them spare and tie cells
@@ -1093,8 +1103,10 @@ bbb6c47 (record "Release 1.1"), unless a row names another run.
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column (goal: within 1 LSB of 1/64 pixel)
-     - 1 LSB
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
+     - within 1 LSB of the true centre on every settled row of the bench
+       case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
      - 33,419 placed (28,006 in the resynthesis of the patch)
@@ -1223,7 +1235,8 @@ e33b247 (record "Release 1.0"), unless a row names another run.
      - exactly 6,600 cycles
      - min 6,600, max 6,600
    * - settled seam centre, straight symmetric seam
-     - the seam's column
+     - ``64 c`` for a seam symmetric about a whole or half column ``c``, with
+       ``TRACK_GAIN`` 0x60E0
      - 31 to 33 LSB west (patched bench on the 1.0 RTL, record "Testbench,
        coverage and mutants of the whole RTL")
    * - size

@@ -149,7 +149,8 @@ pixel units, so the profile is ``C_0 + C_1 u + C_2 u^2 + C_3 u^3``. The default
 matrix is ``1024`` times the inverse of the band's normalized Gram matrix
 ``G[i][j] = (1/128) sum_k u_k^(i+j)``, rounded half up. This scaling puts its
 largest entry at 0.684 in Q2.16, and with it the solve gives the
-least-squares cubic of the row. The default is:
+least-squares cubic of the row to within the rounding of the matrix, which
+leaves up to 27 LSB of residual on a flat row at 65,535. The default is:
 
 ======= ======= ======= =======
 2305    90      -3845   -210
