@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: ci
 test: ci
 CI_STAGES := synth floorplan place equiv early bench mutants check eco-bench-short metal-eco-bench-short grade-165-early-netlist \
-  low-power-bench-short low-power-compare-short low-power-165-early-netlist compact-early compact-check \
+  low-power-bench-short low-power-compare-short low-power-status-skew-short low-power-165-early-netlist compact-early compact-check \
   compact-check-self-test
 
 ci:
@@ -126,7 +126,7 @@ include eco.mk
 include tapeout.mk
 include metal_eco.mk
 include grade_165.mk
-include low_power.mk
+include low_power_fixes.mk
 include low_power_165.mk
 include compact.mk
 
@@ -248,7 +248,7 @@ xcheck: $(FINAL_DEF)
 # release 1.3 connects spares in the metal layers alone (metal_eco.mk).
 # Release 2.0, the 165 MHz grade, release 1.4, the low-power layout of the
 # 135 MHz grade, and release 2.1, the low-power layout of the 165 MHz grade,
-# are new layouts (grade_165.mk, low_power.mk, low_power_165.mk), and so is
+# are new layouts (grade_165.mk, low_power_fixes.mk, low_power_165.mk), and so is
 # release 3.0, the compact derivative (compact.mk), each with its views,
 # view checks, density run and timing with fill.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
