@@ -163,7 +163,7 @@ such a read returns 0.
 ====== ============= ====== ============== ===============================================
 offset name          access reset          fields
 ====== ============= ====== ============== ===============================================
-0x000  ID            RO     0x57444603     constant, [7:0] release (see Releases)
+0x000  ID            RO     0x57444604     constant, [7:0] release (see Releases)
 0x004  CTRL          WO     0              [0] APPLY: 1 commits the staged set; reads 0
 0x008  STATUS        RO     0x4            [0] PENDING, [1] LOADING, [2] DEFAULTS,
                                            [3] CLEARING
@@ -273,7 +273,8 @@ which keeps its flags. If the first ``apb_clk`` edge that samples
 ``apb_rst_n`` high is edge ``e``, a read whose setup phase is sampled at edge
 ``e + 3`` or earlier returns the reset values (``ERROR`` 0, ``LOADING`` 0,
 ``DEFAULTS`` 1). A read whose setup phase is sampled at edge ``e + 4`` or
-later returns the pixel domain's flags.
+later returns the pixel domain's flags. In release 1.4 ``LOADING`` and
+``DEFAULTS`` come one edge later (see Releases).
 
 Releases
 --------
@@ -282,20 +283,25 @@ Release 1.1 is release 1.0 with the half-pixel correction of the measured
 centre that the specification's Seam tracker section gives. Release 1.2 is
 release 1.1 with spare cells and metal fill, and behaves as release 1.1.
 Release 1.3 is release 1.2 with a threshold of 0 that turns a detector's flag
-off. Every port, register, cycle and field is the same in all releases except
-these:
+off. Release 1.4 rounds the contrast weight and both scores half up.
+Releases 2.1 and 3.0 carry the release 1.4 RTL, and release 2.0 that of
+release 1.3. Every port, register, cycle and field is the same in all
+releases except these:
 
-======= ============ ============================== =====================
-release ``ID``       settled ``xf`` of a straight   flags at a threshold
-                     seam symmetric about ``c``     of 0
-======= ============ ============================== =====================
-1.0     0x57444601   ``64 c - 32``                  1 on every beat
-1.1     0x57444602   ``64 c``                       1 on every beat
-1.2     0x57444602   ``64 c``                       1 on every beat
-1.3     0x57444603   ``64 c``                       0 on every beat
-1.4     0x57444603   ``64 c``                       0 on every beat
-2.0     0x57444603   ``64 c``                       0 on every beat
-======= ============ ============================== =====================
+======= ============ ============================== ===================== ==========
+release ``ID``       settled ``xf`` of a straight   flags at a threshold  contrast
+                     seam symmetric about ``c``     of 0                  weight and
+                                                                          scores
+======= ============ ============================== ===================== ==========
+1.0     0x57444601   ``64 c - 32``                  1 on every beat       floored
+1.1     0x57444602   ``64 c``                       1 on every beat       floored
+1.2     0x57444602   ``64 c``                       1 on every beat       floored
+1.3     0x57444603   ``64 c``                       0 on every beat       floored
+1.4     0x57444604   ``64 c``                       0 on every beat       half up
+2.0     0x57444603   ``64 c``                       0 on every beat       floored
+2.1     0x57444604   ``64 c``                       0 on every beat       half up
+3.0     0x57444604   ``64 c``                       0 on every beat       half up
+======= ============ ============================== ===================== ==========
 
 ``c`` is a whole or half column. With ``TRACK_GAIN`` 0x60E0 the settled
 ``xf`` is exactly ``64 c``, and with the reset gains the filter's rounding
@@ -329,12 +335,25 @@ about every 1,343 cycles, 1,280 pixels and about 63 cycles of blanking,
 which lies inside the accepted line periods. Every rule of the section
 "Pixel input" counts ``pix_clk`` cycles in both grades.
 
-Release 1.4 is a layout of release 1.3 at 135 MHz that draws less power. Its
-ports, registers, reset values, cycle counts and outputs are those of
-release 1.3 in every cycle, and ``ID`` reads 0x57444603. The holding copy
-of the configuration, the staged registers and the SRAM read registers sit
-behind clock gates that open exactly when release 1.3 loads them, so none of
-this shows at a port or a register. After a scan shift the SRAM read
+Release 1.4 is a layout of release 1.3 at 135 MHz that draws less power,
+with two changes of function. First, the contrast weight ``w(j)``, the round
+score and the linear score round half up, where release 1.3 floors them
+(specification, Seam tracker and Indication detectors). The weight moves
+``SW`` and ``SQ`` and through them the measured centre, so the seam records
+and band beats of releases 1.3 and 1.4 can differ in every row that has a
+seam, and the scores in every beat. A host that compares the block with the reference model
+must use the rounding of the block's ``ID`` (0x57444604). Second, the
+``LOADING`` and ``DEFAULTS`` bits of ``STATUS`` are taken as a pair, only
+once both synchronizers have read the same at two ``apb_clk`` edges, so a
+read returns the pair either as it was before a load or a pixel reset or as
+it is after it, never a mix of the two. They reach a read one ``apb_clk``
+cycle later than in release 1.3: after an APB reset, a read whose setup
+phase is sampled at edge ``e + 4`` or earlier returns ``LOADING`` 0 and
+``DEFAULTS`` 1, and one sampled at edge ``e + 5`` or later the pixel
+domain's state. Every other register, reset value and cycle count is that of
+release 1.3. The holding copy of the configuration, the staged registers and
+the SRAM read registers sit behind clock gates that open exactly when
+release 1.3 loads them, so none of this shows at a port or a register. After a scan shift the SRAM read
 registers keep the shifted values until the next read, where release 1.3
 reloaded them on the first edge, and no output reads them before a new
 read.

@@ -66,8 +66,15 @@ For each window index ``j`` from 23 to 255 (so that all 24 pixels lie in the
 window)::
 
     K(j) = A(x) + A(x-16) - 2 * A(x-8)          x = ws + j, 21-bit signed
-    w(j) = sat((K(j) >> 3) - TRACK_FLOOR, 0, 65535)
+    w(j) = sat(((K(j) + 4) >> 3) - TRACK_FLOOR, 0, 65535)    release 1.4
+    w(j) = sat((K(j) >> 3) - TRACK_FLOOR, 0, 65535)          releases 1.0 to 1.3
     q(j) = j - 12
+
+Releases 2.1 and 3.0 carry the release 1.4 RTL, and release 2.0 that of
+release 1.3, in this section and the next ones. Release 1.4 rounds
+``K(j) / 8``, ``|B_k| / 128`` and ``|S_k - L_k| / 8`` half up, as every other
+quotient here. Releases 1.0 to 1.3 floor these three. ``K + 4`` still fits
+21 bits signed, because ``|K| <= 2 * 8 * 65535``.
 
 A bead absorbs more than the plate, so it shows as a dip and gives a positive
 ``K`` when it lies in the middle box. The row sums are::
@@ -176,8 +183,9 @@ outside the band.
 Round detector, a 7x7 box::
 
     B_k       = sum over i = -3..3, c = k-3..k+3 of R(i, c)
-    round_k   = min(255, |B_k| >> 7)
-    round_flag = round_k >= ROUND_THRESHOLD and ROUND_THRESHOLD != 0      release 1.3
+    round_k   = min(255, (|B_k| + 64) >> 7)                                release 1.4
+    round_k   = min(255, |B_k| >> 7)                                       releases 1.0 to 1.3
+    round_flag = round_k >= ROUND_THRESHOLD and ROUND_THRESHOLD != 0      release 1.3 on
     round_flag = round_k >= ROUND_THRESHOLD                               releases 1.0 to 1.2
 
 Linear detector, two leaky column averages ``S_k`` and ``L_k`` (16-bit
@@ -189,8 +197,9 @@ signed) with decay shifts ``ss`` and ``ls`` (0 to 7). With ``r = R(0, k)``::
     else:
         S_k = S_k + ((r - S_k + h(ss)) >> ss)      h(s) = 2^(s-1) for s > 0, else 0
         L_k = L_k + ((r - L_k + h(ls)) >> ls)
-    linear_k    = min(255, |S_k - L_k| >> 3)
-    linear_flag = linear_k >= LINEAR_THRESHOLD and LINEAR_THRESHOLD != 0   release 1.3
+    linear_k    = min(255, (|S_k - L_k| + 4) >> 3)                         release 1.4
+    linear_k    = min(255, |S_k - L_k| >> 3)                               releases 1.0 to 1.3
+    linear_flag = linear_k >= LINEAR_THRESHOLD and LINEAR_THRESHOLD != 0   release 1.3 on
     linear_flag = linear_k >= LINEAR_THRESHOLD                             releases 1.0 to 1.2
 
 Release 1.3 turns a detector's flag off when its threshold is 0, and the
@@ -811,13 +820,16 @@ Power of the 135 MHz grade (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 is a new layout of the release 1.3 function on the same outline,
-pins, scan chains and flow scripts, with more clock gates. It must draw
+pins, scan chains and flow scripts, with more clock gates and with the
+half-up roundings above and the STATUS crossing of the interface document
+(Releases). It must draw
 20.6 mW or less on the testbench workload at 7.407 ns (10% under release
 1.3) and keep +0.25 ns of setup slack at the slow corner. The floor covers
 the gap between sign-off and the views' SPEF with fill at the corners' RC
 (0.12 ns on release 1.3, 0.08 ns of it the fill) and the 0.11 ns that the
-kit's newer cell Liberty costs. Software sees no difference: ``ID`` reads
-0x57444603 and every cycle count is that of release 1.3.
+kit's newer cell Liberty costs. The clock gates show at no port: every
+cycle count is that of release 1.3, and ``ID`` reads 0x57444604 for the
+roundings.
 
 Breakdown of release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -986,7 +998,7 @@ the outline, the pins and the eight scan chains. It must draw 22.8 mW or
 less on the testbench workload at 6.061 ns, which is release 1.3's workload
 power at 135 MHz, so that one power budget holds for both grades. Setup
 slack at the slow corner must be +0.25 ns or more. The function is that of
-release 1.4, ``ID`` reads 0x57444603 and every cycle count is unchanged.
+release 1.4, ``ID`` reads 0x57444604 and every cycle count is unchanged.
 
 Breakdown of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1169,7 +1181,7 @@ Compact derivative (release 3.0)
 
 A second chip takes the 135 MHz grade but gives the block a slot of 1,700 x
 850 um. Release 3.0 is release 1.4's function (the release 1.0 RTL with the
-1.1, 1.3 and 1.4 patches, ``ID`` 0x57444603) on an outline of at most
+1.1, 1.3 and 1.4 patches, ``ID`` 0x57444604) on an outline of at most
 1,445,000 um2, which is at least 20% under the 1,814,741 um2 of releases 1.0
 to 2.1, still twice as wide as tall. It is a derivative, not a drop-in. Its
 abstract has a new outline and new pin positions, and keeps every pin's
