@@ -40,42 +40,42 @@ wdf_165_low_power,bench_band_pixels_per_line,128
 wdf_165_low_power,bench_centre_error_max_lsb,1
 wdf_165_low_power,bench_output_latency_max_cycles,6600
 wdf_165_low_power,bench_output_latency_min_cycles,6600
-wdf_165_low_power,bench_threshold_one_flags,1856
+wdf_165_low_power,bench_threshold_one_flags,1889
 wdf_165_low_power,bench_tracker_update_cycles,24
 wdf_165_low_power,bench_zero_threshold_flags,0
-wdf_165_low_power,cell_area_um2,603544
+wdf_165_low_power,cell_area_um2,601604
 wdf_165_low_power,core_area_um2,1.75234e+06
 wdf_165_low_power,die_area_um2,1.81474e+06
-wdf_165_low_power,excepted_endpoints,10890
+wdf_165_low_power,excepted_endpoints,10898
 wdf_165_low_power,exceptions,10
-wdf_165_low_power,hold_slack_ns,0.082814
+wdf_165_low_power,hold_slack_ns,0.090583
 wdf_165_low_power,max_delays_ns,5.7
 wdf_165_low_power,period_ns,6.061
-wdf_165_low_power,power_mw,17.5872
-wdf_165_low_power,setup_slack_ns,0.478914
-wdf_165_low_power,synth_cells,28763
-wdf_165_low_power,timed_endpoints,29431
-wdf_165_low_power,wire_length_um,1.62815e+06
+wdf_165_low_power,power_mw,17.6678
+wdf_165_low_power,setup_slack_ns,0.617033
+wdf_165_low_power,synth_cells,28901
+wdf_165_low_power,timed_endpoints,29455
+wdf_165_low_power,wire_length_um,1.6243e+06
 wdf_compact,bench_band_pixels_per_line,128
 wdf_compact,bench_centre_error_max_lsb,1
 wdf_compact,bench_output_latency_max_cycles,6600
 wdf_compact,bench_output_latency_min_cycles,6600
-wdf_compact,bench_threshold_one_flags,1856
+wdf_compact,bench_threshold_one_flags,1889
 wdf_compact,bench_tracker_update_cycles,24
 wdf_compact,bench_zero_threshold_flags,0
-wdf_compact,cell_area_um2,588521
+wdf_compact,cell_area_um2,590264
 wdf_compact,core_area_um2,1.3836e+06
 wdf_compact,die_area_um2,1.44364e+06
-wdf_compact,excepted_endpoints,10890
+wdf_compact,excepted_endpoints,10898
 wdf_compact,exceptions,10
-wdf_compact,hold_slack_ns,0.089301
+wdf_compact,hold_slack_ns,0.082961
 wdf_compact,max_delays_ns,7
 wdf_compact,period_ns,7.407
-wdf_compact,power_mw,14.8557
-wdf_compact,setup_slack_ns,0.91081
-wdf_compact,synth_cells,27993
-wdf_compact,timed_endpoints,29431
-wdf_compact,wire_length_um,1.49618e+06
+wdf_compact,power_mw,14.866
+wdf_compact,setup_slack_ns,1.12039
+wdf_compact,synth_cells,28169
+wdf_compact,timed_endpoints,29455
+wdf_compact,wire_length_um,1.49243e+06
 wdf_eco,bench_band_pixels_per_line,128
 wdf_eco,bench_centre_error_max_lsb,1
 wdf_eco,bench_output_latency_max_cycles,6600
@@ -98,22 +98,22 @@ wdf_low_power,bench_band_pixels_per_line,128
 wdf_low_power,bench_centre_error_max_lsb,1
 wdf_low_power,bench_output_latency_max_cycles,6600
 wdf_low_power,bench_output_latency_min_cycles,6600
-wdf_low_power,bench_threshold_one_flags,1856
+wdf_low_power,bench_threshold_one_flags,1889
 wdf_low_power,bench_tracker_update_cycles,24
 wdf_low_power,bench_zero_threshold_flags,0
-wdf_low_power,cell_area_um2,596223
+wdf_low_power,cell_area_um2,598783
 wdf_low_power,core_area_um2,1.75234e+06
 wdf_low_power,die_area_um2,1.81474e+06
-wdf_low_power,excepted_endpoints,10890
+wdf_low_power,excepted_endpoints,10898
 wdf_low_power,exceptions,10
-wdf_low_power,hold_slack_ns,0.075871
+wdf_low_power,hold_slack_ns,0.077088
 wdf_low_power,max_delays_ns,7
 wdf_low_power,period_ns,7.407
-wdf_low_power,power_mw,14.6127
-wdf_low_power,setup_slack_ns,1.10775
-wdf_low_power,synth_cells,27993
-wdf_low_power,timed_endpoints,29431
-wdf_low_power,wire_length_um,1.59093e+06
+wdf_low_power,power_mw,14.5506
+wdf_low_power,setup_slack_ns,1.13689
+wdf_low_power,synth_cells,28169
+wdf_low_power,timed_endpoints,29455
+wdf_low_power,wire_length_um,1.61184e+06
 wdf_metal_eco,bench_band_pixels_per_line,128
 wdf_metal_eco,bench_centre_error_max_lsb,1
 wdf_metal_eco,bench_output_latency_max_cycles,6600
