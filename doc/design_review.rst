@@ -168,6 +168,32 @@ release.
      - seam_edges with the straight-seam case of release 1.1 (settled centre
        error in the bench figure ``centre_error_max_lsb``), and the release
        1.1 sign-off
+   * - E2
+     - The contrast weight, the round score and the linear score were
+       floored where every rounding is half up. Beat 2 of a frame's first row
+       left with round score 7 for ``|B_2|`` from 960 to 1,023 (half up gives
+       8), and a linear score of 0 for ``|S - L|`` from 4 to 7 (half up
+       gives 1).
+     - medium
+     - The release 1.4 RTL adds 4, 64 and 4 before the three shifts, and
+       the model and the cases do the same. ``ID`` reads 0x57444604. The
+       layouts of releases 1.4, 2.1 and 3.0 were run again.
+     - model tests, the rounding case in the config run (remainders at and
+       above the half in all three quantities), and the three sign-offs
+   * - E3
+     - ``LOADING`` and ``DEFAULTS`` change at one ``pix_clk`` edge at the end
+       of a load and crossed through two synchronizers. If the first stages
+       resolve one ``apb_clk`` edge apart, a STATUS read at the end of a
+       first load returns 0x4 (``PENDING`` 0, ``LOADING`` 0, ``DEFAULTS``
+       1), which tells software that its set was lost.
+     - medium
+     - The APB domain passes the pair on only once both synchronizer
+       outputs have read the same at two edges, one edge later than before.
+       No Gray code serves, because a pixel reset takes every state to the
+       reset state at once.
+     - status_sync trains in the apb_regs run, and the same trains with a
+       late-edge model in every synchronizer (``make
+       low-power-status-skew``)
    * - G1
      - The 165 MHz port budgets were first given without the setup
        uncertainty, as 2.76 ns for a west input and 2.36 ns for an east
