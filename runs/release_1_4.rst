@@ -1,6 +1,9 @@
 Release 1.4, power recovery of the 135 MHz grade
 ================================================
 
+The layout of this record was replaced by a new run with the rounding and
+status patch (record "Half-up roundings and the STATUS pair").
+
 Release 1.4 is a new layout of the release 1.3 function at 7.407 ns on the
 outline, pins and scan chains of release 1.0, with three more kinds of clock
 gate and SRAM controls raised only for an access (``eco/wdf_1_4.patch``,

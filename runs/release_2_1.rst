@@ -1,6 +1,9 @@
 Release 2.1, power recovery of the 165 MHz grade
 ================================================
 
+The layout of this record was replaced by a new run with the rounding and
+status patch (record "Half-up roundings and the STATUS pair").
+
 Release 2.1 is a new layout of the release 1.4 function (release 1.0 with
 the patches of releases 1.1, 1.3 and 1.4) at the 165 MHz grade's clock of
 6.061 ns, on the outline, pins, constraints and flow settings of release

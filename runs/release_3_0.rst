@@ -1,6 +1,9 @@
 Release 3.0, the compact derivative
 ===================================
 
+The layout of this record was replaced by a new run with the rounding and
+status patch (record "Half-up roundings and the STATUS pair").
+
 Release 3.0 is the release 1.4 function (release 1.0 with the patches of
 releases 1.1, 1.3 and 1.4, ``ID`` 0x57444603) on the outline that a second
 chip's slot of 1,700 x 850 um allows: a die of 1,699.20 x 849.60 um
