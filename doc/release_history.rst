@@ -8,8 +8,13 @@ chip at 135 MHz takes release 1.4. A chip at 165 MHz takes release 2.1 once
 it is signed off, in place of release 2.0. Releases 1.1 to 1.3 are each
 made on the routed layout of the release before, while releases 1.4, 2.0
 and 2.1 are new layouts. Release 3.0 is the release 1.4 function on a
-smaller outline for a second chip, and not a drop-in for the others. Every
-release since 1.3 reads 0x57444603 in ``ID``.
+smaller outline for a second chip, and not a drop-in for the others.
+Releases 1.3 and 2.0 read 0x57444603 in ``ID``. Releases 1.4, 2.1 and 3.0
+share the release 1.4 RTL, which rounds the contrast weight and both scores
+half up and passes ``LOADING`` and ``DEFAULTS`` to ``STATUS`` as one pair
+(``eco/wdf_1_4_rounding_status.patch``), and read 0x57444604. Their layouts
+were run again with that patch (record "Half-up roundings and the STATUS
+pair").
 
 Timing in the tables below is extracted, with 5% derates and the
 specification's uncertainty. Each table is of the run that its section
@@ -27,7 +32,8 @@ the data flow: the four history memories form a 2 x 2 block in the
 south-east corner around one channel for their capture registers, and the
 pins keep their names, layers, edges and order at new positions. It is not
 a drop-in for releases 1.x and 2.x (integration notes, section "Release
-3.0"). The plan is the specification's section "Compact derivative
+3.0"). It carries the release 1.4 RTL with the rounding and status patch.
+The plan is the specification's section "Compact derivative
 (release 3.0)", with rows A1 to A5 of the design review, and each
 arrangement tried is in the record "Release 3.0, the compact derivative".
 
@@ -49,23 +55,24 @@ that layout to its floorplan rules, and ``make compact-check-self-test``
 sees those rules fail on release 1.4's placement.
 
 Release 3.0 is signed off. ``signoff/wdf_compact.toml`` ends with SIGNOFF
-PASS (30 checks, the kit's extra rules included), every own check passes,
-and the density run is open only on the TM2.c ``tool:`` row, as in the
-other releases. Its fill follows the filler rules of the kit's layout
-rules on Metal1 to Metal4 (shapes from 5 x 5 um down to 1 x 1 um, 0.42 um
-apart), which took Metal2 from 32.88% with release 1.4's fill to 38.83%.
+PASS (the kit's extra rules included), every own check passes, and the
+density run is open only on the TM2.c ``tool:`` row, as in the other
+releases. Its fill follows the filler rules of the kit's layout rules on
+Metal1 to Metal4 (shapes from 5 x 5 um down to 1 x 1 um, 0.42 um apart),
+which took Metal2 from 32.88% with release 1.4's fill to 38.83% on the
+earlier layout and gives 39.11% on the present one.
 
 .. image:: layout_30.png
    :alt: Routed layout of release 3.0
 
-``make compact`` ran in a clean clone of commit 9879796 from an empty build
-folder in 1,665 s at 8 threads and exited 0, and ``signoff run
-signoff/wdf_compact.toml --release`` on that build passed. ``make
-signoff`` in a clean clone of commit f6e6fa0 then ended with SIGNOFF PASS
-for all eight configurations and exit 0 in 5,383 s, its release 3.0 lane
-in 3,143 s at 3 threads with a final DEF byte-equal to the work folder's.
-The table is of the run of 9879796 (record "Release 3.0, the compact
-derivative").
+The present layout is that of the release 1.4 RTL with the rounding and
+status patch. ``make compact NUM_CORES=3 SIGNOFF_FLAGS=--record`` built it
+in the work folder on the inputs of commit fb4a9aa and exited 0 (29
+checks passed, the record renewed), and ``make signoff`` in a clean clone
+of commit 08f31f6 signed it off again (README). The table is of the work
+folder's run, with the spares and density windows of the same build. The
+earlier layout's runs are in the record "Release 3.0, the compact
+derivative".
 
 .. list-table:: Targets and results of release 3.0
    :header-rows: 1
@@ -76,33 +83,31 @@ derivative").
      - release 3.0
    * - pix_clk setup, slow corner, func
      - 135 MHz (7.407 ns), slack >= 0, goal +0.25 ns
-     - +0.911 ns, TNS 0; +0.809 ns with fill, +0.665 ns with fill at the
+     - +1.120 ns, TNS 0; +1.076 ns with fill, +0.878 ns with fill at the
        corners' RC
    * - apb_clk and shift mode setup
      - 50 MHz, 25 MHz shift
-     - shift slow +1.504 ns (+1.227 ns with fill at the corners' RC); all
+     - shift slow +1.141 ns (+0.884 ns with fill at the corners' RC); all
        modes and corners >= 0
    * - hold, every mode and corner
      - slack >= 0
-     - +0.089 ns (fast corner); +0.084 ns with fill
+     - +0.083 ns (fast corner); +0.088 ns with fill
    * - port budgets
      - 3.3 / 3.7 / 8 ns from mean arrival
-     - sdc and slack checks pass; port register skew 0.138 ns
+     - sdc and slack checks pass; port register skew 0.158 ns
    * - clock tree
      - fanout 8, slew <= 150 ps
-     - skew 0.323 ns, latency 1.74 ns (slow), slew 53 ps (typical); 1,128
-       tree cells
+     - skew 0.319 ns, latency 1.65 ns (slow), slew 54 ps (typical)
    * - static IR drop
      - <= 3% per rail, the block's share at its TopMetal1 pins
-     - 0.085% (1.02 mV) at 268 VDD and 273 VSS feed points
+     - 0.087% (1.05 mV) at 268 VDD and 273 VSS feed points
    * - workload power, typical corner
      - 20.6 mW or less
-     - 14.86 mW (sign-off); 17.64 mW with the SRAM accesses weighed as they
+     - 14.87 mW (sign-off); 17.65 mW with the SRAM accesses weighed as they
        happen
    * - outline
      - at most 1,445,000 um2, twice as wide as tall
-     - 1,443,640 um2, aspect 2.000; 74.5% placed and 77.2% routed
-       (bounds 66% to 80%), 71.6% of the free rows
+     - 1,443,640 um2, aspect 2.000; 77.4% routed (bounds 66% to 80%)
    * - layers
      - signals Metal1-Metal5, grid Metal5 and TopMetal1
      - routing check passes with top layer Metal5; LEF pin names,
@@ -116,21 +121,21 @@ derivative").
      - 128, 24 (worst row), min 6,600 and max 6,600
    * - size
      - about 31,000 placed cells
-     - 34,633 placed (27,993 synthesized), 1,222 of them spare and tie cells
+     - 34,909 placed (28,169 synthesized), 1,222 of them spare and tie cells
    * - spare cells
      - inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell
-     - 905 spares in 91 clusters; worst 75.0, 79.6, 80.5, 95.0 um
+     - 905 spares in 91 clusters; worst 76.1, 77.2, 78.3, 90.2 um
    * - density, kit's rules
      - every rule on the block's own layers, one point inside its limits
-     - pass: Metal2 38.83%, Metal3 40.82%, every rule 2.66 points or more
-       inside, the 800 um windows 12 points or more; TopMetal2 0.00%, left
-       to the chip
+     - pass: Metal2 39.11%, Metal3 41.02%, every rule 2.67 points or more
+       inside, Metal2 from 37.5% to 40.0% in the 800 um windows; TopMetal2
+       0.00%, left to the chip
    * - band path slices
      - within 5 um, bit order kept
      - 292 registers, 0.00 um
    * - scan
      - 8 chains, 7 pix_clk within 10%
-     - 634 to 635 (pix_clk), 428 (apb_clk), all shift
+     - 634 to 635 (pix_clk), 432 (apb_clk), all shift
    * - reset
      - no unknown control output
      - pass, routed netlist
@@ -153,24 +158,26 @@ Open items of release 3.0:
 
 - TopMetal2 density (TM2.c) is left to the chip, a ``tool:`` row as in
   the other releases.
-- The coupling of the smaller fill is in the views' SPEF, not in sign-off's
-  timing; it costs 41 ps of setup at the corners' RC.
+- The coupling of the fill is in the views' SPEF, not in sign-off's
+  timing. With it the setup slack at the corners' RC is +0.878 ns, against
+  +1.120 ns in sign-off.
 - The alternative arrangement of the plan, two stacked pairs, was not laid
   out, since no report pointed at the stack.
-- The clock skew figure is 0.323 ns against 0.242 ns in release 1.4, and
-  the static drop 0.085% against 0.049%; hold keeps +0.089 ns.
+- The clock skew figure is 0.319 ns against 0.214 ns in release 1.4, and
+  hold keeps +0.083 ns.
 
 Release 2.1
 -----------
 
 Release 2.1 is the low-power layout of the 165 MHz grade, and a chip at
 165 MHz takes it in place of release 2.0. It is a new layout of the release
-1.4 function (the clock gates and SRAM controls of ``eco/wdf_1_4.patch``)
-at 6.061 ns, on the outline, pins, constraints and flow settings of release
+1.4 function (the clock gates and SRAM controls of ``eco/wdf_1_4.patch``,
+the roundings and STATUS pair of ``eco/wdf_1_4_rounding_status.patch``) at
+6.061 ns, on the outline, pins, constraints and flow settings of release
 2.0, so that one workload power budget (22.8 mW, release 1.3's at 135 MHz)
-holds for either grade. It draws 20.99 mW on the testbench workload with
-the SRAM accesses weighed as they happen (17.59 mW in sign-off's report),
-where release 2.0 draws 28.26 mW. No RTL patch was needed.
+holds for either grade. It draws 21.07 mW on the testbench workload with
+the SRAM accesses weighed as they happen (17.67 mW in sign-off's report),
+where release 2.0 draws 28.26 mW. No RTL patch of its own was needed.
 
 Its limits, ``signoff/wdf_165_low_power.limits.toml``, are those of release
 2.0 with a workload power of at most 22.8 mW and a setup slack of at least
@@ -204,26 +211,23 @@ does. This closed release 1.4's Liberty view miss, and the views of every
 release pass their checks again (record "Release 2.1, power recovery of the
 165 MHz grade").
 
-Release 2.1 is signed off. ``make low-power-165 NUM_CORES=8`` ran in a
-clean clone of commit cfe8702 with an empty build folder in 2,529 s and
-ended ``signoff/wdf_165_low_power.toml`` with SIGNOFF PASS (30 checks, the
-kit's extra rules included, 0 markers, the record check holding 22 figures
-of the work folder's run). Its density run is open only on the TM2.c row,
-with every rule on the block's own layers 3.20 points or more inside its
-limits, the timing with fill shows no negative slack, the power by access
-is 20.99 mW against the 22.8 mW bound, and every view check passes. Its
-final DEF equals the work folder's byte for byte, and the ``--release`` run
-on the same build passed (30 checks). ``make signoff``, whose lanes run
-the chain of releases 1.0 to 1.3 beside releases 2.0, 1.4 and 2.1, ran in a
-clean clone of commit 0ab2304 from an empty build folder in 6,533 s, with
-exit 0 and SIGNOFF PASS for all seven releases.
+Release 2.1 is signed off on the layout of the rounding and status patch.
+``make low-power-165 NUM_CORES=3 SIGNOFF_FLAGS=--record`` built it in the
+work folder on the inputs of commit fb4a9aa, exited 0 and ended
+``signoff/wdf_165_low_power.toml`` with SIGNOFF PASS (the kit's extra rules
+included, 0 markers, the record renewed). Its density run is open only on
+the TM2.c row, with every rule on the block's own layers 3.27 points or more
+inside its limits, the timing with fill shows no negative slack, the power
+by access is 21.07 mW against the 22.8 mW bound, and every view check
+passes. ``make signoff`` in a clean clone of commit 08f31f6 signed it off
+again (README). The earlier layout's runs are in the record "Release 2.1,
+power recovery of the 165 MHz grade".
 
 .. image:: layout_21.png
    :alt: Routed layout of release 2.1
 
-The table is of the sign-off run with the record at commit 53adfaa and the
-own checks of the same build (record "Release 2.1, power recovery of the
-165 MHz grade").
+The table is of the work folder's run on the inputs of commit fb4a9aa
+(record "Half-up roundings and the STATUS pair").
 
 .. list-table:: Targets and results of release 2.1
    :header-rows: 1
@@ -234,32 +238,31 @@ own checks of the same build (record "Release 2.1, power recovery of the
      - release 2.1
    * - pix_clk setup, slow corner, func
      - 165 MHz (6.061 ns), slack >= 0, goal +0.25 ns
-     - +0.479 ns, TNS 0; +0.461 ns with fill, +0.373 ns with fill at the
+     - +0.617 ns, TNS 0; +0.594 ns with fill, +0.438 ns with fill at the
        corners' RC
    * - apb_clk and shift mode setup
      - 50 MHz, 25 MHz shift
-     - shift slow +0.831 ns (+0.698 ns with fill at the corners' RC); all
+     - shift slow +0.732 ns (+0.609 ns with fill at the corners' RC); all
        modes and corners >= 0
    * - hold, every mode and corner
      - slack >= 0
-     - +0.083 ns (fast corner); +0.095 ns with fill
+     - +0.091 ns (fast corner); +0.086 ns with fill
    * - port budgets
      - 3.3 / 3.7 / 8 ns from mean arrival
-     - sdc and slack checks pass; port register skew 0.117 ns
+     - sdc and slack checks pass; port register skew 0.089 ns
    * - clock tree
      - fanout 8, slew <= 150 ps
-     - skew 0.342 ns, latency 1.70 ns (slow), slew 52 ps (typical); 1,133
-       tree cells against 1,039 in release 2.0
+     - skew 0.208 ns, latency 1.76 ns (slow), slew 60 ps (typical)
    * - static IR drop
      - <= 3% per rail
-     - 0.07% (0.84 mV) at 17.59 mW workload power
+     - 0.07% (0.83 mV) at 17.67 mW workload power
    * - workload power, typical corner
      - 22.8 mW or less
-     - 17.59 mW (sign-off); 20.99 mW with the SRAM accesses weighed as they
+     - 17.67 mW (sign-off); 21.07 mW with the SRAM accesses weighed as they
        happen
    * - outline
      - 2:1 at 53% starting utilization, frozen at RTL freeze
-     - same outline (goal passes), 61.8% routed
+     - same outline (goal passes), 61.7% routed
    * - layers
      - signals Metal1-Metal5, grid Metal5 and TopMetal1
      - routing check passes with top layer Metal5; fill of release 1.4; LEF
@@ -277,20 +280,20 @@ own checks of the same build (record "Release 2.1, power recovery of the
        case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
-     - 35,990 placed (28,763 synthesized), 1,661 of them spare and tie cells
+     - 35,842 placed (28,901 synthesized), 1,661 of them spare and tie cells
    * - spare cells
      - inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell
-     - 1,230 spares in 124 clusters; worst 75.5, 76.9, 78.6, 78.7 um
+     - 1,230 spares in 124 clusters; worst 76.1, 77.2, 78.4, 86.3 um
    * - density, kit's rules
      - every rule on the block's own layers
-     - all pass on the block's layers with 3.20 points of margin or more
-       (Metal2 38.61%); TopMetal2 0.00%, left to the chip
+     - all pass on the block's layers with 3.27 points of margin or more
+       (Metal2 38.72%); TopMetal2 0.00%, left to the chip
    * - band path slices
      - within 5 um, bit order kept
      - 292 registers, 0.00 um
    * - scan
      - 8 chains, 7 pix_clk within 10%
-     - 634 to 635 (pix_clk), 428 (apb_clk), chains of its own, all shift
+     - 634 to 635 (pix_clk), 432 (apb_clk), chains of its own, all shift
    * - reset
      - no unknown control output
      - pass, routed netlist
@@ -312,11 +315,9 @@ own checks of the same build (record "Release 2.1, power recovery of the
 Open items of release 2.1:
 
 - The power by access is the project's own figure on the SRAM Liberty's
-  energies; sign-off's ``power_mw`` goal judges its own 17.59 mW.
-- The clock skew figure is 0.342 ns against 0.143 ns in release 2.0. Hold
-  at the fast corner keeps +0.083 ns, and no other tree setting was tried.
-- The static IR drop rose from 0.060% to 0.070% while the power fell; we
-  did not look into where its worst point moved.
+  energies; sign-off's ``power_mw`` goal judges its own 17.67 mW.
+- The static IR drop is 0.069% against 0.060% in release 2.0 while the
+  power fell; we did not look into where its worst point moved.
 - The sign-off timer is about 18 ps (slow) and 6 ps (fast) optimistic on
   hold through the APB hold muxes, and the timing models share that
   optimism (integration notes).
@@ -326,11 +327,15 @@ Release 1.4
 
 Release 1.4 is the low-power layout of the 135 MHz grade, and a chip at
 135 MHz takes it in place of release 1.3. It is a new layout of the release
-1.3 function on the same outline and pins. Its function, registers, ``ID``,
-cycle counts and bench figures are those of release 1.3, and it draws
-17.4 mW on the testbench workload where release 1.3 draws 22.9 mW. Its RTL
-change is a patch, ``eco/wdf_1_4.patch``, applied after those of releases
-1.1 and 1.3. It adds:
+1.3 function on the same outline and pins. Its registers and cycle counts
+are those of release 1.3, and it draws 17.3 mW on the testbench workload
+where release 1.3 draws 22.9 mW. Its RTL changes are two patches applied
+after those of releases 1.1 and 1.3. The second,
+``eco/wdf_1_4_rounding_status.patch``, rounds the contrast weight and both
+scores half up, passes ``LOADING`` and ``DEFAULTS`` to ``STATUS`` as one
+pair, and sets ``ID`` to 0x57444604 (interface, Releases, and record
+"Half-up roundings and the STATUS pair"). The first,
+``eco/wdf_1_4.patch``, adds:
 
 - a clock gate on the configuration holding copy (360 registers), opened
   by the apply handshake's sample
@@ -352,7 +357,9 @@ largest unit (6.0 mW), keeps its release 1.3 clocks.
 The layout, tape-out preparation, views, own checks and sign-off run
 through the make rules of the 165 MHz grade, in a make of their own
 (``low_power/build.mk``) with the release's files. These are
-``low_power.mk``, ``low_power/config.mk`` (the base grade's flow settings)
+``low_power_fixes.mk`` (the rules of ``low_power.mk``, which stays in the
+tree outside the build, with the second patch), ``low_power/config.mk``
+(the base grade's flow settings)
 and fill rules that offer Metal2 rectangles from 5 x 5 to 2 x 2 um
 (``low_power/fill_rules.py``), which take Metal2 from 35.3% to 39.1%.
 ``signoff/wdf_low_power.toml`` signs it off with the kit's extra rules, and
@@ -362,8 +369,10 @@ least).
 
 ``make low-power`` builds, from an empty build folder, the release 1.3
 sources, the release 1.0 abstract and release 1.4's sources and layout. It
-then runs the side-by-side runs of the release 1.3 and 1.4 RTL
-(``low_power/compare.py``), the own checks (scan shift, four-state reset
+then runs the side-by-side runs of the release 1.3 and 1.4 RTL, both with
+the rounding and status patch (``low_power/compare.py``), the STATUS trains
+with the late-edge synchronizer model (``low_power/status_skew.py``), the
+own checks (scan shift, four-state reset
 check, equivalence of the hand-off netlist with the spares, feed points,
 targets, slices, spares), the sign-off, the density run and its margins,
 the timing with fill and the power tables, and last the view checks. The
@@ -374,31 +383,27 @@ worst path of each class, gate enables among them, at placement and after
 routing, and ``make low-power-figures`` writes the table against release
 1.3. ``make low-power-views``, ``make low-power-view-checks`` and ``make
 low-power-picture`` make and check the views and draw the picture. In CI,
-``make low-power-bench-short`` runs the patched bench and ``make
-low-power-compare-short`` the short form of the side-by-side runs (41 runs),
-in 50 and 28 s in the clean-clone CI run of commit f5acd24.
+``make low-power-bench-short`` runs the patched bench, ``make
+low-power-compare-short`` the short form of the side-by-side runs (41 runs)
+and ``make low-power-status-skew-short`` two seeds of the late-edge runs and
+their self-test, in 65, 32 and 7 s in the clean-clone CI run of commit
+08f31f6.
 
-Release 1.4 is signed off. ``make low-power`` ran in a clean clone of
-commit 066c228 with an empty build folder and ended
-``signoff/wdf_low_power.toml`` with SIGNOFF PASS (30 checks, the kit's
-extra rules included, 0 markers), and its ``--release`` run on the same
-build passed. The density rules pass with a point of margin or more on
-every layer that the block owns and are open only on the TM2.c row. The own
-checks passed but one in that run, the Liberty check of the release's
-views, and the run ended with exit 2 on that miss after everything else had
-run. The record "Release 1.4, power recovery of the 135 MHz grade" in
-``runs/`` gives the runs. The miss was closed with release 2.1 by the view
-script (open items below).
+Release 1.4 is signed off on the layout of the rounding and status patch.
+``make low-power NUM_CORES=3 SIGNOFF_FLAGS=--record`` built it in the work
+folder on the inputs of commit fb4a9aa, exited 0 and ended
+``signoff/wdf_low_power.toml`` with SIGNOFF PASS (the kit's extra rules
+included, 0 markers, the record renewed). The side-by-side runs (60) and
+the six late-edge seeds with their self-test passed, the density rules
+pass with 3.26 points of margin or more on every layer that the block owns
+and are open only on the TM2.c row, the timing with fill shows no negative
+slack in its 16 sessions, and every view check passes. ``make signoff`` in
+a clean clone of commit 08f31f6 signed it off again (README). The earlier
+layout's runs, and the Liberty miss that release 2.1 closed, are in the
+record "Release 1.4, power recovery of the 135 MHz grade".
 
-At the same commit, ``make signoff NUM_CORES=8`` ran once from an empty
-build folder in a clean clone, in 10,498 s. The sign-offs of releases 1.0,
-1.1, 1.2, 1.3, 2.0 and 1.4 each ended with SIGNOFF PASS (30, 31, 31, 31, 30
-and 30 checks). Their own checks and the density runs of releases 2.0 and
-1.4 passed but for the TM2.c rows, and the run ended with exit 2 on the
-listed Liberty miss of release 1.4, its last step.
-
-The table is of the release run of commit 066c228 (record "Release 1.4,
-power recovery of the 135 MHz grade"). The targets are those of the
+The table is of the work folder's run on the inputs of commit fb4a9aa
+(record "Half-up roundings and the STATUS pair"). The targets are those of the
 specification with the two goals of the release's limits (20.6 mW and
 +0.25 ns).
 
@@ -411,31 +416,30 @@ specification with the two goals of the release's limits (20.6 mW and
      - release 1.4
    * - pix_clk setup, slow corner, func
      - 135 MHz (7.407 ns), slack >= 0, goal +0.25 ns
-     - +1.108 ns, TNS 0; +1.181 ns with fill, +1.002 ns with fill at the
+     - +1.137 ns, TNS 0; +1.175 ns with fill, +1.024 ns with fill at the
        corners' RC
    * - apb_clk and shift mode setup
      - 50 MHz, 25 MHz shift
-     - shift slow +2.079 ns; all modes and corners >= 0
+     - shift slow +2.246 ns; all modes and corners >= 0
    * - hold, every mode and corner
      - slack >= 0
-     - +0.076 ns (fast corner); +0.092 ns with fill
+     - +0.077 ns (fast corner); +0.080 ns with fill
    * - port budgets
      - 3.3 / 3.7 / 8 ns from mean arrival
-     - sdc and slack checks pass; port register skew 0.127 ns
+     - sdc and slack checks pass; port register skew 0.098 ns
    * - clock tree
      - fanout 8, slew <= 150 ps
-     - skew 0.242 ns, latency 1.69 ns (slow), slew 55 ps (typical); 1,039
-       tree cells against 973 in release 1.3
+     - skew 0.214 ns, latency 1.69 ns (slow), slew 51 ps (typical)
    * - static IR drop
      - <= 3% per rail
-     - 0.05% (0.59 mV) at 14.61 mW workload power
+     - 0.14% (1.64 mV) at 14.55 mW workload power
    * - workload power, typical corner
      - 20.6 mW or less
-     - 14.61 mW (sign-off); 17.40 mW with the SRAM accesses weighed as they
+     - 14.55 mW (sign-off); 17.33 mW with the SRAM accesses weighed as they
        happen
    * - outline
      - 2:1 at 53% starting utilization, frozen at RTL freeze
-     - same outline (goal passes), 61.4% routed
+     - same outline (goal passes), 61.6% routed
    * - layers
      - signals Metal1-Metal5, grid Metal5 and TopMetal1
      - routing check passes with top layer Metal5; fill as release 1.2 with
@@ -459,20 +463,20 @@ specification with the two goals of the release's limits (20.6 mW and
        case seam_centre (whole, half and quarter columns)
    * - size
      - about 31,000 placed cells
-     - 34,998 placed (27,993 synthesized), 1,661 of them spare and tie cells
+     - 35,474 placed (28,169 synthesized), 1,661 of them spare and tie cells
    * - spare cells
      - inverter, NAND2, NOR2 and flip-flop within 100 um of every logic cell
-     - 1,230 spares in 124 clusters; worst 76.0, 80.4, 82.1, 85.6 um
+     - 1,230 spares in 124 clusters; worst 77.8, 76.3, 78.0, 82.4 um
    * - density, kit's rules
      - every rule on the block's own layers
-     - all pass on the block's layers with 3.46 points of margin or more
-       (Metal2 39.10%); TopMetal2 0.00%, left to the chip
+     - all pass on the block's layers with 3.26 points of margin or more
+       (Metal2 38.92%); TopMetal2 0.00%, left to the chip
    * - band path slices
      - within 5 um, bit order kept
      - 292 registers, 0.00 um
    * - scan
      - 8 chains, 7 pix_clk within 10%
-     - 634 to 635 (pix_clk), 428 (apb_clk), chains of its own, all shift
+     - 634 to 635 (pix_clk), 432 (apb_clk), chains of its own, all shift
    * - reset
      - no unknown control output
      - pass, routed netlist
@@ -488,39 +492,32 @@ specification with the two goals of the release's limits (20.6 mW and
      - 26 of 30, 18 of 20 control
    * - hand-off views
      - usable by a chip's tools
-     - LEF, GDS, SDC and SPEF checks and the LEF comparison with 1.0 pass;
-       the Liberty check failed on 11 APB address hold arcs, whose model
-       asked 13 to 39 ps more hold, and passes since the views were written
-       again with release 2.1's timer settings (below)
+     - Liberty, LEF, GDS, SDC and SPEF checks and the LEF comparison with
+       1.0 pass
 
 Open items of release 1.4:
 
-- The Liberty check of the views failed on the hold arcs of 11 APB address
-  bits, whose model asked 13 to 39 ps more hold than the routed netlist
-  does in the sign-off timer. The router's timer, which writes the model,
-  took the select and its complement of the hold muxes in front of the APB
-  registers as switching together. With release 2.1 the models are written
-  with that rule off, release 1.4's views were written again in the work
-  folder and pass the check, and the pending row is closed (record
-  "Release 2.1, power recovery of the 165 MHz grade").
 - Sign-off's power report weighs the SRAM clock pin's energy by the states
   of ``MEN``, ``WEN`` and ``REN`` as if they were independent. In release
   1.4 ``WEN`` and ``REN`` are parts of ``MEN``, so the report counts the
-  reads and writes at the square of their duty and gives 14.61 mW.
+  reads and writes at the square of their duty and gives 14.55 mW.
   ``low_power/sram_power.py`` weighs the same energies by the accesses and
-  gives 17.40 mW, which we take as the release's power. Both meet the
+  gives 17.33 mW, which we take as the release's power. Both meet the
   20.6 mW goal. The by-access figure is our own script, not a sign-off
   check.
 - The side-by-side runs compare the ports only, in zero-delay simulation
   with ``scan_en`` and ``test_mode`` at 0, so ``REN`` and ``WEN`` while
   ``MEN`` is low do not show there.
+- The static IR drop rose from 0.05% on the earlier layout to 0.14%, with
+  its worst point near (230, 665) um; we did not look into why.
+- Sign-off's bench runs the STATUS trains with ideal synchronizers. The
+  late-edge model runs only in ``low_power/status_skew.py``.
 
 .. figure:: layout_14.png
    :alt: Routed layout of release 1.4
 
    Routed layout of release 1.4, drawn by ``make low-power-picture`` from
-   the layout of the record "Release 1.4, power recovery of the 135 MHz
-   grade".
+   the layout of the record "Half-up roundings and the STATUS pair".
 
 Release 2.0
 -----------
