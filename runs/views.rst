@@ -41,7 +41,7 @@ GDS        ``check_gds.py``       PASS   ``sg13g2_nand2_1`` cleared: ``cell sg13
 SDC        ``check_sdc.py``       PASS   ``create_clock`` of apb_clk dropped: ``clock apb_clk is not
                                          defined``, with ``There are 428 unclocked register/latch
                                          pins`` and ``There are 891 unconstrained endpoints``
-pin order  ``pin_table.py``         PASS   ``pix_in_tdata[1]`` and ``[2]`` swapped: ``west 1:
+pin order  ``pin_table.py``       PASS   ``pix_in_tdata[1]`` and ``[2]`` swapped: ``west 1:
                                          pix_in_tdata[1] in the layout, pix_in_tdata[2] in the pin
                                          order file``
 ========== ====================== ====== ============================================================
