@@ -61,3 +61,8 @@ compact_fill_closure,9879796,release 3.0: layout rules' filler shapes on Metal1 
 compact_release_fill,9879796,release 3.0: make compact from an empty build in a clean clone at 8 threads (1665 s; SIGNOFF PASS 30 with record 22/22; density open on TM2.c alone; density margin; tile map; own checks; fill timing +0.665 ns at corner RC; view checks pass; DEF and netlist byte-equal to the work folder) and --release PASS 30 in 765 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 make_signoff_after_fill,f6e6fa0,make signoff from an empty build in a clean clone with five lanes (chain 5260 s at 6 threads; 2.0 4267 s; 1.4 4557 s; 2.1 4433 s at 2; 3.0 3143 s at 3): all eight SIGNOFF PASS; every density run open only on TM2.c; exit 0; 5383 s,0.911,0.00,0.089,0,0,588521,1443640,77.2,runs/release_3_0.rst
 compact_density_stopped,9879796,release 3.0 density run stopped: started beside the tile map at NUM_CORES=4; the changed thread count redid the ECO and tape-out stages in both makes side by side -> stopped; fill and final redone alone at 8 threads (DEF equal to the first); density run repeated,,,,,,,1443640,,runs/release_3_0.rst
+rounding_first_lanes,fb4a9aa,releases 1.4 2.1 and 3.0 laid out again with the rounding and status patch at 3 threads while low_power.mk itself carried the patch: every sign-off check passed but lock (low_power.mk changed) and record (new figures); the chain's wdf_eco run failed lock for the same reason and stopped,1.137,0.00,0.077,0,0,598783,1814741,61.6,runs/rounding_status.rst
+rounding_1_4_record,fb4a9aa,release 1.4: make low-power --record at 3 threads (side-by-side 60 runs; late-edge 6 seeds and self-test; SIGNOFF PASS 29; density open on TM2.c alone; fill timing 0 negative; views pass); exit 0,1.137,0.00,0.077,0,0,598783,1814741,61.6,runs/rounding_status.rst
+rounding_2_1_record,fb4a9aa,release 2.1: make low-power-165 --record at 3 threads (SIGNOFF PASS 29; density open on TM2.c alone; fill timing 0 negative; power by access 21.07 mW; views pass); exit 0,0.617,0.00,0.091,0,0,601604,1814741,61.7,runs/rounding_status.rst
+rounding_3_0_record,fb4a9aa,release 3.0: make compact --record at 3 threads (SIGNOFF PASS 29; density open on TM2.c alone; density margin and tile map; fill timing 0 negative; views pass); exit 0,1.120,0.00,0.083,0,0,590264,1443640,77.4,runs/rounding_status.rst
+ci_rounding,08f31f6,CI in a clean clone with an empty HOME: 18 stages passed in 859 s beside make signoff,,,,,,,,,runs/rounding_status.rst
