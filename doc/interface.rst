@@ -273,8 +273,8 @@ which keeps its flags. If the first ``apb_clk`` edge that samples
 ``apb_rst_n`` high is edge ``e``, a read whose setup phase is sampled at edge
 ``e + 3`` or earlier returns the reset values (``ERROR`` 0, ``LOADING`` 0,
 ``DEFAULTS`` 1). A read whose setup phase is sampled at edge ``e + 4`` or
-later returns the pixel domain's flags. In release 1.4 ``LOADING`` and
-``DEFAULTS`` come one edge later (see Releases).
+later returns the pixel domain's flags. In releases 1.4, 2.1 and 3.0
+``LOADING`` and ``DEFAULTS`` come one edge later (see Releases).
 
 Releases
 --------
@@ -341,8 +341,9 @@ score and the linear score round half up, where release 1.3 floors them
 (specification, Seam tracker and Indication detectors). The weight moves
 ``SW`` and ``SQ`` and through them the measured centre, so the seam records
 and band beats of releases 1.3 and 1.4 can differ in every row that has a
-seam, and the scores in every beat. A host that compares the block with the reference model
-must use the rounding of the block's ``ID`` (0x57444604). Second, the
+seam, and the scores in every beat. A host that compares the block with the
+reference model must use the rounding of the block's ``ID`` (0x57444604).
+Second, the
 ``LOADING`` and ``DEFAULTS`` bits of ``STATUS`` are taken as a pair, only
 once both synchronizers have read the same at two ``apb_clk`` edges, so a
 read returns the pair either as it was before a load or a pixel reset or as
