@@ -169,3 +169,25 @@ Not checked or left open:
 - The first sign-off of each layout failed its lock check (above) and, with
   the new figures, its record check, before the ``--record`` runs.
 - Crosstalk, and any chip-level timing with the new views.
+
+Release runs
+------------
+
+``make signoff`` ran in a clean clone of commit 08f31f6 from an empty build
+folder and exited 0 in 5,854 s, with SIGNOFF PASS for all eight releases::
+
+    lane chain_1_0_to_1_3: exit 0 after 5677 s
+    lane release_2_0: exit 0 after 4503 s
+    lane release_1_4: exit 0 after 4928 s
+      SIGNOFF PASS wdf_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lane release_2_1: exit 0 after 4737 s
+      SIGNOFF PASS wdf_165_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lane release_3_0: exit 0 after 3614 s
+      SIGNOFF PASS wdf_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check held the figures of the ``--record`` runs, and the final
+DEFs of releases 1.4, 2.1 and 3.0 and release 1.4's synthesized netlist
+equal the work folder's byte for byte, although the lanes ran at 2 and 3
+threads. Every density run is open only on TM2.c. CI in a clean clone with
+an empty HOME passed at 08f31f6 (859 s) and at 16da8ca (783 s), 18 stages,
+each beside a ``make signoff``.

@@ -66,3 +66,5 @@ rounding_1_4_record,fb4a9aa,release 1.4: make low-power --record at 3 threads (s
 rounding_2_1_record,fb4a9aa,release 2.1: make low-power-165 --record at 3 threads (SIGNOFF PASS 29; density open on TM2.c alone; fill timing 0 negative; power by access 21.07 mW; views pass); exit 0,0.617,0.00,0.091,0,0,601604,1814741,61.7,runs/rounding_status.rst
 rounding_3_0_record,fb4a9aa,release 3.0: make compact --record at 3 threads (SIGNOFF PASS 29; density open on TM2.c alone; density margin and tile map; fill timing 0 negative; views pass); exit 0,1.120,0.00,0.083,0,0,590264,1443640,77.4,runs/rounding_status.rst
 ci_rounding,08f31f6,CI in a clean clone with an empty HOME: 18 stages passed in 859 s beside make signoff,,,,,,,,,runs/rounding_status.rst
+make_signoff_rounding,08f31f6,make signoff from an empty build in a clean clone with five lanes (chain 5677 s at 6 threads; 2.0 4503 s; 1.4 4928 s; 2.1 4737 s at 2; 3.0 3614 s at 3): all eight SIGNOFF PASS with the record; every density run open only on TM2.c; final DEFs of 1.4 2.1 and 3.0 byte-equal to the work folder's; exit 0; 5854 s,1.137,0.00,0.077,0,0,598783,1814741,61.6,runs/rounding_status.rst
+ci_rounding_final,16da8ca,CI in a clean clone with an empty HOME: 18 stages passed in 783 s beside the end of make signoff,,,,,,,,,runs/rounding_status.rst

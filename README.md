@@ -7,7 +7,7 @@ band centred on the seam at 1/64-pixel steps, removes a cubic bead profile
 and flags linear and round indications. Band rows leave on the east edge
 exactly 6,600 cycles after their last raw pixel, with a seam record per
 row. An APB3 register file on a 50 MHz clock holds the fit matrix, gains
-and thresholds, and `ID` reads 0x57444603. The block holds seven two-port
+and thresholds, and `ID` reads 0x57444604. The block holds seven two-port
 SRAMs.
 
 It comes in two speed grades on one outline and set of pins, with
@@ -18,51 +18,52 @@ with the macros and pins placed again; it is not a drop-in.
 
 ![Routed layout of release 3.0](doc/layout_30.png)
 
-The picture (`make compact-picture`) leaves out fill and filler cells.
-Drawn again at commit 9879796, it equals that of f4611ed pixel for pixel,
-since the fill change leaves the routed layout as it was.
+The picture (`make compact-picture`) leaves out fill and filler cells. It
+is of the layout of the release 1.4 RTL with the rounding and status patch
+(commit fb4a9aa).
 
 ## Targets and results
 
-Release 1.4 is the release run of commit 066c228, release 2.1 the sign-off
-run of commit 53adfaa, which the release run of cfe8702 repeated, and
-release 3.0 `make compact` from an empty build folder in a clean clone of
-commit 9879796 (records "Release 1.4, power recovery of the 135 MHz grade",
-"Release 2.1, power recovery of the 165 MHz grade" and "Release 3.0, the
-compact derivative"). Timing is
-extracted, with 5% derates and the specification's uncertainty.
+Releases 1.4, 2.1 and 3.0 carry the half-up roundings and the STATUS pair
+of `eco/wdf_1_4_rounding_status.patch` (`ID` 0x57444604), and their layouts
+were run again with it. Their figures are those of `make low-power`, `make
+low-power-165` and `make compact` with `SIGNOFF_FLAGS=--record` in the work
+folder at 3 threads, on the inputs of commit fb4a9aa (record "Half-up
+roundings and the STATUS pair"). Timing is extracted, with 5% derates and
+the specification's uncertainty.
 
 | target | specification | 1.4 (135 MHz) | 2.1 (165 MHz) | 3.0 (135 MHz) |
 |---|---|---|---|---|
-| pix_clk setup, slow | goal +0.25 ns | +1.108; +1.181 with fill | +0.479; +0.373 with fill at corner RC | +0.911; +0.665 with fill at corner RC |
-| shift setup, slow | 25 MHz | +2.079 | +0.831 | +1.504 |
-| hold, all modes | >= 0 | +0.076 | +0.083 | +0.089 |
+| pix_clk setup, slow | goal +0.25 ns | +1.137; +1.024 with fill at corner RC | +0.617; +0.438 with fill at corner RC | +1.120; +0.878 with fill at corner RC |
+| shift setup, slow | 25 MHz | +2.246 | +0.732 | +1.141 |
+| hold, all modes | >= 0 | +0.077 | +0.091 | +0.083 |
 | port budgets | 3.3 / 3.7 / 8 ns | pass | pass | pass |
-| clock skew, slew | slew <= 150 ps | 0.242 ns, 55 ps | 0.342 ns, 52 ps | 0.323 ns, 53 ps |
-| static IR drop | <= 3% per rail | 0.05% | 0.07% | 0.09% |
-| workload power | 20.6 / 22.8 / 20.6 mW | 14.61; 17.40 by access | 17.59; 20.99 by access | 14.86; 17.64 by access |
-| outline | 1.0-2.1 frozen; 3.0 <= 1,445,000 um2, 2:1 | 1,814,741 um2, 61.4% | 1,814,741 um2, 61.8% | 1,443,640 um2, 77.2% |
+| clock skew, slew | slew <= 150 ps | 0.214 ns, 51 ps | 0.208 ns, 60 ps | 0.319 ns, 54 ps |
+| static IR drop | <= 3% per rail | 0.14% | 0.07% | 0.09% |
+| workload power | 20.6 / 22.8 / 20.6 mW | 14.55; 17.33 by access | 17.67; 21.07 by access | 14.87; 17.65 by access |
+| outline | 1.0-2.1 frozen; 3.0 <= 1,445,000 um2, 2:1 | 1,814,741 um2, 61.6% | 1,814,741 um2, 61.7% | 1,443,640 um2, 77.4% |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| density, kit's rules | 1 point inside | pass, >= 3.46 | pass, >= 3.20 | pass, >= 2.66 (Metal2 38.83%) |
+| density, kit's rules | 1 point inside | pass, >= 3.26 | pass, >= 3.27 | pass, >= 2.67 (Metal2 39.11%) |
 | bench counts | 128, <= 26, 6,600 | 128, 24, 6,600 | 128, 24, 6,600 | 128, 24, 6,600 |
-| size | about 31,000 cells | 34,998 | 35,990 | 34,633 |
+| size | about 31,000 cells | 35,474 | 35,842 | 34,909 |
 | slices, scan, reset, equivalence | as specified | pass | pass | pass |
 | coverage, mutants | 90%; 26/30, 14/20 | 99.2%; 26, 18 | 99.2%; 26, 18 | 99.2%; 26, 18 |
 | views | usable by a chip | pass, LEF equal to 1.0 | pass, LEF equal to 1.0 | pass, pin order equal to 1.0 |
 
 ## Status
 
-Releases 1.0 to 1.4, 2.0, 2.1 and 3.0 are signed off. Release 3.0's density
-run, which failed on Metal2 with release 1.4's fill, passes since its fill
-follows the filler rules of the kit's layout rules (record "Release 3.0,
-the compact derivative", section "Density closure"). `make signoff`
-rebuilds and signs off every release from an empty build folder in five
-lanes side by side. In a clean clone of commit f6e6fa0 it took 5,383 s and
-exited 0, with SIGNOFF PASS for all eight releases: the chain of 1.0 to 1.3
-at 6 threads took 5,260 s, releases 2.0, 1.4 and 2.1 at 2 threads 4,267,
-4,557 and 4,433 s, and release 3.0 at 3 threads 3,143 s. Release 3.0's
-figures come from `make compact` in a clean clone of commit 9879796 (1,665 s
-at 8 threads), and its `--release` run passed there.
+Releases 1.0 to 1.4, 2.0, 2.1 and 3.0 are signed off. Releases 1.4, 2.1
+and 3.0 were signed off again on their new layouts with the rounding and
+status patch. `make signoff` rebuilds and signs off every release from an
+empty build folder in five lanes side by side. In a clean clone of commit
+08f31f6 it took 5,854 s and exited 0, with SIGNOFF PASS for all eight
+releases: the chain of 1.0 to 1.3 at 6 threads took 5,677 s, releases 2.0,
+1.4 and 2.1 at 2 threads 4,503, 4,928 and 4,737 s, and release 3.0 at 3
+threads 3,614 s. The final DEFs of releases 1.4, 2.1 and 3.0 equal those of
+the work folder's runs byte for byte, and every density run is open only on
+TM2.c. The file of release 1.4's make rules before the patch,
+`low_power.mk`, stays in the tree outside the build and CI. It last ran in
+`make signoff` at commit f6e6fa0, and `low_power_fixes.mk` takes its place.
 
 ## Open items
 
@@ -72,6 +73,8 @@ at 8 threads), and its `--release` run passed there.
 - Sign-off's extraction leaves fill out; our timing with fill finds no negative slack.
 - The timing models use cell Liberty 0.1.3; the kit's 0.1.4 is up to 0.11 ns worse at the slow corner.
 - Four drawn mutants survive in all releases, within the bar.
+- Sign-off's bench runs the STATUS trains with ideal synchronizers, since it allows no model inside the design; the late-edge model runs in our own script (`make low-power-status-skew`).
+- Release 1.4's static IR drop rose from 0.05% to 0.14% on the new layout, at one spot near (230, 665) um; we did not look into why.
 - No chip-level timing run has used the views, and crosstalk was not analysed.
 - The open items of the other releases stand in the release history.
 
@@ -87,10 +90,13 @@ and scan targets, and runs `signoff run signoff/wdf.toml --only
 lock,design,bench,coverage` and `--only lock,mutants`, and `signoff run
 --early` on the placed layout. It then runs the patched benches of releases
 1.1, 1.3 and 1.4, the short side-by-side runs of the release 1.3 and 1.4
-RTL (41 runs) and the early checks on the synthesized netlists of releases
-2.0 and 2.1, and release 3.0's early checks, floorplan check and its
-self-test on its placed layout. CI must pass with an empty HOME. In a clean
-clone with an empty HOME, `.ci/run` took 758 s at commit 665e8c3.
+RTL with the rounding and status patch (41 runs), the STATUS trains of the
+release 1.4 RTL with the late-edge synchronizer model (two seeds and the
+self-test), the early checks on the synthesized netlists of releases 2.0
+and 2.1, and release 3.0's early checks, floorplan check and its self-test
+on its placed layout. CI must pass with an empty HOME. In a clean clone
+with an empty HOME, `.ci/run` took 783 s at commit 16da8ca, beside the end of
+a `make signoff`.
 
 | target | builds |
 |---|---|
