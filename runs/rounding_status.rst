@@ -174,7 +174,8 @@ Release runs
 ------------
 
 ``make signoff`` ran in a clean clone of commit 08f31f6 from an empty build
-folder and exited 0 in 5,854 s, with SIGNOFF PASS for all eight releases::
+folder and exited 0 in 5,854 s, with SIGNOFF PASS for all eight releases
+(excerpt of the three lanes in ``runs/rounding_status_report.txt``)::
 
     lane chain_1_0_to_1_3: exit 0 after 5677 s
     lane release_2_0: exit 0 after 4503 s
