@@ -361,7 +361,7 @@ through the make rules of the 165 MHz grade, in a make of their own
 tree outside the build, with the second patch), ``low_power/config.mk``
 (the base grade's flow settings)
 and fill rules that offer Metal2 rectangles from 5 x 5 to 2 x 2 um
-(``low_power/fill_rules.py``), which take Metal2 from 35.3% to 39.1%.
+(``low_power/fill_rules.py``), which take Metal2 from 35.3% to 38.92%.
 ``signoff/wdf_low_power.toml`` signs it off with the kit's extra rules, and
 ``signoff/wdf_low_power_density.toml`` runs the density rules, whose margins
 ``low_power/density_margin.py`` reads (one point over each minimum at
